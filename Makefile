@@ -37,7 +37,7 @@ FLOORPLAN_INPUTS := flow/die_size.tcl flow/keepout.tcl flow/scan_replace.tcl \
   flow/floorplan.tcl flow/bumps.tcl flow/pdn.tcl flow/ir_check.tcl flow/layer_rc.tcl
 PLACE_INPUTS := flow/global_place_pre.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
   flow/detail_place_post.tcl
-CTS_INPUTS := flow/cts.tcl flow/cts_post.tcl
+CTS_INPUTS := flow/cts.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/xsbi_hold.tcl
 ROUTE_INPUTS := flow/route_pre.tcl flow/route_post.tcl
 FINISH_INPUTS := flow/final_report.tcl
 

@@ -1,4 +1,5 @@
 global sram_clock_pins
+set flow_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
@@ -28,7 +29,7 @@ foreach mux {u_core_clock_mux u_rx0_clock_mux u_rx1_clock_mux u_tx_clock_mux u_h
     error "No output of $mux drives the clock tree."
   }
   lassign [$output getAvgXY] found x y
-  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [[$output getNet] getName] \
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [[$output getNet] getName] \
     -location [list [expr { double($x) / $units }] [expr { double($y) / $units }]] \
     -buffer_name ${mux}_driver -net_name ${mux}_out
   puts "[[$output getInst] getName] drives ${mux}_driver"
@@ -74,7 +75,7 @@ proc leaf_drivers { root_name } {
 
 set leaves [dict create]
 set taken [dict create]
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 foreach entry $sram_clock_pins {
   lassign $entry inst_name pin root_name
   if { ![dict exists $leaves $root_name] } {
@@ -122,18 +123,25 @@ foreach entry $sram_clock_pins {
 global_connect
 detailed_placement
 
+# SCAN ORDER BY LEAF
+source $flow_dir/scan_reorder.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from a register at the mean clock arrival.
 set ::clock_tree_built 1
 source $::env(TREE_SDC_FILE)
 estimate_parasitics -placement
 
+# XSBI CAPTURE DELAY
+source $flow_dir/xsbi_hold.tcl
+
 # TIMING REPAIR
-# Hold repair is capped at 5% of the instances in buffers. Past about 5,000
-# buffers it stalls near -18.6 ns of hold TNS while it keeps inserting. The
-# cap ends it with RSZ-0060, which is reported and passed over.
+# The SRAM inputs need about 50 ps of hold at every corner, and with 16
+# macros that alone takes several thousand buffers, so hold repair may add
+# buffers up to 15% of the instances. A stop at that cap (RSZ-0060) is
+# reported and passed over.
 repair_timing_helper -setup
-if { [catch { repair_timing_helper -hold -max_buffer_percent 5 } message] } {
+if { [catch { repair_timing_helper -hold -max_buffer_percent 15 } message] } {
   puts "Hold repair stopped: $message"
 }
 detailed_placement

@@ -282,7 +282,8 @@ proc classify { inst } {
 }
 
 # HOLD BUFFERS
-# repair_timing -hold names each buffer hold<N>, inside the module of the pin that it repairs.
+# repair_timing -hold names each buffer hold<N>, inside the module of the pin that it repairs, and the
+# tree stage names its delay chains in front of the XSBI capture flops xsbi_hold_<N>.
 set causes {"domain crossing" "macro pin" "scan stitch" "other"}
 set buffers [dict create]
 set area [dict create]
@@ -299,7 +300,7 @@ foreach inst [$block getInsts] {
   }
   set size [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
   set cell_area [expr { $cell_area + $size }]
-  if { [regexp {(^|/)hold\d+$} [$inst getName]] && [is_repeater $inst] } {
+  if { [regexp {(^|/)(hold|xsbi_hold_)\d+$} [$inst getName]] && [is_repeater $inst] } {
     lappend hold_buffers [list $inst $size]
   }
 }
