@@ -79,6 +79,16 @@ Records of the runs that decided something are beside this table.
      - 0 router violations, 0 antenna
      - not measured
      - first-route
+   * - third clock trees, trials
+     - b8524ef
+     - clock tree only (SLVT buffers, scan reorder), before repair
+     - not run
+     - not run
+     - 618 misses at SS, 3,969 at FF
+     - not run
+     - not run
+     - not measured
+     - cts-round3
 
 The landing script ``.ci/run`` was run on a clean clone of commit 5e56535 with an empty HOME and a new
 build folder. It passed in 35 minutes: the model tests, both unit benches, lock, design and bench (17 of
