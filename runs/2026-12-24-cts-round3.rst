@@ -109,13 +109,103 @@ The scan_clk legs are 127.2 to 128.1 ps with SLVT (limit 100) and matched within
 A trial of the XSBI chains on the r2 database added 702 BUFx2 in 26 rounds and left no XSBI endpoint
 short at either corner.
 
+Committed stage
+---------------
+
+The committed tree stage (commit b8524ef) ran on the same placement: tree, reorder (20,039 of 22,683
+stitches within one leaf), 593 BUFx2 in XSBI chains in 21 rounds, then setup and hold repair.
+Hold repair found 4,386 endpoints and inserted 5,857 buffers (+2.4% area). The stage's own report,
+placement parasitics, both modes at once:
+
+.. code-block:: text
+
+   worst slack max 94.7
+   worst slack min 9.4
+   tns max 0.0
+
+Our clock tree report on ``4_cts.odb`` at SS (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Port to mux (func)
+     - Scan_clk to mux (shift)
+     - Mux to latest sink
+     - Insertion (func)
+     - Skew
+   * - core_clk
+     - 64.1
+     - 123.8
+     - 305.9
+     - 370.0
+     - 64.1
+   * - rx_clk0
+     - 73.4
+     - 124.1
+     - 282.2
+     - 355.5
+     - 94.3
+   * - rx_clk1
+     - 113.7
+     - 124.3
+     - 284.8
+     - 398.6
+     - 76.1
+   * - tx_clk
+     - 77.6
+     - 124.4
+     - 296.7
+     - 374.3
+     - 55.2
+   * - hclk
+     - 62.1
+     - 124.0
+     - 229.2
+     - 291.3
+     - 57.6
+
+The scan_clk legs are matched within 0.6 ps. The worst clock-pin slew is 230.5 ps (a leaf input in
+rx_clk0). The first hold-buffer table, by ``scripts/hold_buffers.tcl`` on ``4_cts.odb``:
+
+.. list-table:: Hold buffers by cause (standard-cell area 13,232.2 um2)
+   :header-rows: 1
+
+   * - Cause
+     - Buffers
+     - Area (um2)
+     - Share of cell area (%)
+   * - Domain crossing
+     - 360
+     - 26.24
+     - 0.20
+   * - Macro pin
+     - 1,420
+     - 103.52
+     - 0.78
+   * - Scan stitch
+     - 1,993
+     - 145.29
+     - 1.10
+   * - Other (XSBI chains included)
+     - 2,677
+     - 195.15
+     - 1.47
+   * - Total
+     - 6,450
+     - 470.21
+     - 3.55
+
+``scripts/check_vt_share.tcl`` on the same database: SLVT is 15,588 of 70,450 cells (22.1%).
+
 Open
 ----
 
-- Insertion is still 5 to 52 ps over 350 at SS in four domains, rx_clk0 skew is 94 ps and the legs
-  are over 100 ps. The register trees still begin with the tree builder's delay buffers, which balance
-  them against the clock-gate trees.
-- The committed stage (tree, reorder, XSBI chains and repair together) was started on this placement
-  and had not reached routing when this record was written, so no figure after repair is given here.
-- The hold counts above are before repair, with placement parasitics, and include the SRAM input
-  pins (about 1,000 at FF), which need buffers whatever the tree.
+- Insertion is 5 to 49 ps over 350 at SS in func in four domains, and up to 80 ps over in shift,
+  rx_clk0 skew is 94.3 ps, rx_clk1's port-to-mux leg is 113.7 ps and the scan_clk legs are about
+  124 ps, against 100. The register trees still begin with the tree builder's delay buffers, which
+  balance them against the clock-gate trees.
+- The figures above use placement parasitics. Routing of this database was started and had not
+  finished when this record was written.
+- The worst clock-pin slew (230.5 ps at SS) is not bounded by the SDC, and the locked limit on
+  clock-pin slew (60 ps at TT) has not been measured yet.

@@ -89,6 +89,16 @@ Records of the runs that decided something are beside this table.
      - not run
      - not measured
      - cts-round3
+   * - third clock trees
+     - b8524ef
+     - clock tree, hold repair (15% cap), placement parasitics
+     - +94.7
+     - 0
+     - +9.4
+     - 0 (global route)
+     - not run
+     - 13,232 cells (70,450 cells)
+     - cts-round3
 
 The landing script ``.ci/run`` was run on a clean clone of commit 5e56535 with an empty HOME and a new
 build folder. It passed in 35 minutes: the model tests, both unit benches, lock, design and bench (17 of
