@@ -97,7 +97,7 @@ Records of the runs that decided something are beside this table.
      - +9.4
      - 0 (global route)
      - not run
-     - 13,232 cells (70,450 cells)
+     - 17,727 (70,450 cells)
      - cts-round3
 
 The landing script ``.ci/run`` was run on a clean clone of commit 5e56535 with an empty HOME and a new
