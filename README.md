@@ -14,9 +14,10 @@ clocks and a scan shift mode.
 
 ## Status
 
-The design is not signed off. It has been taken through global and detailed placement on its own
-floorplan at the required clocks, and a first clock-tree database has been routed clean. Trees that meet
-their budgets, hold closure, GDS and the full sign-off run are the next work.
+The design is not signed off. It has been placed on its own floorplan at the required clocks, and its
+clock trees have been built with hold repaired at placement (commit b8524ef). Routing of that database
+was started and had not finished when these figures were taken. The trees still miss their insertion and
+skew budgets, and the GDS and the full sign-off run in both modes are the next work.
 
 Figures below come from the runs named in the last column; `runs/` has the records.
 
@@ -28,14 +29,14 @@ Figures below come from the runs named in the last column; `runs/` has the recor
 | Placed setup WNS at SS, rx_clk0, rx_clk1, tx_clk | at least -80 ps | +787.7, +792.0, +634.3 ps | trial placement, b777bef |
 | Placed setup WNS at SS, hclk | at least -125 ps | +389.8 ps | trial placement, b777bef |
 | map_rxN_ready to the output stage | met | +415.4 ps | trial placement, b777bef |
-| Setup and hold at SS, TT, FF, both modes, extracted | no violation | not run (after the second trees, placement parasitics: setup +0.6 ps, hold -300.7 ps) | second clock trees, c95b47e |
-| Insertion delay per domain, SS | at most 350 ps (100 to the mux, 250 below) | 324.3 to 443.1 ps (below the mux 258.8 to 337.5 ps) | second clock trees, c95b47e |
-| Skew per domain | at most 80 ps | 52.2 to 98.6 ps | second clock trees, c95b47e |
-| scan_clk legs | within 100 ps, matched within 20 ps | 135.8 to 136.6 ps, matched within 0.8 ps | second clock trees, c95b47e |
-| Hold buffers | under 10% of cell area | not measured on a flow database | |
-| SLVT share | at most 25% of cells | 21.2% | trial placement, b777bef |
+| Setup and hold at SS, TT, FF, both modes, extracted | no violation | not run (after the third trees and repair, placement parasitics, flow corners SS and FF: setup +94.7 ps, hold +9.4 ps) | third clock trees, b8524ef |
+| Insertion delay per domain, SS, func | at most 350 ps (100 to the mux, 250 below) | 291.3 to 398.6 ps (below the mux 229.2 to 305.9 ps; rx_clk1 to its mux 113.7 ps) | third clock trees, b8524ef |
+| Skew per domain, SS | at most 80 ps | 55.2 to 94.3 ps | third clock trees, b8524ef |
+| scan_clk legs, SS | within 100 ps, matched within 20 ps | 123.8 to 124.4 ps, matched within 0.6 ps | third clock trees, b8524ef |
+| Hold buffers | under 10% of cell area | 3.55% (6,450 buffers, table by cause in the run record) | `scripts/hold_buffers.tcl` on the tree database, b8524ef |
+| SLVT share | at most 25% of cells | 22.1% (15,588 of 70,450) | `scripts/check_vt_share.tcl` on the tree database, b8524ef |
 | Starting utilization | 53% | 53.2% at the floorplan, 54.2% placed | trial placement, b777bef |
-| Outline | near square | 178.58 x 178.74 um | trial placement, b777bef |
+| Outline at 53% | near square | 178.578 x 178.740 um (cells 11,555.0 um2 counted as scan flops, SRAMs 4,494.3 um2) | floorplan of the RTL at fd57e14 |
 | Static IR drop per rail, 1.2 mW per SRAM | 2% | 1.89% VDD, 1.78% VSS (floorplan estimate at 0.63 V) | trial placement, b777bef |
 | Signal routing layers | M1 to M7 | M2 to M7; the first trees routed with 0 router violations, 0 antenna, no M8/M9 signal wire | first detailed route, 455d22b |
 | Placed cells | about 50,000 | 60,533 (57,778 synthesized) | trial placement, b777bef |
@@ -50,26 +51,48 @@ The landing script `.ci/run` passed on a clean clone of commit 5e56535 with an e
 - Specification, interface and review table (`doc/`), with rows R1 to R22.
 - Reference model with its tests (`model/`, `tests/test_model.py`).
 - Full RTL of every unit at full size, both ports, 16 SRAMs, every clock, reset, scan and test port.
-- Self-checking testbench: nine runs pass on the RTL, throughput 100%, mutant bars met.
+- Self-checking testbench: every run passes on the RTL, throughput 100%, mutant bars met.
 - Unit reset and counter benches: every reset alone and together at its minimum length, swept over each
   phase of the pointer, flush, counter and configuration handshakes.
 - Func, shift and flow constraints; `signoff run --early` on the placed database passes sdc, constrained and
   exceptions in both modes.
 - Flow to detailed placement with our own synthesis, floorplan, power-grid and scan scripts; placed timing
   met at SS for every clock; no global-route overflow; floorplan and scan checks pass.
+- Clock-tree stage with our own hooks: SRAM clock pins on their domain's register leaves, mux output
+  drivers, SLVT tree buffers, scan chains reordered by leaf after the tree, delay chains in front of the
+  XSBI capture flops (timed at the pins), setup and hold repaired at placement with 3.55% of the cell
+  area in hold buffers.
 
+### RTL freeze
+
+The RTL is proposed for freeze at commit fd57e14, the last change to `rtl/`. The runs since then (placement,
+trees and repair) have called for no RTL change: setup has 94.7 ps to spare at placement after the trees,
+and the core reset fanout, the worst placed path, is no longer the limit. At that commit, synthesis gives
+11,555.0 um2 of standard cells (plain flops counted as their scan twins) and 4,494.3 um2 of SRAMs, and 53%
+utilization with the 30 x 30 um keep-out gives a core of 176.418 x 176.580 um and a die of
+178.578 x 178.740 um, which is fixed from here on. After the freeze, an RTL change needs a reason from a
+report, a review or a failing test.
 
 ### Open
 
-- Clock trees miss the budgets (insertion up to 443 ps, skew up to 99 ps, scan_clk legs 136 ps); the tree
-  builder's delay buffers at each register tree's root and the pin-to-mux wires are the known causes.
-  Hold is not closed. Routing, GDS and the full `signoff` run in both modes have not been done, so
-  nothing here is signed off.
-- The placed count (60,533) is above the planned 50,000 with the staging depth at its minimum of 4; no
-  function was cut, and the planned size is corrected to the measured one.
-- The floorplan IR estimate leaves little margin under 2%; the sign-off ir check has not run.
-- Coverage, gate-level simulation, equivalence and crossings have not been run; they need the final
-  netlist.
+- Clock trees miss the budgets: insertion up to 398.6 ps in func and 429.7 ps in shift at SS, rx_clk0
+  skew 94.3 ps, the rx_clk1 port-to-mux leg 113.7 ps and the scan_clk legs about 124 ps. The tree
+  builder's delay buffers at each register tree's root, which balance it against the clock-gate tree,
+  are the main known cause.
+- Routing of the third tree database was started and had not finished; GDS and the full `signoff` run
+  in both modes have not been done, so nothing here is signed off, and there is no sign-off pending list
+  yet.
+- The clock-pin slew limit (60 ps at TT in the locked limits) has not been measured; the tree report
+  shows 230.5 ps at a leaf input at SS.
+- The placed count (60,533, and 70,450 with the trees and hold buffers) is above the planned 50,000 with
+  the staging depth at its minimum of 4; no function was cut, and the planned size is corrected to the
+  measured one.
+- The floorplan IR estimate leaves little margin under 2%; the sign-off ir check has not run on a
+  candidate database.
+- Gate-level simulation of the final netlist, equivalence and crossings have not been run on a candidate
+  database.
+- The tree stage's CTS_ARGS are set in its hook (`flow/cts.tcl`), which overrides the older value still
+  in `flow/config.mk`; the line in `config.mk` goes at the next change that reruns synthesis.
 - The plan's floorplan proportions moved: the SRAM blocks sit near the centre and the SONET logic takes
   about 40% of the width, because the engines and register file need a 46 um east strip.
 
@@ -89,7 +112,7 @@ Icarus Verilog 13, KLayout (pictures) and Python 3.11.
 | `make early` | `signoff run --early` on the placed database: constraints, exceptions and taps in both modes. |
 | `make timing` | Placed timing at the slow corner by clock, worst paths, the mapper ready path and a congestion estimate. |
 | `make picture` | Renders the placed database to `doc/images/placed.png`. |
-| `make cts`, `make route`, `make finish` | Clock trees, routing and GDS (in progress). |
+| `make cts`, `make route`, `make finish` | Clock trees with repair, routing, and GDS. |
 | `.ci/run` | What CI runs on every landing. |
 
 `build/` is ignored by git and may be a link to a scratch disk.
