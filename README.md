@@ -66,8 +66,8 @@ The landing script `.ci/run` passed on a clean clone of commit 5e56535 with an e
 ### RTL freeze
 
 The RTL is proposed for freeze at commit fd57e14, the last change to `rtl/`. The runs since then (placement,
-trees and repair) have called for no RTL change: setup has 94.7 ps to spare at placement after the trees,
-and the core reset fanout, the worst placed path, is no longer the limit. At that commit, synthesis gives
+trees and repair) have called for no RTL change: setup has 94.7 ps to spare at placement after the trees.
+At that commit, synthesis gives
 11,555.0 um2 of standard cells (plain flops counted as their scan twins) and 4,494.3 um2 of SRAMs, and 53%
 utilization with the 30 x 30 um keep-out gives a core of 176.418 x 176.580 um and a die of
 178.578 x 178.740 um, which is fixed from here on. After the freeze, an RTL change needs a reason from a
