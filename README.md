@@ -24,7 +24,8 @@ Figures below come from the runs named in the last column; `runs/` has the recor
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, `bench_line_rate_pct` | 100 | 100 | `make test` bench, fd57e14 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, 2133788 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 16 of 20 | `signoff --only mutants` in the landing script on a clean clone, f956035 |
+| Coverage of the RTL by the testbench | 90% of lines and branches | 97.98% of lines, 96.94% of branches | `signoff --only coverage`, 84d88fe |
 | Placed setup WNS at SS, core_clk | at least -50 ps | +59.2 ps | trial placement, b777bef |
 | Placed setup WNS at SS, rx_clk0, rx_clk1, tx_clk | at least -80 ps | +787.7, +792.0, +634.3 ps | trial placement, b777bef |
 | Placed setup WNS at SS, hclk | at least -125 ps | +389.8 ps | trial placement, b777bef |
@@ -51,7 +52,8 @@ The landing script `.ci/run` passed on a clean clone of commit 5e56535 with an e
 - Specification, interface and review table (`doc/`), with rows R1 to R22.
 - Reference model with its tests (`model/`, `tests/test_model.py`).
 - Full RTL of every unit at full size, both ports, 16 SRAMs, every clock, reset, scan and test port.
-- Self-checking testbench: every run passes on the RTL, throughput 100%, mutant bars met.
+- Self-checking testbench: every run passes on the RTL, throughput 100%, mutant bars met, coverage above
+  90% of lines and branches.
 - Unit reset and counter benches: every reset alone and together at its minimum length, swept over each
   phase of the pointer, flush, counter and configuration handshakes.
 - Func, shift and flow constraints; `signoff run --early` on the placed database passes sdc, constrained and
@@ -90,7 +92,7 @@ report, a review or a failing test.
 - The floorplan IR estimate leaves little margin under 2%; the sign-off ir check has not run on a
   candidate database.
 - Gate-level simulation of the final netlist, equivalence and crossings have not been run on a candidate
-  database.
+  database. Structure and crossings passed on the first routed database, which is not a candidate.
 - The tree stage's CTS_ARGS are set in its hook (`flow/cts.tcl`), which overrides the older value still
   in `flow/config.mk`; the line in `config.mk` goes at the next change that reruns synthesis.
 - The plan's floorplan proportions moved: the SRAM blocks sit near the centre and the SONET logic takes
