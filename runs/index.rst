@@ -100,9 +100,9 @@ Records of the runs that decided something are beside this table.
      - 17,727 (70,450 cells)
      - cts-round3
 
-The landing script ``.ci/run`` was run on a clean clone of commit 5e56535 with an empty HOME and a new
-build folder. It passed in 35 minutes: the model tests, both unit benches, lock, design and bench (17 of
-17 items), mutants (beside the flow, 445 s), the flow to detailed placement, every placed-design and
+The landing script ``.ci/run`` was run on a clean clone of commit f956035 with an empty HOME and a new
+build folder. It passed in 42 minutes: the model tests, both unit benches, lock, design and bench (17 of
+17 items), mutants (beside the flow, 878 s), the flow to detailed placement, every placed-design and
 floorplan check, and the early sign-off (placement, exceptions, sdc and constrained).
 
 The commits give the RTL and flow that each run used. Runs whose record says "not run" stopped before that

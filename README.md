@@ -45,7 +45,7 @@ Figures below come from the runs named in the last column; `runs/` has the recor
 | Scan shift through every chain | every bit | 40 chains, 22,723 flops, 0 of 10,797 bits wrong | `scripts/scan_shift_sim.sh` on the placed netlist, b777bef |
 
 
-The landing script `.ci/run` passed on a clean clone of commit 5e56535 with an empty HOME, in 35 minutes.
+The landing script `.ci/run` passed on a clean clone of commit f956035 with an empty HOME, in 42 minutes.
 
 ### Closed
 
