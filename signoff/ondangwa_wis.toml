@@ -57,7 +57,8 @@ reason = "the widest writable field is TX_MAX_BLOCKS with 11 bits, and bits abov
 
 # CROSSINGS
 # FIFO words cross inside the two-clock SRAM, where no register pair is seen, so they need no entry. Shift
-# mode only shifts the chains and is not searched, so the resets have an entry in func alone.
+# mode only shifts the chains and is not searched, so the resets have an entry in func alone. ahb_hresetn
+# is released on an hclk edge and timed as an AHB input, so it is no crossing.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst0_n", "rx_rst1_n", "tx_rst_n"]
@@ -69,7 +70,7 @@ reason = "each domain's asynchronous reset enters only its own two-stage wis_res
 [[crossing]]
 scheme = "static"
 from = ["test_mode", "scan_en"]
-reason = "test controls that the tester sets before a mode starts and holds through it; each sign-off mode fixes them by case analysis"
+reason = "test controls that the tester sets before a mode starts and holds through it, fixed by case analysis in each sign-off mode"
 
 [[crossing]]
 scheme = "synchroniser"
