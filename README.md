@@ -25,7 +25,7 @@ Figures below come from the runs named in the last column; `runs/` has the recor
 |---|---|---|---|
 | Throughput, `bench_line_rate_pct` | 100 | 100 | `make test` bench, fd57e14 |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` on a clean clone, 9933c5c |
-| Coverage of the RTL by the testbench | 90% of lines and branches | 97.98% of lines, 96.94% of branches | `signoff --only coverage`, 84d88fe |
+| Coverage of the RTL by the testbench | 90% of lines and branches | 98.47% of lines (1,411 of 1,433), 97.42% of branches (604 of 620) | `signoff --only coverage`, 9565362 |
 | Placed setup WNS at SS, core_clk | at least -50 ps | +59.2 ps | trial placement, b777bef |
 | Placed setup WNS at SS, rx_clk0, rx_clk1, tx_clk | at least -80 ps | +787.7, +792.0, +634.3 ps | trial placement, b777bef |
 | Placed setup WNS at SS, hclk | at least -125 ps | +389.8 ps | trial placement, b777bef |
