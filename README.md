@@ -84,8 +84,13 @@ report, a review or a failing test.
 - Routing of the third tree database was started and had not finished; GDS and the full `signoff` run
   in both modes have not been done, so nothing here is signed off, and there is no sign-off pending list
   yet.
-- The clock-pin slew limit (60 ps at TT in the locked limits) has not been measured; the tree report
-  shows 230.5 ps at a leaf input at SS.
+- On the first routed database (not a candidate), `signoff --only clocks` found 7 clock pins over the
+  60 ps slew limit at TT (worst 75.3 ps, on leaves that also carry an SRAM clock pin), and
+  `--only electrical` found 10 of the 40 scan inputs driving a scan flop with no port buffer, because
+  the ports are buffered before the chains are stitched. Both are expected to persist in the current
+  flow. The same run passed structure, crossings, placement, grid, macros, routing, power, ir (VDD
+  1.48%, VSS 1.08% at TT), lvs, drc, sdc, constrained and exceptions; equiv and rtl failed there only
+  because that database predates the last two RTL commits, and both passed on the second tree database.
 - The placed count (60,533, and 70,450 with the trees and hold buffers) is above the planned 50,000 with
   the staging depth at its minimum of 4; no function was cut, and the planned size is corrected to the
   measured one.
