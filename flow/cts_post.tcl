@@ -36,13 +36,14 @@ foreach mux {u_core_clock_mux u_rx0_clock_mux u_rx1_clock_mux u_tx_clock_mux u_h
 }
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf of its domain's tree whose buffer is
-# nearest, among the leaves that drive registers and lie behind no clock gate.
-# A leaf takes one SRAM at most, since each clock pin loads it with 25 fF.
-# A pin more than 30 um from its leaf gets a BUFx12f of its own beside the
-# pin, fed from the leaf's input net, because that leaf wire alone cost
-# rx_clk0 about 20 ps of skew. The buffer goes 2 um left of the pin, since
-# the SRAM clock pins lie on the macro's left edge.
+# Each SRAM clock pin gets a BUFx12f of its own, fed from the input net of the
+# leaf of its domain's tree whose buffer is nearest, among the leaves that
+# drive registers and lie behind no clock gate. The pin then sits one buffer
+# below the same net as that leaf's registers. Hung on the leaf itself, its
+# 25 fF took seven leaf nets over the 60 ps clock slew limit at TT, and the
+# leaf wire to a distant pin cost rx_clk0 about 20 ps of skew. A feed net
+# takes one SRAM pin at most. The buffer goes 2 um left of the pin, since the
+# SRAM clock pins lie on the macro's left edge.
 proc leaf_drivers { root_name } {
   set block [ord::get_db_block]
   set pending [list [$block findNet $root_name]]
@@ -99,13 +100,7 @@ foreach entry $sram_clock_pins {
     error "No leaf of the $root_name tree for $inst_name/$pin."
   }
   dict set taken [$nearest getId] 1
-  set leaf_net [$nearest getNet]
   set distance [expr { $best / double($units) }]
-  if { $distance <= 30.0 } {
-    $iterm connect $leaf_net
-    puts [format "%s/%s on %s, %.1f um from its buffer" $inst_name $pin [$leaf_net getName] $distance]
-    continue
-  }
   set feed [[[$nearest getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block $master "${inst_name}_${pin}_driver"]
   set net [odb::dbNet_create $block "${inst_name}_${pin}"]
@@ -125,6 +120,34 @@ detailed_placement
 
 # SCAN ORDER BY LEAF
 source $flow_dir/scan_reorder.tcl
+
+# SCAN INPUT BUFFERS
+# The reorder can hang a chain's first flop straight on its scan_in port, and
+# every port must drive a buffer, so each such port gets one beside it.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach name [lsort -dictionary [lmap port [get_ports scan_in*] { get_full_name $port }]] {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      set direct 1
+    }
+  }
+  if { !$direct } {
+    continue
+  }
+  regexp {\[(\d+)\]} $name -> index
+  set box [$bterm getBBox]
+  set x [expr { min(max([$box xCenter], [$core xMin] + $dbu), [$core xMax] - $dbu) }]
+  set y [expr { min(max([$box yCenter], [$core yMin] + $dbu), [$core yMax] - $dbu) }]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $name \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name scan_in_${index}_buffer -net_name scan_in_${index}_buffered
+  puts "$name drives scan_in_${index}_buffer"
+}
+detailed_placement
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from a register at the mean clock arrival.

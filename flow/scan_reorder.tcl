@@ -19,6 +19,16 @@ proc scan_reorder_si_load { net } {
   return NULL
 }
 
+proc scan_reorder_loads { net } {
+  set loads [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 proc scan_reorder_parent { name } {
   return [string range $name 0 [string last / $name]]
 }
@@ -89,6 +99,7 @@ set reorder_list [open $::env(RESULTS_DIR)/scan_chains_cts.txt w]
 set total_stitches 0
 set total_same_leaf_before 0
 set total_same_leaf_after 0
+set shared_tails 0
 foreach bterm [lsort -dictionary [lmap port [get_ports scan_in*] { get_full_name $port }]] {
   regexp {\[(\d+)\]} $bterm -> index
   # The chain starts on the port's net or on the output of the buffer behind it.
@@ -122,10 +133,14 @@ foreach bterm [lsort -dictionary [lmap port [get_ports scan_in*] { get_full_name
   }
   set end_net $net
   # What the last flop drives towards scan_out: the port itself, or the first
-  # of the buffers that placement put in front of it.
+  # of the buffers that placement put in front of it. A buffer whose input
+  # net also feeds the function (a long-wire buffer of the last flop's QN net)
+  # stays where it is, and the stitch moves only below it. Moving that buffer
+  # once gave the function the new last flop's output.
   set out_name "scan_out\[$index\]"
   set sink [$block findBTerm $out_name]
   set out_net [$sink getNet]
+  set exclusive 1
   set hops 0
   while { $out_net ne $end_net } {
     set driver [$out_net getFirstOutput]
@@ -133,8 +148,17 @@ foreach bterm [lsort -dictionary [lmap port [get_ports scan_in*] { get_full_name
       || [incr hops] > 8 } {
       error "scan_reorder: the chain from $bterm does not reach $out_name"
     }
-    set sink [[$driver getInst] findITerm A]
-    set out_net [$sink getNet]
+    if { [scan_reorder_loads $out_net] != 1 } {
+      set exclusive 0
+    }
+    set input [[$driver getInst] findITerm A]
+    if { $exclusive } {
+      set sink $input
+    }
+    set out_net [$input getNet]
+  }
+  if { !$exclusive } {
+    incr shared_tails
   }
 
   # Units: single flops or synchronizer runs, in traced order.
@@ -213,4 +237,4 @@ foreach bterm [lsort -dictionary [lmap port [get_ports scan_in*] { get_full_name
 }
 close $reorder_list
 puts "Scan reorder: $total_stitches stitches, $total_same_leaf_before within one leaf before,\
-  $total_same_leaf_after after"
+  $total_same_leaf_after after, $shared_tails chain ends behind a shared buffer"
