@@ -113,6 +113,22 @@ test:
 early: place
 	signoff run signoff/ondangwa_wis.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
+# SIGN-OFF
+# From a clean checkout this builds the flow to GDS, then runs the sign-off command in both modes at every
+# corner and the project's own checks for the targets that it does not measure. Both run to the end, and
+# the target fails if either fails. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+.PHONY: signoff own-checks
+signoff: finish
+	status=0; \
+	signoff run signoff/ondangwa_wis.toml --out build/signoff/full -j 4 \
+	  -D results=$(patsubst $(CURDIR)/%,%,$(RESULTS)) $(SIGNOFF_ARGS) || status=1; \
+	RESULTS=$(RESULTS) bash scripts/own_checks.sh || status=1; \
+	exit $$status
+
+own-checks: finish
+	RESULTS=$(RESULTS) bash scripts/own_checks.sh
+
 clean:
 	rm -rf $(BUILD)/results/asap7/ondangwa_wis/$(FLOW_VARIANT) \
 	  $(BUILD)/logs/asap7/ondangwa_wis/$(FLOW_VARIANT) \

@@ -150,7 +150,11 @@ def read_chain_list(path):
             if not fields:
                 continue
             if fields[0] == "chain":
-                index, scan_out, length = int(fields[1]), fields[4], int(fields[5])
+                # The stitch list names the domain after the index, the list after the reorder does not.
+                outs = [field for field in fields if field.startswith("scan_out[")]
+                if len(fields) not in (5, 6) or len(outs) != 1 or not fields[-1].isdigit():
+                    raise ChainError(f"{path}: cannot read the chain line '{line.strip()}'")
+                index, scan_out, length = int(fields[1]), outs[0], int(fields[-1])
                 current = {"out": int(scan_out[9:-1]), "length": length, "flops": []}
                 chains[index] = current
             elif current is None:

@@ -1,0 +1,71 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=${RESULTS:-build/flow/results/asap7/ondangwa_wis/base}
+out=${OUT:-build/checks/final}
+odb=$results/6_final.odb
+mkdir -p "$out"
+failed=()
+
+check() {
+  local name=$1
+  shift
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "$name: pass"
+  else
+    echo "$name: FAIL, see $out/$name.log"
+    failed+=("$name")
+  fi
+}
+
+if [ ! -f "$odb" ]; then
+  echo "own_checks: FAIL, no final database $odb"
+  exit 1
+fi
+
+# CLOCK TREES
+# One session per corner and mode, six in parallel, each on one thread.
+pids=()
+for corner in slow typical fast; do
+  for mode in func shift; do
+    ODB=$odb CORNER=$corner MODE=$mode OUT=$out/clock_tree \
+      openroad -exit -no_init -no_splash -threads 1 scripts/clock_tree_report.tcl \
+      > "$out/clock_tree_${corner}_$mode.log" 2>&1 &
+    pids+=("$!:clock_tree_${corner}_$mode")
+  done
+done
+for entry in "${pids[@]}"; do
+  if wait "${entry%%:*}"; then
+    echo "${entry#*:}: pass"
+  else
+    echo "${entry#*:}: FAIL, see $out/${entry#*:}.log"
+    failed+=("${entry#*:}")
+  fi
+done
+
+# AREAS AND CELLS
+check utilization_floorplan env ODB=$results/2_floorplan.odb UTILIZATION_TARGET=53 \
+  openroad -exit -no_init -no_splash scripts/check_utilization.tcl
+check utilization_final env ODB=$odb UTILIZATION_TARGET=report \
+  openroad -exit -no_init -no_splash scripts/check_utilization.tcl
+check vt_share env ODB=$odb openroad -exit -no_init -no_splash scripts/check_vt_share.tcl
+check hold_buffers env ODB=$odb OUT=$out/hold_buffers \
+  openroad -exit -no_init -no_splash scripts/hold_buffers.tcl
+
+# SIMULATIONS
+# The four-state run takes the synthesized netlist and the final one that the scan run writes.
+check scan_shift env ODB=$odb CHAIN_LIST=$results/scan_chains_cts.txt OUT=$out/scan scripts/scan_shift_sim.sh
+check four_state_synth env NETLIST=$results/1_2_yosys.v OUT=$out/four_state_synth scripts/four_state_sim.sh
+if [ -f "$out/scan/netlist.v" ]; then
+  check four_state_final env NETLIST=$out/scan/netlist.v OUT=$out/four_state_final scripts/four_state_sim.sh
+else
+  echo "four_state_final: FAIL, the scan run wrote no final netlist"
+  failed+=(four_state_final)
+fi
+
+if [ ${#failed[@]} -ne 0 ]; then
+  echo "own_checks: FAIL, ${failed[*]}"
+  exit 1
+fi
+echo "own_checks: all passed"
