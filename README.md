@@ -15,34 +15,36 @@ clocks and a scan shift mode.
 ## Status
 
 The design is not signed off. It has been placed on its own floorplan at the required clocks, and its
-clock trees have been built with hold repaired at placement (commit b8524ef). Routing of that database
-was started and had not finished when these figures were taken. The trees still miss their insertion and
-skew budgets, and the GDS and the full sign-off run in both modes are the next work.
+clock trees have been built with hold repaired at placement (commit a93fc08). That commit also mends a
+fault of the scan reorder, found by the four-state simulation of the tree netlist, which had given six
+functional nets the wrong driver. Routing of that database was running when these figures were taken.
+The trees still miss their insertion and skew budgets, and the GDS and the full sign-off run in both
+modes are the next work.
 
 Figures below come from the runs named in the last column; `runs/` has the records.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, `bench_line_rate_pct` | 100 | 100 | `make test` bench, fd57e14 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` on a clean clone, 9933c5c |
-| Coverage of the RTL by the testbench | 90% of lines and branches | 98.47% of lines (1,411 of 1,433), 97.42% of branches (604 of 620) | `signoff --only coverage`, 9565362 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants`, 33b1053 |
+| Coverage of the RTL by the testbench | 90% of lines and branches | 98.46% of lines (1,411 of 1,433), 97.42% of branches (604 of 620) | `signoff --only coverage`, 33b1053 |
 | Placed setup WNS at SS, core_clk | at least -50 ps | +59.2 ps | trial placement, b777bef |
 | Placed setup WNS at SS, rx_clk0, rx_clk1, tx_clk | at least -80 ps | +787.7, +792.0, +634.3 ps | trial placement, b777bef |
 | Placed setup WNS at SS, hclk | at least -125 ps | +389.8 ps | trial placement, b777bef |
 | map_rxN_ready to the output stage | met | +415.4 ps | trial placement, b777bef |
-| Setup and hold at SS, TT, FF, both modes, extracted | no violation | not run (after the third trees and repair, placement parasitics, flow corners SS and FF: setup +94.7 ps, hold +9.4 ps) | third clock trees, b8524ef |
-| Insertion delay per domain, SS, func | at most 350 ps (100 to the mux, 250 below) | 291.3 to 398.6 ps (below the mux 229.2 to 305.9 ps; rx_clk1 to its mux 113.7 ps) | third clock trees, b8524ef |
-| Skew per domain, SS | at most 80 ps | 55.2 to 94.3 ps | third clock trees, b8524ef |
-| scan_clk legs, SS | within 100 ps, matched within 20 ps | 123.8 to 124.4 ps, matched within 0.6 ps | third clock trees, b8524ef |
-| Hold buffers | under 10% of cell area | 3.55% (6,450 buffers, table by cause in the run record) | `scripts/hold_buffers.tcl` on the tree database, b8524ef |
-| SLVT share | at most 25% of cells | 22.1% (15,588 of 70,450) | `scripts/check_vt_share.tcl` on the tree database, b8524ef |
+| Setup and hold at SS, TT, FF, both modes, extracted | no violation | not run (after the trees and repair, placement parasitics, flow corners SS and FF: setup +22.0 ps, hold +8.5 ps) | tree stage, a93fc08 |
+| Insertion delay per domain, SS, func | at most 350 ps (100 to the mux, 250 below) | 291.3 to 408.9 ps (below the mux 229.2 to 305.9 ps; rx_clk1 to its mux 113.7 ps) | `scripts/clock_tree_report.tcl` on the tree database, a93fc08 |
+| Skew per domain, SS | at most 80 ps | 57.5 to 94.3 ps | `scripts/clock_tree_report.tcl` on the tree database, a93fc08 |
+| scan_clk legs, SS | within 100 ps, matched within 20 ps | 123.8 to 124.4 ps, matched within 0.6 ps | `scripts/clock_tree_report.tcl` on the tree database, a93fc08 |
+| Hold buffers | under 10% of cell area | 3.49% (6,341 buffers, table by cause in the run record) | `scripts/hold_buffers.tcl` on the tree database, a93fc08 |
+| SLVT share | at most 25% of cells | 22.18% (of 70,408) | `scripts/check_vt_share.tcl` on the tree database, a93fc08 |
 | Starting utilization | 53% | 53.2% at the floorplan, 54.2% placed | trial placement, b777bef |
 | Outline at 53% | near square | 178.578 x 178.740 um (cells 11,555.0 um2 counted as scan flops, SRAMs 4,494.3 um2) | floorplan of the RTL at fd57e14 |
 | Static IR drop per rail, 1.2 mW per SRAM | 2% | 1.89% VDD, 1.78% VSS (floorplan estimate at 0.63 V) | trial placement, b777bef |
 | Signal routing layers | M1 to M7 | M2 to M7; the first trees routed with 0 router violations, 0 antenna, no M8/M9 signal wire | first detailed route, 455d22b |
 | Placed cells | about 50,000 | 60,533 (57,778 synthesized) | trial placement, b777bef |
-| Control outputs known after reset, four-state | none unknown | none unknown in 399 samples of 9 outputs | `scripts/four_state_sim.sh` on the synthesized netlist, b777bef |
-| Scan shift through every chain | every bit | 40 chains, 22,723 flops, 0 of 10,797 bits wrong | `scripts/scan_shift_sim.sh` on the placed netlist, b777bef |
+| Control outputs known after reset, four-state | none unknown | none unknown in 399 samples of 9 outputs | `scripts/four_state_sim.sh` on the tree netlist, a93fc08 |
+| Scan shift through every chain | every bit | 40 chains, 22,723 flops, 0 of 10,797 bits wrong | `scripts/scan_shift_sim.sh` on the tree netlist, a93fc08 |
 
 
 The landing script `.ci/run` passed on a clean clone of commit f956035 with an empty HOME, in 42 minutes.
@@ -120,6 +122,7 @@ Icarus Verilog 13, KLayout (pictures) and Python 3.11.
 | `make timing` | Placed timing at the slow corner by clock, worst paths, the mapper ready path and a congestion estimate. |
 | `make picture` | Renders the placed database to `doc/images/placed.png`. |
 | `make cts`, `make route`, `make finish` | Clock trees with repair, routing, and GDS. |
+| `make signoff` | From a clean checkout: the flow to GDS, the full `signoff run` in both modes at every corner, and `scripts/own_checks.sh`, which runs the project's own checks on the final database. It fails if either fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `.ci/run` | What CI runs on every landing. |
 
 `build/` is ignored by git and may be a link to a scratch disk.
