@@ -26,6 +26,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(FLOW_SDC) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=8
 
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
+
 # STAGE INPUTS
 # Each stage reruns when the content of its inputs or of an earlier stage's
 # inputs changes. File dates play no part.
@@ -47,8 +49,10 @@ PLACE_HASH := $(FLOORPLAN_HASH) $(call hash,$(PLACE_INPUTS))
 CTS_HASH := $(PLACE_HASH) $(call hash,$(CTS_INPUTS))
 ROUTE_HASH := $(CTS_HASH) $(call hash,$(ROUTE_INPUTS))
 FINISH_HASH := $(ROUTE_HASH) $(call hash,$(FINISH_INPUTS))
+ECO_INPUTS := flow/eco_hold.tcl
+ECO_HASH := $(FINISH_HASH) $(call hash,$(ECO_INPUTS))
 
-.PHONY: all synth floorplan place cts route finish check timing test early clean FORCE
+.PHONY: all synth floorplan place cts route finish eco check timing test early clean FORCE
 all: place
 
 synth: $(STAMPS)/synth.done
@@ -86,6 +90,24 @@ $(STAMPS)/route.done: $(STAMPS)/route.want $(STAMPS)/cts.done
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.want $(STAMPS)/route.done
 	$(ORFS) do-finish do-gds
+	cp $< $@
+
+# HOLD ECO
+# The routed database gets its last hold repair in shift mode at the fast corner and is written,
+# with its own final report and GDS, as the variant eco.
+ECO_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/eco
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.want $(STAMPS)/finish.done
+	rm -rf $(ECO_RESULTS) $(BUILD)/logs/asap7/ondangwa_wis/eco $(BUILD)/reports/asap7/ondangwa_wis/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb \
+	  $(RESULTS)/scan_chains.txt $(RESULTS)/scan_chains_cts.txt $(ECO_RESULTS)/
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	: > $(ECO_RESULTS)/eco_none.sdc
+	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SDC_FILE=$(CURDIR)/constraints/ondangwa_wis_shift.sdc ECO_HOLD_MARGIN=5 ECO_HOLD_TARGET=15
+	$(ORFS_ECO) do-6_report do-gds
 	cp $< $@
 
 # CHECKS AND REPORTS
