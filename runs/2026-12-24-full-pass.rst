@@ -111,3 +111,168 @@ stood at 8 after the sixth and seventh passes (about 2 h 20 min). All eight lie 
 register file, at x 152 to 158 um and y 163 to 167 um near the north-east corner, and are shorts and
 spacing between signal wires and the M3 supply. The eighth pass, over larger tiles, ran at about
 45 minutes.
+The ninth pass (stubborn tiles) ended with no violation, 2 h 58 min after detailed routing started. Fill,
+the final report and the GDS followed.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/ondangwa_wis.toml --record -j 9`` on the GDS and database of commit a93fc08 (run at
+commit 3032d76, whose changes since a93fc08 touch no flow input) ended with SIGNOFF FAIL: 27 checks
+passed, one failed (slack), and frozen, antenna, rebuilt, levels, faults and record had nothing to
+judge. The record check wrote ``runs/signoff.csv``, its first record. The failing item is now listed in
+``signoff/pending``.
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 286 s
+         fail hold/shift/FF: -0.008875 ns (at least 0), scan_in[22] to
+              u_rx_term1/u_pointer/candidate[2]$_SDFFE_PP0P_/SI; 1 of 46743 endpoints miss
+   PASS  clocks       22 of 22 items passed    (clock-pin slew at TT 45.9 ps, limit 60)
+   PASS  electrical   13 of 13 items passed    (port_buffers: 0 ports meet logic with no buffer)
+   PASS  ir           drop/VSS 1.4479 %, drop/VDD 1.8217 % (at most 2)
+   PASS  power        total 118.3 mW on the run test=workload, mode func, corner TT
+   PASS  equiv, rtl   22723 registers and 203 outputs proved equal
+   PASS  gatesim      18 of 18 items passed (synthesized and final netlist, 9 tests, 4 starts each)
+   PASS  drc          0 violations in 65 of 324 windows; routing 0 opens, 0 shorts
+   SIGNOFF FAIL ondangwa_wis (not signed off): 27 passed; failed: slack
+
+.. list-table:: Worst slack by mode and corner (ps), sign-off timing
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - +48.3
+     - +23.2
+   * - func
+     - TT
+     - +255.6
+     - +13.7
+   * - func
+     - FF
+     - +367.6
+     - +2.6
+   * - shift
+     - SS
+     - +6,849.9
+     - +8.6
+   * - shift
+     - TT
+     - +6,933.5
+     - +0.0
+   * - shift
+     - FF
+     - +6,983.9
+     - -8.9
+
+The worst setup path in func starts at the core reset synchronizer (u_core_reset_sync/stage[1]) and ends
+at u_tx_fifo1/write_position[9]. The failing hold path runs from scan_in[22] through its port buffer
+straight to the head of a chain deep in the receive terminator of port 1, whose leaf clock arrives 35 ps
+after the mean that the port budget counts from:
+
+.. code-block:: text
+
+   0.1830 v input external delay
+   0.1840 v scan_in[22] (in)
+   0.2021 v scan_in_22_buffer3150/Y (BUFx2_ASAP7_75t_R)
+   0.2199 v u_rx_term1/u_pointer/candidate[2]$_SDFFE_PP0P_/SI (SDFHx1_ASAP7_75t_L)
+   0.2182 ^ u_rx_term1/u_pointer/candidate[2]$_SDFFE_PP0P_/CLK
+   0.2288   data required time (uncertainty 8.0 ps, hold 2.6 ps)
+  -0.0089   slack (VIOLATED)
+
+The flow's own repair times both modes in one session against its estimate of the routing and saw this
+path met. A hold ECO stage (``make eco``, ``flow/eco_hold.tcl``) times shift mode alone at FF on
+extracted parasitics and puts BUFx2 cells in front of each endpoint under 5 ps. Its extraction reads this
+path at -5.4 ps, 3.5 ps better than sign-off's, so it aims at 15 ps.
+
+Own checks on the final database
+--------------------------------
+
+``scripts/own_checks.sh`` on the same database, parasitics extracted from the routing:
+
+.. list-table:: Clock trees at SS (ps)
+   :header-rows: 1
+
+   * - Domain
+     - Port to mux, func
+     - Below the mux, min and max
+     - Insertion, func
+     - Insertion, shift
+     - Skew
+   * - core_clk
+     - 55.3
+     - 197.5, 258.8
+     - 314.1
+     - 371.6
+     - 61.3
+   * - rx_clk0
+     - 64.3
+     - 170.0, 226.2
+     - 290.5
+     - 338.5
+     - 56.2
+   * - rx_clk1
+     - 74.3
+     - 182.3, 225.8
+     - 300.1
+     - 338.4
+     - 43.5
+   * - tx_clk
+     - 63.8
+     - 210.3, 253.4
+     - 317.2
+     - 366.4
+     - 43.2
+   * - hclk
+     - 53.9
+     - 160.2, 196.9
+     - 250.9
+     - 309.9
+     - 36.8
+
+Extracted from the routing, every domain meets 350 ps of insertion and 80 ps of skew in func at SS, and
+skew stays between 31.8 and 61.3 ps at every corner and mode. The placement estimate of the same tree read
+insertion up to 408.9 ps, because the platform's clock wire resistance (51 ohm/um) is far above that of
+the M4 to M7 wires that the tree is routed on. Still over budget at SS: core_clk (258.8 ps) and tx_clk
+(253.4 ps) below the mux against 250, the scan_clk leg to the muxes (112.3 to 113.0 ps) against 100, and
+so the shift insertion of core_clk (371.6 ps) and tx_clk (366.4 ps) against 350. The scan_clk legs are
+matched within 0.7 ps.
+
+.. list-table:: Hold buffers by cause (6_final.odb, standard-cell area 13,288.1 um2)
+   :header-rows: 1
+
+   * - Cause
+     - Buffers
+     - Area (um2)
+     - Share of cell area (%)
+   * - Domain crossing
+     - 465
+     - 33.90
+     - 0.26
+   * - Macro pin
+     - 1,409
+     - 102.72
+     - 0.77
+   * - Scan stitch
+     - 2,112
+     - 153.96
+     - 1.16
+   * - Other
+     - 3,075
+     - 224.17
+     - 1.69
+   * - Total
+     - 7,061
+     - 514.75
+     - 3.87
+
+SLVT is 21.95% of 71,137 cells. Utilization of the final database is 58.66% (cells 13,288.1 um2, SRAMs
+4,494.3 um2, over the core less the keep-out); the floorplan of the same commit reads 53.13%. The scan
+shift simulation of the final netlist shifts all 40 chains (22,723 flops) with 0 of 10,797 bits wrong,
+and the four-state simulation of the synthesized and the final netlist leaves no control output
+unknown. The floorplan database is not kept by the routed build, so the floorplan utilization was taken
+from a rebuild of that stage alone.

@@ -99,9 +99,30 @@ Records of the runs that decided something are beside this table.
      - not run
      - 17,727 (70,450 cells)
      - cts-round3
+   * - trees with the reorder mended
+     - a93fc08
+     - clock tree, hold repair, placement parasitics
+     - +22.0
+     - 0
+     - +8.5
+     - n/a
+     - n/a
+     - 17,729 (70,408 cells)
+     - full-pass
+   * - first full pass
+     - a93fc08
+     - routed, sign-off timing at SS, TT and FF, both modes
+     - +48.3
+     - 0
+     - -8.9 (shift, FF, 1 endpoint)
+     - 0 (global route)
+     - 0
+     - 17,782 (71,137 cells)
+     - full-pass
 
-The landing script ``.ci/run`` was run on a clean clone of commit f956035 with an empty HOME and a new
-build folder. It passed in 42 minutes: the model tests, both unit benches, lock, design and bench (17 of
+The landing script ``.ci/run`` was last run on a clean clone of commit 33b1053 with an empty HOME and a
+new build folder, and passed in 28 minutes. An earlier run, on a clean clone of commit f956035, passed in
+42 minutes: the model tests, both unit benches, lock, design and bench (17 of
 17 items), mutants (beside the flow, 878 s), the flow to detailed placement, every placed-design and
 floorplan check, and the early sign-off (placement, exceptions, sdc and constrained).
 

@@ -8,20 +8,21 @@ rebuilds the SONET frame. An AHB-Lite register file holds configuration, alarms 
 block is built in ASAP7 as one flat design, `ondangwa_wis`, with 16 two-clock SRAMs, five asynchronous
 clocks and a scan shift mode.
 
-<img src="doc/images/placed.png" alt="Placed layout" width="360">
+<img src="doc/images/routed.png" alt="Routed layout" width="360"> <img src="doc/images/placed.png" alt="Placed layout" width="360">
 
-*Placed layout of the trial placement (commit b777bef, `make picture`): cell density from black (empty) through green to pale yellow (full), in 1.08 um bins; SRAMs in blue; the southwest keep-out hatched in red; M7 straps dotted.*
+*Left: routed layout of the first full pass (commit a93fc08, `scripts/routed_picture.py` on the GDS), M2 blue, M3 green, M4 red, M5 yellow; the SRAMs are the dark blocks and the southwest keep-out is empty. Right: cell density of the trial placement (commit b777bef, `make picture`), from black (empty) through green to pale yellow (full), in 1.08 um bins; SRAMs in blue; the keep-out hatched in red; M7 straps dotted.*
 
 ## Status
 
-The design is not signed off. It has been placed on its own floorplan at the required clocks, and its
-clock trees have been built with hold repaired at placement (commit a93fc08). That commit also mends a
-fault of the scan reorder, found by the four-state simulation of the tree netlist, which had given six
-functional nets the wrong driver. Routing of that database was running when these figures were taken.
-The trees still miss their insertion and skew budgets, and the GDS and the full sign-off run in both
-modes are the next work.
+The design is not signed off. It has been taken through a first full pass to GDS (flow inputs of commit
+a93fc08, RTL of fd57e14), and the full `signoff run` in both modes at SS, TT and FF passed 27 checks and
+failed one item: hold in shift mode at FF misses by 8.9 ps on one scan input path (1 of 46,743
+endpoints). That item is in `signoff/pending`, with the clock-tree budgets that our own checks still
+find over. A hold ECO stage on the routed database (`make eco`) is written to close the miss and has
+not yet completed a run.
 
-Figures below come from the runs named in the last column; `runs/` has the records.
+Figures below come from the runs named in the last column; `runs/` has the records, and
+`runs/signoff.csv` holds the main figures of the full sign-off run, written by `signoff run --record`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -32,22 +33,24 @@ Figures below come from the runs named in the last column; `runs/` has the recor
 | Placed setup WNS at SS, rx_clk0, rx_clk1, tx_clk | at least -80 ps | +787.7, +792.0, +634.3 ps | trial placement, b777bef |
 | Placed setup WNS at SS, hclk | at least -125 ps | +389.8 ps | trial placement, b777bef |
 | map_rxN_ready to the output stage | met | +415.4 ps | trial placement, b777bef |
-| Setup and hold at SS, TT, FF, both modes, extracted | no violation | not run (after the trees and repair, placement parasitics, flow corners SS and FF: setup +22.0 ps, hold +8.5 ps) | tree stage, a93fc08 |
-| Insertion delay per domain, SS, func | at most 350 ps (100 to the mux, 250 below) | 291.3 to 408.9 ps (below the mux 229.2 to 305.9 ps; rx_clk1 to its mux 113.7 ps) | `scripts/clock_tree_report.tcl` on the tree database, a93fc08 |
-| Skew per domain, SS | at most 80 ps | 57.5 to 94.3 ps | `scripts/clock_tree_report.tcl` on the tree database, a93fc08 |
-| scan_clk legs, SS | within 100 ps, matched within 20 ps | 123.8 to 124.4 ps, matched within 0.6 ps | `scripts/clock_tree_report.tcl` on the tree database, a93fc08 |
-| Hold buffers | under 10% of cell area | 3.49% (6,341 buffers, table by cause in the run record) | `scripts/hold_buffers.tcl` on the tree database, a93fc08 |
-| SLVT share | at most 25% of cells | 22.18% (of 70,408) | `scripts/check_vt_share.tcl` on the tree database, a93fc08 |
-| Starting utilization | 53% | 53.2% at the floorplan, 54.2% placed | trial placement, b777bef |
+| Setup and hold at SS, TT, FF, both modes, extracted | no violation | setup +48.3 ps (func, SS); hold +2.6 ps in func, -8.9 ps in shift at FF (1 endpoint) | full `signoff run`, a93fc08 |
+| Insertion delay per domain, SS | at most 350 ps (100 to the mux, 250 below) | func 250.9 to 317.2 ps; shift 309.9 to 371.6 ps; below the mux 196.9 to 258.8 ps (core_clk 258.8, tx_clk 253.4) | `scripts/own_checks.sh`, routed database, a93fc08 |
+| Skew per domain, every corner | at most 80 ps | 31.8 to 61.3 ps | `scripts/own_checks.sh`, routed database, a93fc08 |
+| scan_clk legs, SS | within 100 ps, matched within 20 ps | 112.3 to 113.0 ps, matched within 0.7 ps | `scripts/own_checks.sh`, routed database, a93fc08 |
+| Hold buffers | under 10% of cell area | 3.87% (7,061 buffers; by cause 0.26% crossing, 0.77% macro pin, 1.16% scan stitch, 1.69% other) | `scripts/hold_buffers.tcl`, routed database, a93fc08 |
+| SLVT share | at most 25% of cells | 21.95% (of 71,137) | `scripts/check_vt_share.tcl`, routed database, a93fc08 |
+| Starting utilization | 53% | 53.13% at the floorplan, 58.66% routed | `scripts/check_utilization.tcl`, a93fc08 |
 | Outline at 53% | near square | 178.578 x 178.740 um (cells 11,555.0 um2 counted as scan flops, SRAMs 4,494.3 um2) | floorplan of the RTL at fd57e14 |
-| Static IR drop per rail, 1.2 mW per SRAM | 2% | 1.89% VDD, 1.78% VSS (floorplan estimate at 0.63 V) | trial placement, b777bef |
-| Signal routing layers | M1 to M7 | M2 to M7; the first trees routed with 0 router violations, 0 antenna, no M8/M9 signal wire | first detailed route, 455d22b |
-| Placed cells | about 50,000 | 60,533 (57,778 synthesized) | trial placement, b777bef |
-| Control outputs known after reset, four-state | none unknown | none unknown in 399 samples of 9 outputs | `scripts/four_state_sim.sh` on the tree netlist, a93fc08 |
-| Scan shift through every chain | every bit | 40 chains, 22,723 flops, 0 of 10,797 bits wrong | `scripts/scan_shift_sim.sh` on the tree netlist, a93fc08 |
+| Static IR drop per rail, 1.2 mW per SRAM | 2% | VDD 1.82%, VSS 1.45% at TT, fed from the bump points | full `signoff run`, a93fc08 |
+| Signal routing layers | M1 to M7 | M2 to M7, 0 router violations, 0 opens or shorts, DRC clean, no signal wire on M8 or M9 | full `signoff run`, a93fc08 |
+| Power, workload at TT | reported | 118.3 mW (SRAMs 91.1 mW with 1.2 mW each on top of Liberty) | full `signoff run`, a93fc08 |
+| Equivalence, gate-level simulation | pass | final netlist equal to the synthesized one and to the RTL; every test passes on both netlists from 4 starts | full `signoff run`, a93fc08 |
+| Placed cells | about 50,000 | 71,137 routed (57,796 synthesized) | full `signoff run`, a93fc08 |
+| Control outputs known after reset, four-state | none unknown | none unknown in 399 samples of 9 outputs, synthesized and final netlist | `scripts/own_checks.sh`, a93fc08 |
+| Scan shift through every chain | every bit | 40 chains, 22,723 flops, 0 of 10,797 bits wrong | `scripts/scan_shift_sim.sh` on the final netlist, a93fc08 |
 
 
-The landing script `.ci/run` passed on a clean clone of commit f956035 with an empty HOME, in 42 minutes.
+The landing script `.ci/run` passed on a clean clone of commit 33b1053 with an empty HOME, in 28 minutes.
 
 ### Closed
 
@@ -62,6 +65,11 @@ The landing script `.ci/run` passed on a clean clone of commit f956035 with an e
   exceptions in both modes.
 - Flow to detailed placement with our own synthesis, floorplan, power-grid and scan scripts; placed timing
   met at SS for every clock; no global-route overflow; floorplan and scan checks pass.
+- First full pass to GDS and a full `signoff run` in both modes at every corner (`runs/signoff.csv` is
+  its record): 27 checks pass, among them clocks, electrical, ir, power, drc, lvs, routing, equiv, rtl,
+  gatesim, crossings and structure.
+- `make signoff` and `scripts/own_checks.sh`: the flow from a clean checkout to GDS, the sign-off run and
+  the project's own checks on the final database.
 - Clock-tree stage with our own hooks: SRAM clock pins on their domain's register leaves, mux output
   drivers, SLVT tree buffers, scan chains reordered by leaf after the tree, delay chains in front of the
   XSBI capture flops (timed at the pins), setup and hold repaired at placement with 3.55% of the cell
@@ -70,8 +78,8 @@ The landing script `.ci/run` passed on a clean clone of commit f956035 with an e
 ### RTL freeze
 
 The RTL is proposed for freeze at commit fd57e14, the last change to `rtl/`. The runs since then (placement,
-trees and repair) have called for no RTL change: setup has 94.7 ps to spare at placement after the trees.
-At that commit, synthesis gives
+trees, routing and the full sign-off run) have called for no RTL change: the final netlist is proved equal
+to the RTL, and setup has 48.3 ps to spare at SS after routing. At that commit, synthesis gives
 11,555.0 um2 of standard cells (plain flops counted as their scan twins) and 4,494.3 um2 of SRAMs, and 53%
 utilization with the 30 x 30 um keep-out gives a core of 176.418 x 176.580 um and a die of
 178.578 x 178.740 um, which is fixed from here on. After the freeze, an RTL change needs a reason from a
@@ -79,32 +87,27 @@ report, a review or a failing test.
 
 ### Open
 
-- Clock trees miss the budgets: insertion up to 398.6 ps in func and 429.7 ps in shift at SS, rx_clk0
-  skew 94.3 ps, the rx_clk1 port-to-mux leg 113.7 ps and the scan_clk legs about 124 ps. The tree
-  builder's delay buffers at each register tree's root, which balance it against the clock-gate tree,
-  are the main known cause.
-- Routing of the third tree database was started and had not finished; GDS and the full `signoff` run
-  in both modes have not been done, so nothing here is signed off, and there is no sign-off pending list
-  yet.
-- On the first routed database (not a candidate), `signoff --only clocks` found 7 clock pins over the
-  60 ps slew limit at TT (worst 75.3 ps, on leaves that also carry an SRAM clock pin), and
-  `--only electrical` found 10 of the 40 scan inputs driving a scan flop with no port buffer, because
-  the ports are buffered before the chains are stitched. Both are expected to persist in the current
-  flow. The same run passed structure, crossings, placement, grid, macros, routing, power, ir (VDD
-  1.48%, VSS 1.08% at TT), lvs, drc, sdc, constrained and exceptions; equiv and rtl failed there only
-  because that database predates the last two RTL commits, and both passed on the second tree database.
-- The placed count (60,533, and 70,450 with the trees and hold buffers) is above the planned 50,000 with
-  the staging depth at its minimum of 4; no function was cut, and the planned size is corrected to the
-  measured one.
-- The floorplan IR estimate leaves little margin under 2%; the sign-off ir check has not run on a
-  candidate database.
-- Gate-level simulation of the final netlist, equivalence and crossings have not been run on a candidate
-  database. Structure and crossings passed on the first routed database, which is not a candidate.
+- Hold in shift mode at FF: -8.9 ps from scan_in[22] to the head of its chain, 1 of 46,743 endpoints
+  (`signoff/pending`). The flow repairs hold with both modes in one session and saw the path met. The hold
+  ECO stage (`make eco`) times shift alone at FF and buffers each endpoint under 5 ps; it is not yet part
+  of `make signoff`, since it has not completed a run.
+- Clock-tree budgets at SS, extracted from the routing (`signoff/pending`, own rows): core_clk 258.8 ps and
+  tx_clk 253.4 ps below the mux against 250, the scan_clk leg to the muxes 112.3 to 113.0 ps against 100,
+  and so 371.6 and 366.4 ps of insertion in shift against 350. In func every domain meets 350 ps of
+  insertion and 80 ps of skew. Three tree builds (LVT against SLVT buffers, the gate and register tree
+  split, stronger SLVT clock gates with and without a trunk repeater) have not met the below-mux budget
+  in the large domains; the tree builder's delay buffers that balance the register tree against the
+  clock-gate branches remain the cause.
+- The placed count (71,137 routed) is above the planned 50,000 with the staging depth at its minimum of 4;
+  no function was cut, and the planned size is corrected to the measured one.
+- Three of 30 mutants and four of 20 in control logic survive the testbench (bars met); the survivors are
+  listed by the mutants check.
 - The tree stage's CTS_ARGS are set in its hook (`flow/cts.tcl`), which overrides the older value still
   in `flow/config.mk`; the line in `config.mk` goes at the next change that reruns synthesis.
 - The plan's floorplan proportions moved: the SRAM blocks sit near the centre and the SONET logic takes
   about 40% of the width, because the engines and register file need a 46 um east strip.
-
+- Detailed routing took 2 h 58 min, nearly an hour of it on eight violations in one spot of the register
+  file near the north-east corner.
 
 ## Building and testing
 
@@ -122,6 +125,7 @@ Icarus Verilog 13, KLayout (pictures) and Python 3.11.
 | `make timing` | Placed timing at the slow corner by clock, worst paths, the mapper ready path and a congestion estimate. |
 | `make picture` | Renders the placed database to `doc/images/placed.png`. |
 | `make cts`, `make route`, `make finish` | Clock trees with repair, routing, and GDS. |
+| `make eco` | The hold ECO on the routed database (`flow/eco_hold.tcl`), written with its own final report and GDS as the variant `eco`. |
 | `make signoff` | From a clean checkout: the flow to GDS, the full `signoff run` in both modes at every corner, and `scripts/own_checks.sh`, which runs the project's own checks on the final database. It fails if either fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `.ci/run` | What CI runs on every landing. |
 
