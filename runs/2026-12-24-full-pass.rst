@@ -121,7 +121,8 @@ Full sign-off run
 commit 3032d76, whose changes since a93fc08 touch no flow input) ended with SIGNOFF FAIL: 27 checks
 passed, one failed (slack), and frozen, antenna, rebuilt, levels, faults and record had nothing to
 judge. The record check wrote ``runs/signoff.csv``, its first record. The failing item is now listed in
-``signoff/pending``.
+``signoff/pending``, and ``signoff run --only slack,record`` at commit 6578123 reads it as open (OPEN
+slack, record within 2% of the file).
 
 .. code-block:: text
 

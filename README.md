@@ -18,7 +18,7 @@ The design is not signed off. It has been taken through a first full pass to GDS
 a93fc08, RTL of fd57e14), and the full `signoff run` in both modes at SS, TT and FF passed 27 checks and
 failed one item: hold in shift mode at FF misses by 8.9 ps on one scan input path (1 of 46,743
 endpoints). That item is in `signoff/pending`, with the clock-tree budgets that our own checks still
-find over. A hold ECO stage on the routed database (`make eco`) is written to close the miss and has
+find over; with the list in place the slack check reads OPEN (`signoff --only slack,record` at 6578123). A hold ECO stage on the routed database (`make eco`) is written to close the miss and has
 not yet completed a run.
 
 Figures below come from the runs named in the last column; `runs/` has the records, and
