@@ -170,7 +170,54 @@ slack, record within 2% of the file).
      - +6,983.9
      - -8.9
 
-The worst setup path in func starts at the core reset synchronizer (u_core_reset_sync/stage[1]) and ends
+.. list-table:: Worst path of each clock and mode (ps), first path of each group in the sign-off timing reports
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Setup at SS
+     - Hold at FF
+     - Worst hold endpoint at FF
+   * - func
+     - core_clk
+     - +48.3
+     - +4.9
+     - u_tx_fifo0 SRAM bank 0 write enable
+   * - func
+     - rx_clk0
+     - +517.9
+     - +5.7
+     - u_rx_term0/u_b2_check/ring[0][155]
+   * - func
+     - rx_clk1
+     - +337.4
+     - +2.6
+     - u_rx_term1/u_b2_check/ring[0][96]
+   * - func
+     - tx_clk
+     - +371.5
+     - +4.1
+     - u_tx_build0/u_b2_ring/ring[1303]
+   * - func
+     - hclk
+     - +283.0
+     - +7.7
+     - u_xfer_b2_errors0/dst_delta[9]
+   * - func
+     - set_max_delay paths
+     - +705.0
+     - n/a
+     - n/a
+   * - shift
+     - scan_clk
+     - +6,849.9
+     - -8.9
+     - u_rx_term1/u_pointer/candidate[2] SI, from scan_in[22]
+
+The worst setup paths by clock at SS are the core reset synchronizer to u_tx_fifo1/write_position[9]
+(core_clk), XSBI receive data into the framers' line word (rx_clk0, rx_clk1, timed at the pins), the
+transmit data register to xsbi_tx1_data[0] (tx_clk) and ahb_haddr[8] into the counter bank of the
+register file (hclk). The worst setup path in func starts at the core reset synchronizer (u_core_reset_sync/stage[1]) and ends
 at u_tx_fifo1/write_position[9]. The failing hold path runs from scan_in[22] through its port buffer
 straight to the head of a chain deep in the receive terminator of port 1, whose leaf clock arrives 35 ps
 after the mean that the port budget counts from:
