@@ -324,3 +324,16 @@ shift simulation of the final netlist shifts all 40 chains (22,723 flops) with 0
 and the four-state simulation of the synthesized and the final netlist leaves no control output
 unknown. The floorplan database is not kept by the routed build, so the floorplan utilization was taken
 from a rebuild of that stage alone.
+
+Hold ECO, first run
+-------------------
+
+``make eco`` (commit ed460af) read the final database, timed shift mode alone at FF on its own extraction
+and found eight endpoints under 5 ps: the failing SI pin at -5.4 ps, six flops of the B2 ring buffers at
+2.6 to 4.5 ps on their D pins, and one SRAM write enable at 4.9 ps. It placed 15 BUFx2 cells (legalized
+with every other cell locked, at most 1.0 um of movement). The first run was killed for memory while the
+sign-off run was still going. In the second, the detailed router read guides for all 71,120 nets after
+the incremental global route and reported 772,852 violations halfway through its first pass, so it was
+stopped: the existing wiring was being routed again. The ECO stage therefore has not produced a
+database, and the hold item stays open. Routing only the changed nets (for example by giving the router
+guides for those nets alone) is the next thing to try.

@@ -18,8 +18,8 @@ The design is not signed off. It has been taken through a first full pass to GDS
 a93fc08, RTL of fd57e14), and the full `signoff run` in both modes at SS, TT and FF passed 27 checks and
 failed one item: hold in shift mode at FF misses by 8.9 ps on one scan input path (1 of 46,743
 endpoints). That item is in `signoff/pending`, with the clock-tree budgets that our own checks still
-find over; with the list in place the slack check reads OPEN (`signoff --only slack,record` at 6578123). A hold ECO stage on the routed database (`make eco`) is written to close the miss and has
-not yet completed a run.
+find over; with the list in place the slack check reads OPEN (`signoff --only slack,record` at 6578123). A hold ECO stage on the routed database (`make eco`) is written to close the miss, but its
+router rerouted every net and was stopped, so it has not produced a database.
 
 Figures below come from the runs named in the last column; `runs/` has the records, and
 `runs/signoff.csv` holds the main figures of the full sign-off run, written by `signoff run --record`.
@@ -89,8 +89,9 @@ report, a review or a failing test.
 
 - Hold in shift mode at FF: -8.9 ps from scan_in[22] to the head of its chain, 1 of 46,743 endpoints
   (`signoff/pending`). The flow repairs hold with both modes in one session and saw the path met. The hold
-  ECO stage (`make eco`) times shift alone at FF and buffers each endpoint under 5 ps; it is not yet part
-  of `make signoff`, since it has not completed a run.
+  ECO stage (`make eco`) times shift alone at FF and buffers each endpoint under 5 ps, but after its
+  incremental global route the detailed router took up all 71,120 nets (772,852 violations in its first
+  pass) and was stopped. It is not part of `make signoff`; routing only the changed nets is next.
 - Clock-tree budgets at SS, extracted from the routing (`signoff/pending`, own rows): core_clk 258.8 ps and
   tx_clk 253.4 ps below the mux against 250, the scan_clk leg to the muxes 112.3 to 113.0 ps against 100,
   and so 371.6 and 366.4 ps of insertion in shift against 350. In func every domain meets 350 ps of
@@ -125,7 +126,7 @@ Icarus Verilog 13, KLayout (pictures) and Python 3.11.
 | `make timing` | Placed timing at the slow corner by clock, worst paths, the mapper ready path and a congestion estimate. |
 | `make picture` | Renders the placed database to `doc/images/placed.png`. |
 | `make cts`, `make route`, `make finish` | Clock trees with repair, routing, and GDS. |
-| `make eco` | The hold ECO on the routed database (`flow/eco_hold.tcl`), written with its own final report and GDS as the variant `eco`. |
+| `make eco` | The hold ECO on the routed database (`flow/eco_hold.tcl`), meant to be written with its own final report and GDS as the variant `eco`; its routing step does not work yet (see Open). |
 | `make signoff` | From a clean checkout: the flow to GDS, the full `signoff run` in both modes at every corner, and `scripts/own_checks.sh`, which runs the project's own checks on the final database. It fails if either fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `.ci/run` | What CI runs on every landing. |
 
