@@ -337,3 +337,9 @@ the incremental global route and reported 772,852 violations halfway through its
 stopped: the existing wiring was being routed again. The ECO stage therefore has not produced a
 database, and the hold item stays open. Routing only the changed nets (for example by giving the router
 guides for those nets alone) is the next thing to try.
+
+To separate the two causes, the unchanged final database was given the same incremental global route and
+a one-pass detailed route, with the fill left in. The router again worked through every tile, and had
+found 511 violations by half of its first pass (stopped there, after 20 minutes). A routed database is
+therefore not left alone by the router, and taking the fill out, as the ECO does, is the likely source of
+most of the 772,852.

@@ -120,8 +120,8 @@ Records of the runs that decided something are beside this table.
      - 17,782 (71,137 cells)
      - full-pass
 
-The landing script ``.ci/run`` was last run on a clean clone of commit 33b1053 with an empty HOME and a
-new build folder, and passed in 28 minutes. An earlier run, on a clean clone of commit f956035, passed in
+The landing script ``.ci/run`` was last run on a clean clone of commit d971c68 with an empty HOME and a
+new build folder, and passed; a run on commit 33b1053 took 28 minutes. An earlier run, on a clean clone of commit f956035, passed in
 42 minutes: the model tests, both unit benches, lock, design and bench (17 of
 17 items), mutants (beside the flow, 878 s), the flow to detailed placement, every placed-design and
 floorplan check, and the early sign-off (placement, exceptions, sdc and constrained).

@@ -50,7 +50,7 @@ Figures below come from the runs named in the last column; `runs/` has the recor
 | Scan shift through every chain | every bit | 40 chains, 22,723 flops, 0 of 10,797 bits wrong | `scripts/scan_shift_sim.sh` on the final netlist, a93fc08 |
 
 
-The landing script `.ci/run` passed on a clean clone of commit 33b1053 with an empty HOME, in 28 minutes.
+The landing script `.ci/run` passed on a clean clone of commit d971c68 with an empty HOME.
 
 ### Closed
 
