@@ -47,18 +47,28 @@ SYNTH_HASH := $(call hash,$(SYNTH_INPUTS)) $(DONT_USE_CELLS)
 FLOORPLAN_HASH := $(SYNTH_HASH) $(call hash,$(FLOORPLAN_INPUTS))
 PLACE_HASH := $(FLOORPLAN_HASH) $(call hash,$(PLACE_INPUTS))
 CTS_HASH := $(PLACE_HASH) $(call hash,$(CTS_INPUTS))
-ROUTE_HASH := $(CTS_HASH) $(call hash,$(ROUTE_INPUTS))
+# Global route's hold repair works to ROUTE_HOLD_MARGIN ps on its parasitics estimate, and reads the port
+# budgets that count from a register PORT_HOLD_ALLOWANCE ps tighter (flow/route_pre.tcl). On the first full
+# pass the extraction took a mean of 0.6 ps of hold at FF from the estimate (5% of the endpoints under 30 ps
+# lost more than 2.8 ps, a dozen more than 9 ps), while 2,254 endpoints lay under 12 ps and 8,667 under 15
+# ps at global route: a wider margin would buffer thousands of endpoints for the few that the hold ECO
+# mends after extraction (runs/2026-12-25-route-hold.rst).
+ROUTE_HOLD_MARGIN ?= 10
+PORT_HOLD_ALLOWANCE ?= 10
+GRT_HASH := $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(ROUTE_HOLD_MARGIN) $(PORT_HOLD_ALLOWANCE)
+ROUTE_HASH := $(GRT_HASH)
 FINISH_HASH := $(ROUTE_HASH) $(call hash,$(FINISH_INPUTS))
 ECO_INPUTS := flow/eco_hold.tcl flow/eco_timing.tcl
 ECO_HASH = $(FINISH_HASH) $(call hash,$(ECO_INPUTS)) $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN)
 
-.PHONY: all synth floorplan place cts route finish eco check timing test early clean FORCE
+.PHONY: all synth floorplan place cts grt route finish eco check timing test early clean FORCE
 all: place
 
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 finish: $(STAMPS)/finish.done
 
@@ -84,8 +94,12 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.want $(STAMPS)/place.done
 	$(ORFS) do-cts
 	cp $< $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.want $(STAMPS)/cts.done
-	$(ORFS) do-route
+$(STAMPS)/grt.done: $(STAMPS)/grt.want $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) PORT_HOLD_ALLOWANCE=$(PORT_HOLD_ALLOWANCE)
+	cp $< $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.want $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.want $(STAMPS)/route.done
@@ -131,10 +145,17 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.want $(STAMPS)/finish.done
 	  $(RESULTS)/scan_chains.txt $(RESULTS)/scan_chains_cts.txt $(ECO_RESULTS)/
 	$(eco_libs)
 	$(call eco_timing,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(ECO_HOLD_MARGIN),hold_before)
-	$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_1_eco \
-	  ECO_BASE_ODB=$(RESULTS)/5_1_grt.odb ECO_LISTS="$$(ls $(ECO_RESULTS)/hold_before_*.tsv)" \
-	  ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
-	$(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	if cat $(ECO_RESULTS)/hold_before_*.tsv | grep -q .; then \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_1_eco \
+	    ECO_BASE_ODB=$(RESULTS)/5_1_grt.odb ECO_LISTS="$$(ls $(ECO_RESULTS)/hold_before_*.tsv)" \
+	    ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && \
+	  $(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
+	else \
+	  echo "eco: no register pin is short of $(ECO_HOLD_MARGIN) ps of hold in any mode and corner;" \
+	    "the routed block is taken as it is" | tee -a $(ECO_RESULTS)/eco_timing.log && \
+	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+	    $(ECO_RESULTS)/; \
+	fi
 	$(call eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,0,hold_after)
 	cp $< $@
 
