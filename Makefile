@@ -58,7 +58,7 @@ PORT_HOLD_ALLOWANCE ?= 10
 GRT_HASH := $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(ROUTE_HOLD_MARGIN) $(PORT_HOLD_ALLOWANCE)
 ROUTE_HASH := $(GRT_HASH)
 FINISH_HASH := $(ROUTE_HASH) $(call hash,$(FINISH_INPUTS))
-ECO_INPUTS := flow/eco_hold.tcl flow/eco_timing.tcl
+ECO_INPUTS := flow/eco_session.tcl flow/eco_timing.tcl flow/eco_pick.tcl flow/eco_setup.tcl flow/eco_apply.tcl
 ECO_HASH = $(FINISH_HASH) $(call hash,$(ECO_INPUTS)) $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN)
 
 .PHONY: all synth floorplan place cts grt route finish eco check timing test early clean FORCE
@@ -108,10 +108,13 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.want $(STAMPS)/route.done
 
 # HOLD ECO
 # The flow gets its last hold repair as the variant eco, the frozen stages staying as they are. Each mode
-# is timed alone at each corner, as sign-off times it, on the flow's extraction of the routed block; the
-# register pins short of the margin get delay buffers in the global-routed database of the same
-# placement, and the flow's own detailed route, fill, final report and GDS steps follow. The same timing
-# is then read on the result (hold_after_*.tsv, eco_timing.log).
+# is timed alone at each corner, as sign-off times it, on the flow's extraction of the routed block. On the
+# worst path of every register pin short of the margin, cells are swapped to their RVT twin (same size,
+# pins and wires, later clock-to-output, shorter hold time) until the pin reaches the target
+# (flow/eco_pick.tcl); swaps whose paths would fall under the setup margin at the slow corner are left out
+# (flow/eco_setup.tcl, flow/eco_apply.tcl). No cell moves and no wire changes, so the flow's final report
+# and GDS steps follow on the filled database. The same timing is then read on the result
+# (hold_after_*.tsv, eco_timing.log).
 ECO_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/eco
 ECO_LIBS := $(BUILD)/eco_libs
 ECO_MODES := func shift
@@ -122,34 +125,60 @@ ECO_SETUP_MARGIN ?= 30
 eco: $(STAMPS)/eco.done
 
 # Run-time copies of the register libraries without the 'when' condition of the clock gates' clock
-# arc, so that OpenSTA passes the clock through a gate whose SE is held at 1 (eco_timing.tcl).
+# arc, so that OpenSTA passes the clock through a gate whose SE is held at 1 (eco_session.tcl).
 eco_libs = mkdir -p $(ECO_LIBS) && for vt in R L SL; do for corner in $(ECO_CORNERS); do \
 	  lib=asap7sc7p5t_SEQ_$${vt}VT_$${corner}_nldm_220123.lib; \
 	  sed 's/when : "(ENA) + (!ENA \* SE)";//' $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib > $(ECO_LIBS)/$$lib; \
 	  ! grep -q 'when : "(ENA)' $(ECO_LIBS)/$$lib || exit 1; done; done
 
+ECO_SESSION = ECO_LIB_DIR=$(ECO_LIBS) ECO_PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
 # $(1) database, $(2) parasitics, $(3) margin in ps, $(4) list prefix: every mode at every corner, in parallel
 eco_timing = for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
 	  ECO_CORNER=$$corner ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(1) ECO_SPEF=$(2) \
-	  ECO_LIB_DIR=$(ECO_LIBS) ECO_MARGIN=$(3) ECO_OUT=$(ECO_RESULTS)/$(4)_$${mode}_$$corner.tsv \
-	  ECO_PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  ECO_MARGIN=$(3) ECO_OUT=$(ECO_RESULTS)/$(4)_$${mode}_$$corner.tsv $(ECO_SESSION) \
 	  openroad -exit -no_init -threads 2 flow/eco_timing.tcl > $(ECO_RESULTS)/$(4)_$${mode}_$$corner.log 2>&1 & \
 	  done; done; wait; \
 	  grep -h '^eco_timing:' $(ECO_RESULTS)/$(4)_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
 	  test $$(cat $(ECO_RESULTS)/$(4)_*.log | grep -c '^eco_timing:') -eq 6
 
+# The swaps, for each mode and corner with a pin short of the margin, in parallel
+eco_pick = for list in $(ECO_RESULTS)/hold_before_*.tsv; do \
+	  test -s $$list || continue; \
+	  case=$$(basename $$list .tsv | sed 's/^hold_before_//'); mode=$${case%_*}; corner=$${case\#\#*_}; \
+	  ECO_CORNER=$$corner ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(RESULTS)/6_final.odb \
+	  ECO_SPEF=$(RESULTS)/6_final.spef ECO_LIST=$$list ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
+	  ECO_OUT=$(ECO_RESULTS)/swaps_$$case.tsv $(ECO_SESSION) \
+	  openroad -exit -no_init -threads 2 flow/eco_pick.tcl > $(ECO_RESULTS)/swaps_$$case.log 2>&1 & \
+	  done; wait; \
+	  grep -h '^eco_pick:' $(ECO_RESULTS)/swaps_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
+	  for list in $(ECO_RESULTS)/hold_before_*.tsv; do test -s $$list || continue; \
+	    grep -q '^eco_pick: .* endpoints, ' $(ECO_RESULTS)/swaps_$$(basename $$list .tsv | sed 's/^hold_before_//').log \
+	      || { echo "eco: the swap session of $$list did not finish"; exit 1; }; done
+
+# Setup through the swapped cells at the slow corner, in each mode
+eco_setup = for mode in $(ECO_MODES); do \
+	  ECO_CORNER=SS ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(RESULTS)/6_final.odb \
+	  ECO_SPEF=$(RESULTS)/6_final.spef ECO_PICKS="$$(ls $(ECO_RESULTS)/swaps_*.tsv)" \
+	  ECO_OUT=$(ECO_RESULTS)/setup_$${mode}_SS.tsv $(ECO_SESSION) \
+	  openroad -exit -no_init -threads 2 flow/eco_setup.tcl > $(ECO_RESULTS)/setup_$${mode}_SS.log 2>&1 & \
+	  done; wait; \
+	  grep -h '^eco_setup:' $(ECO_RESULTS)/setup_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
+	  test $$(cat $(ECO_RESULTS)/setup_*.log | grep -c '^eco_setup:') -eq 2
+
 $(STAMPS)/eco.done: $(STAMPS)/eco.want $(STAMPS)/finish.done
 	rm -rf $(ECO_RESULTS) $(BUILD)/logs/asap7/ondangwa_wis/eco $(BUILD)/reports/asap7/ondangwa_wis/eco
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(RESULTS)/5_1_grt.sdc \
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc \
 	  $(RESULTS)/scan_chains.txt $(RESULTS)/scan_chains_cts.txt $(ECO_RESULTS)/
 	$(eco_libs)
 	$(call eco_timing,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(ECO_HOLD_MARGIN),hold_before)
 	if cat $(ECO_RESULTS)/hold_before_*.tsv | grep -q .; then \
-	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=5_1_eco \
-	    ECO_BASE_ODB=$(RESULTS)/5_1_grt.odb ECO_LISTS="$$(ls $(ECO_RESULTS)/hold_before_*.tsv)" \
-	    ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && \
-	  $(ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
+	  $(eco_pick) && $(eco_setup) && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_BASE_ODB=$(RESULTS)/6_1_fill.odb ECO_PICKS="$$(ls $(ECO_RESULTS)/swaps_*.tsv)" \
+	    ECO_SETUPS="$$(ls $(ECO_RESULTS)/setup_*.tsv)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && \
+	  $(ORFS_ECO) do-6_final.sdc do-6_report do-gds; \
 	else \
 	  echo "eco: no register pin is short of $(ECO_HOLD_MARGIN) ps of hold in any mode and corner;" \
 	    "the routed block is taken as it is" | tee -a $(ECO_RESULTS)/eco_timing.log && \

@@ -149,3 +149,60 @@ What was run and what was not
   cell locked, 33 nets taken off for routing.
 - Not run: the ECO's final report, its sign-off run and its own checks, since no routed ECO database
   exists.
+
+Threshold-voltage swaps in place of buffers
+-------------------------------------------
+
+A buffer needs wires, and on this block every new wire costs a detailed route of three hours or more. The
+hold ECO now swaps cells for their RVT twin instead (``flow/eco_pick.tcl``, ``flow/eco_setup.tcl``,
+``flow/eco_apply.tcl``). ASAP7's RVT, LVT and SLVT flavours of a cell have the same size, pins and
+obstructions in their LEF; only the threshold-voltage layers differ. A swap therefore needs no placement
+and no routing, and the extraction stands. In a one-corner session at FF on the first pass, swapping the
+two SDFHx1 of u_rx_term1/u_b2_check/ring[0][80] to ring[0][96] to RVT raised that path from +2.61 to
++14.01 ps: the launch register's clock-to-output grew from 29.96 to 37.36 ps and the capture register's
+hold time fell from 4.81 to 0.80 ps.
+
+For each register pin short of 5 ps in a mode at a corner, the session of that mode and corner swaps, one
+at a time, the capture register, the launch register and then the cells between them on the current worst
+path, until the pin reaches 8 ps or no cell is left to swap. A swap that lowers the pin's slack is undone:
+an RVT register's hold time on SI can be the longer one (u_tx_build0/u_b2_ring/ring[902]/SI fell from 4.19
+to 1.52 ps on its first trial). Clock-network cells are never swapped. Sessions at SS in each mode then
+time the paths through every swapped cell; a cell whose paths fall under 30 ps of setup keeps its flavour.
+The swaps go into the filled database, and the flow's final report and GDS steps follow.
+
+.. list-table:: The swap ECO on the first full pass (databases of a93fc08, 2 threads a session)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Pins under 5 ps
+     - Swaps
+     - Pins left under 8 ps
+     - Worst hold before (ps)
+     - Worst hold after (ps)
+   * - func FF
+     - 11
+     - 16
+     - 0
+     - +2.6
+     - +5.0
+   * - shift FF
+     - 16
+     - 19
+     - 5
+     - -8.9
+     - -5.7
+   * - shift TT
+     - 1
+     - 1
+     - 1
+     - 0.0
+     - +3.0
+
+In all, 19 cells were swapped (every one an SDFHx1 from LVT to RVT), none was kept back for setup, and
+setup at SS stayed at +48.3 ps in func. The other corners read func TT +13.6, func SS +23.2 and shift SS
++14.5 ps afterwards. The stage took 27 minutes, 8 min 27 s of it the final report.
+
+The five pins left short are all scan_in paths: the port, one or two BUFx2 that are RVT already, and
+the head register of the chain, whose RVT twin has the longer SI hold time. Swapping cannot mend them;
+only more delay on the port path can. On the rebuild they are to be met before the ECO, by global
+route's hold repair with the port budgets 10 ps tighter (run record *Hold at global route*).
