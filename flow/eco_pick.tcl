@@ -1,12 +1,14 @@
 # HOLD ECO BY THRESHOLD VOLTAGE: CELLS TO SWAP
 # Every pin in ECO_LIST (a list of eco_timing.tcl) is short of the hold margin in this mode at this corner.
 # On its worst hold path the capture register, the launch register and the cells between them are swapped,
-# one at a time and in that order, from their LVT or SLVT flavour to the RVT twin, and the worst path is
-# found again after each swap, until the pin reaches ECO_HOLD_TARGET ps. The RVT twin has the same size, pins and wiring layers; only the threshold layers
-# differ, so the swap needs no new placement or routing and the extraction stands. An RVT register has a
-# later clock-to-output and a shorter hold time than the LVT one (SDFHx1 at FF, the first full pass:
-# 37.4 against 30.0 ps, 0.8 against 4.8 ps). Clock-network cells are never swapped. The session is set up
-# as sign-off's (eco_session.tcl).
+# one at a time and in that order, to whichever other threshold flavour (RVT, LVT or SLVT) raises the pin's
+# slack most, and the worst path is found again after each swap, until the pin reaches ECO_HOLD_TARGET ps.
+# The flavours of a cell have the same size, pins and wiring layers; only the threshold layers differ, so
+# a swap needs no new placement or routing and the extraction stands. An RVT register has a later
+# clock-to-output and a shorter hold time on D than the LVT one (SDFHx1 at FF, the first full pass: 37.4
+# against 30.0 ps, 0.8 against 4.8 ps); on SI its hold time can be the longer. A swap that lowers the hold
+# slack of the paths that start at the cell under the target (or under what they had) is not made.
+# Clock-network cells are never swapped. The session is set up as sign-off's (eco_session.tcl).
 #   ECO_LIST         endpoints of this mode and corner: name, hold slack, setup slack
 #   ECO_HOLD_TARGET  hold slack (ps) that each endpoint is brought to
 #   ECO_OUT          the swaps: instance, old master, new master, endpoint, slack before, slack after
@@ -22,22 +24,34 @@ proc worst_hold { pin } {
   return [get_property [lindex $paths 0] slack]
 }
 
-# An instance may be swapped if it has an RVT twin and drives no clock net.
-proc twin { inst } {
-  set master [[sta::sta_to_db_inst $inst] getMaster]
-  if { ![regsub {_ASAP7_75t_(L|SL)$} [$master getName] {_ASAP7_75t_R} name] } {
-    return ""
+# Worst hold slack of the paths through the outputs of an instance
+proc worst_hold_from { inst } {
+  set worst 1e6
+  foreach path [find_timing_paths -path_delay min -through [get_pins -of_objects $inst -filter "direction == output"]] {
+    set worst [expr { min($worst, [get_property $path slack]) }]
   }
-  if { [[ord::get_db] findMaster $name] eq "NULL" } {
-    return ""
+  return $worst
+}
+
+# The other threshold flavours of an instance, RVT first, if it drives no clock net.
+proc twins { inst } {
+  set master [[sta::sta_to_db_inst $inst] getMaster]
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour] } {
+    return {}
   }
   foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK" } {
-      return ""
+      return {}
     }
   }
-  return $name
+  set names {}
+  foreach other {R L SL} {
+    if { $other ne $flavour && [[ord::get_db] findMaster $stem$other] ne "NULL" } {
+      lappend names $stem$other
+    }
+  }
+  return $names
 }
 
 set swaps {}
@@ -75,7 +89,6 @@ foreach name $names {
       lappend order [lindex $cells 0]
     }
     lappend order {*}[lreverse [lrange $cells 1 end]]
-    # A swap that lowers the slack is undone: an RVT register's hold time on SI can be the longer one.
     set swapped 0
     foreach cell $order {
       if { [dict exists $tried $cell] } {
@@ -83,20 +96,26 @@ foreach name $names {
       }
       dict set tried $cell 1
       set inst [get_cells $cell]
-      set new [twin $inst]
-      if { $new eq "" } {
-        continue
-      }
       set dbinst [sta::sta_to_db_inst $inst]
       set old [$dbinst getMaster]
-      $dbinst swapMaster [$db findMaster $new]
-      set after [worst_hold $pin]
-      if { $after <= $slack } {
-        $dbinst swapMaster $old
+      set best ""
+      set best_slack $slack
+      set onward [expr { min($target, [worst_hold_from $inst]) }]
+      foreach flavour [twins $inst] {
+        $dbinst swapMaster [$db findMaster $flavour]
+        set after [worst_hold $pin]
+        if { $after > $best_slack && [worst_hold_from $inst] >= $onward } {
+          set best $flavour
+          set best_slack $after
+        }
+      }
+      $dbinst swapMaster $old
+      if { $best eq "" } {
         continue
       }
-      set slack $after
-      lappend swaps [list $cell [$old getName] $new $name $before $slack]
+      $dbinst swapMaster [$db findMaster $best]
+      set slack $best_slack
+      lappend swaps [list $cell [$old getName] $best $name $before $slack]
       set swapped 1
       break
     }

@@ -166,7 +166,10 @@ For each register pin short of 5 ps in a mode at a corner, the session of that m
 at a time, the capture register, the launch register and then the cells between them on the current worst
 path, until the pin reaches 8 ps or no cell is left to swap. A swap that lowers the pin's slack is undone:
 an RVT register's hold time on SI can be the longer one (u_tx_build0/u_b2_ring/ring[902]/SI fell from 4.19
-to 1.52 ps on its first trial). Clock-network cells are never swapped. Sessions at SS in each mode then
+to 1.52 ps on its first trial). The table below comes from that version, which tried RVT alone. The stage
+now tries each other flavour (RVT, LVT, SLVT) and keeps the one that raises the pin most, unless it lowers
+the hold of the paths that start at the cell under the target; on the first pass's shift FF list this
+chose the same 19 RVT swaps and left the same five pins. Clock-network cells are never swapped. Sessions at SS in each mode then
 time the paths through every swapped cell; a cell whose paths fall under 30 ps of setup keeps its flavour.
 The swaps go into the filled database, and the flow's final report and GDS steps follow.
 
