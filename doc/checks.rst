@@ -75,7 +75,8 @@ Hold buffers
 
 ``repair_timing -hold`` names each buffer that it inserts ``hold`` and a number, inside the module of the
 pin that it repairs. The tree stage names its delay chains in front of the XSBI capture flops
-``xsbi_hold_`` and a number, and the hold ECO names its chains ``eco_hold_`` and a number. A cell is a
+``xsbi_hold_`` and a number, and a buffer ECO names its chains ``eco_hold_`` and a number (the hold ECO
+now swaps threshold flavours and adds no buffer). A cell is a
 hold buffer when its leaf name has one of these forms and its master is a buffer.
 Each buffer is traced forward through any further buffers and inverters to the pins that it protects,
 forward through its fan-out cone to the registers and SRAM inputs that capture the path, and back through

@@ -156,7 +156,7 @@ with the mode's derates, counted from the arrival at the block's clock pin behin
 driver. The pin is the domain's own clock pin in func and scan_clk in shift. Insertion runs from the pin
 to the earliest and to the latest sink. Skew is the latest less the earliest sink of the domain. The
 trees below the muxes are the same in both modes, so skew and sinks do not change with the mode. The
-hold ECO puts delay buffers on data pins only and builds no clock net.
+hold ECO changes the threshold flavour of data-path cells only and touches no clock net.
 
 .. csv-table:: Clock trees per domain, our clock-tree report on the routed database of a93fc08 (ps)
    :header: "Domain", "Corner", "Sinks", "Pin to mux, func / shift", "Insertion, func", "Insertion, shift", "Skew"
