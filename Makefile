@@ -241,6 +241,24 @@ views:
 	    {print; last = $$0}' constraints/views/ondangwa_wis_$$mode.sdc >> $(VIEWS)/ondangwa_wis_$$mode.sdc || exit 1; \
 	done
 
+# WORST PATHS
+# The worst setup path of each clock at SS and the worst hold path of each clock at FF, in both modes, on
+# the routed block in PATHS_RESULTS (the hold ECO's unless named), one session each as sign-off times it
+# (scripts/worst_paths.tcl), into build/paths.
+PATHS_RESULTS ?= $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS))
+.PHONY: paths
+paths:
+	@test -s $(PATHS_RESULTS)/6_final.odb || { echo "paths: $(PATHS_RESULTS)/6_final.odb is missing"; exit 1; }
+	rm -rf build/paths && mkdir -p build/paths
+	$(eco_libs)
+	for mode in $(ECO_MODES); do for check in setup:SS hold:FF; do \
+	  ECO_CORNER=$${check#*:} ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(PATHS_RESULTS)/6_final.odb \
+	  ECO_SPEF=$(PATHS_RESULTS)/6_final.spef PATHS_CHECK=$${check%:*} \
+	  PATHS_OUT=build/paths/ondangwa_wis_$${mode}_$${check%:*}_$${check#*:}.rpt $(ECO_SESSION) \
+	  openroad -exit -no_init -threads 2 scripts/worst_paths.tcl > build/paths/$${mode}_$${check%:*}.log 2>&1 & \
+	  done; done; wait; \
+	  test $$(cat build/paths/*.log | grep -c '^worst_paths:') -eq 4 || { echo "paths: a session failed, see build/paths"; exit 1; }
+
 # CHECKS AND REPORTS
 check: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check

@@ -141,6 +141,7 @@ Icarus Verilog 13, KLayout (pictures) and Python 3.11.
 | `make picture` | Renders the placed database to `doc/images/placed.png`. |
 | `make cts`, `make route`, `make finish` | Clock trees with repair, routing, and GDS. |
 | `make eco` | The hold ECO on the routed database (`flow/eco_session.tcl`, `flow/eco_timing.tcl`, `flow/eco_pick.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`): each mode timed alone at each corner as sign-off does; on the worst path of each register pin under 5 ps, cells swapped to their RVT twin (same size, pins and wires) until the pin reaches 8 ps, unless setup at SS would fall under 30 ps; then the flow's final report and GDS, as the variant `eco`. |
+| `make paths` | The worst setup path of each clock at SS and the worst hold path of each clock at FF, in both modes, on the ECO's database (or `PATHS_RESULTS`), into `build/paths` (`scripts/worst_paths.tcl`); the final ones are committed in `runs/paths/`. |
 | `make views` | Hand-off views of the ECO's database (or of `VIEWS_RESULTS`) into `build/views`: GDS, netlists, LEF, Liberty per mode and corner, SPEF, SDC. |
 | `make signoff` | From a clean checkout: the flow to GDS, the hold ECO, the views, the full `signoff run` in both modes at every corner, and `scripts/own_checks.sh`, which runs the project's own checks on the final database. It fails if either fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `.ci/run` | What CI runs on every landing. |
