@@ -64,6 +64,22 @@ alone). The change was taken back out of the rebuild, which now keeps the first 
 the stitch rule (no stitch from a net that also feeds the function with high fanout) and the floorplan
 change remain to be done.
 
+Why the trees stack
+-------------------
+
+A session on the rebuild's placed database (tree T3 rebuild, ``3_place.odb``) listed, for each of the 30
+register-file clock gates, the flops that its output drives. Every gate has 32 flops, and every gate's
+flops span nearly the whole register file (bounding boxes about x 133 to 176, y 146 to 177 um), because
+the placer lines the flops up by bit (bit i of every register shares the write-data and read-mux nets
+of bit i), not by register. The flops' centroids all lie within 3 um of (157.5, 164.2) um, the hotspot,
+while the gates themselves sit apart along the region's edges (x 132 to 144 and 164 to 170 um). The tree
+builder starts each gated tree at the centroid of its sinks, so the 30 trees put their first buffers on
+the same spot. Padding cannot separate trees whose sinks are the same cloud.
+
+Fixes that follow from this, none tried yet: place each register's 32 flops together (the bit nets then
+grow), split each gate's tree by area so that each part is driven from within its own part of the region,
+or drive each gate's 32 flops without a tree of their own (skew then needs balancing at the gate).
+
 Open
 ----
 
