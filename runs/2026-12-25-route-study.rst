@@ -74,7 +74,9 @@ the placer lines the flops up by bit (bit i of every register shares the write-d
 of bit i), not by register. The flops' centroids all lie within 3 um of (157.5, 164.2) um, the hotspot,
 while the gates themselves sit apart along the region's edges (x 132 to 144 and 164 to 170 um). The tree
 builder starts each gated tree at the centroid of its sinks, so the 30 trees put their first buffers on
-the same spot. Padding cannot separate trees whose sinks are the same cloud.
+the same spot. Padding cannot separate trees whose sinks are the same cloud. On the rebuild's tree-stage
+database each of these gates (ICGx1, hung on one of the leaves clkbuf_leaf_6 to 13 of the AHB clock) has
+seven or eight buffers below it in three levels, 238 buffers for the register file in all.
 
 Fixes that follow from this, none tried yet: place each register's 32 flops together (the bit nets then
 grow), split each gate's tree by area so that each part is driven from within its own part of the region,
