@@ -78,9 +78,49 @@ the same spot. Padding cannot separate trees whose sinks are the same cloud. On 
 database each of these gates (ICGx1, hung on one of the leaves clkbuf_leaf_6 to 13 of the AHB clock) has
 seven or eight buffers below it in three levels, 238 buffers for the register file in all.
 
-Fixes that follow from this, none tried yet: place each register's 32 flops together (the bit nets then
-grow), split each gate's tree by area so that each part is driven from within its own part of the region,
-or drive each gate's 32 flops without a tree of their own (skew then needs balancing at the gate).
+Fixes that follow from this: place each register's 32 flops together (the bit nets then grow), split
+each gate's tree by area so that each part is driven from within its own part of the region, or drive
+each gate's 32 flops without a tree of their own (skew then needs balancing at the gate).
+
+Trial: no tree below the register-file gates
+--------------------------------------------
+
+The tree stage of the rebuild was run again from its placement with one addition at the start of
+POST_CTS_TCL: below each register-file gate the tree buffers were taken out, the flops hung on the gate's
+output, and the gate made an ICGx5 (SLVT). The hotspot window (x 145 to 163, y 155 to 173 um) was then cut
+out of the global-routed database of each run and routed alone (three router iterations, 2 threads), as
+in the cut-out runs above.
+
+.. list-table:: Rebuild (tree T3) against the trial
+   :header-rows: 1
+
+   * - Figure
+     - Rebuild
+     - Trial
+   * - Tree buffers below the register-file gates
+     - 238
+     - 0
+   * - Utilization of the hotspot bin (151.2, 162.0) after the tree
+     - 0.964
+     - under 0.81 (the densest bin of the register file, 0.806 at (156.6, 162.0))
+   * - hclk at SS in func: earliest and latest sink, skew (tree-stage estimate)
+     - 159.0, 179.8, 20.8 ps
+     - 124.8, 176.4, 51.6 ps
+   * - Hold buffers at the tree stage and at global route
+     - 4,298 and 1,614
+     - 4,191 and 1,524
+   * - Setup WNS at global route
+     - +25.2 ps
+     - +15.4 ps
+   * - Cut-out window: cells, violations after iterations 0, 1 and 2
+     - 1,515; 1,630, 604, 396
+     - 1,348; 1,865, 666, 527
+
+The stack went, but the window routed worse: the 30 gate outputs now each run across the whole register
+file, on the tree's double-spacing rule, through the area that was already the densest in pins. The trial
+was rejected and not committed. The register file's pin density itself (17.8 signal pins per um2) stays the
+likely limit, which points to the floorplan (the register file at the placement density of port 1's engines)
+rather than to the tree.
 
 Open
 ----
