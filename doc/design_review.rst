@@ -199,9 +199,11 @@ the architecture is reviewed in the same way and adds rows here.
        the tree stage, from placement parasitics, and sign-off chooses it again on the routed tree, 7.2 ps
        earlier at FF. The ring path lost 7.4 ps of its global-route estimate to extraction.
      - High
-     - The flow's last hold repair is the hold ECO stage, which times each mode alone at each corner as
-       sign-off does and agrees with it to 0.01 ps on the worst paths. It repairs every register pin
-       under 5 ps to 8 ps on the routed database.
+     - Global route's hold repair reads every port budget that counts from a register 10 ps tighter.
+       The flow's last hold repair is the hold ECO stage, which times each mode alone at each corner as
+       sign-off does and agrees with it to 0.01 ps on the worst paths. It swaps cells on the worst path of
+       every register pin under 5 ps to another threshold flavour of the same size and pins, up to 8 ps,
+       so no wire changes; scan input paths whose cells are RVT already stay with global route's repair.
      - The hold-gap comparison and the ECO's sign-off run (run record of the hold ECO).
    * - R24
      - Shift insertion at SS read 371.6 ps (core_clk) and 366.4 ps (tx_clk) against 350 ps. The scan_clk

@@ -336,9 +336,11 @@ shift mode at FF misses by 8.9 ps from scan_in[22] to the head of its chain, 1 o
 Func hold at FF passes with 2.6 ps.
 
 The hold ECO stage times each mode alone at each corner as sign-off does and reads the same figures. It
-places 17 delay buffers on the 16 register pins under 5 ps. A detailed route from the old wires stopped
-on pins of untouched nets that found no access point, and the stage now places the buffers before the
-flow's own detailed route. No repaired database exists yet (run record Hold gap and the hold ECO). Until a repaired database signs off, the top must treat the scan_in[22]
+swaps cells on the worst path of each short register pin to another threshold flavour of the same size
+and pins, so no wire changes. On the first pass it raised func hold at FF to +5.0 ps and shift hold at FF
+to -5.7 ps; the scan input paths left short have RVT cells already and rely on global route's repair,
+which now reads the port budgets 10 ps tighter (run records Hold gap and the hold ECO, Hold at global
+route). No repaired database exists yet. Until a repaired database signs off, the top must treat the scan_in[22]
 path as failing at FF in shift, and the func paths into the B2 rings of u_rx_term1 as holding only
 2.6 to 5 ps.
 

@@ -149,9 +149,40 @@ Records of the runs that decided something are beside this table.
      - 1,434 in the hotspot window
      - n/a
      - route-study
+   * - hold ECO by threshold-voltage swaps
+     - 41a0663
+     - routed first pass, ECO timing, swaps, final report
+     - +48.3
+     - 0
+     - -5.7 (shift, FF; func FF +5.0)
+     - n/a
+     - not run
+     - 19 SDFHx1 to RVT, no cell added
+     - hold-eco
+   * - global route with the port allowance
+     - 247876b
+     - global route of the rebuild (tree T3)
+     - +25.2
+     - 0
+     - +0.6 (estimate, fast)
+     - 0
+     - not run
+     - 76,524 cells, 1,614 hold buffers
+     - route-hold
+   * - no trees below the register-file gates
+     - 247876b (trial, not committed)
+     - tree and global route, routed hotspot window
+     - +15.4 (global route)
+     - 0
+     - +2.0 (estimate, fast)
+     - 0 (global route)
+     - 527 in the hotspot window after three iterations (396 without the trial)
+     - 76,091 cells
+     - route-study
 
-The landing script ``.ci/run`` was last run on a clean clone of commit ea950e6 with an empty HOME and a
-new build folder, and passed in 25 min 45 s, with coverage added to its function sign-off. A run on commit 33b1053 took 28 minutes. An earlier run, on a clean clone of commit f956035, passed in
+The landing script ``.ci/run`` was last run on a clone of commit 34be8fc with an empty HOME and a new
+build folder, and passed in about 30 minutes; before that on a clean clone of commit 41a0663 (the same
+flow and test inputs) in about 25 minutes, and on a clean clone of commit ea950e6 in 25 min 45 s, with coverage added to its function sign-off. A run on commit 33b1053 took 28 minutes. An earlier run, on a clean clone of commit f956035, passed in
 42 minutes: the model tests, both unit benches, lock, design and bench (17 of
 17 items), mutants (beside the flow, 878 s), the flow to detailed placement, every placed-design and
 floorplan check, and the early sign-off (placement, exceptions, sdc and constrained).

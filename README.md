@@ -18,23 +18,27 @@ The design is not signed off. The last full `signoff run` (first full pass, flow
 a93fc08, RTL of fd57e14) passed 27 checks and failed one item, hold in shift mode at FF (-8.9 ps on one
 scan input path, 1 of 46,743 endpoints), which `signoff/pending` lists. Since then:
 
-- The gap between the flow's hold and sign-off's is found (run record *Hold gap and the hold ECO*). The flow fixed
-  the scan ports' reference register at the tree stage, and sign-off chooses it again on the routed tree,
-  7.2 ps earlier at FF. The hold ECO stage (`make eco`, run by `make signoff`) now times each mode alone at
-  each corner as sign-off does, and reads the same slack to 0.01 ps on the worst paths. It found 16
-  register pins under 5 ps and placed 17 delay buffers.
-- A detailed route of the changed nets from the old wires stopped on pins of untouched nets that found
-  no access point (DRT-1231): seven such pins, all far from the new buffers, stopped five attempts at 30
-  to 62 minutes each. The stage now puts the buffers into the global-routed database of the same
-  placement and runs the flow's own detailed route. That run had started but not finished at this
-  commit, so no ECO database exists yet and the hold item stays open.
-- The tree stage is rebuilt with a clock wire calibrated against extraction, scan_clk legs one level
-  shorter and the delay buffers that held back the latest sinks bypassed. Shift insertion at SS estimates
-  at 331.4 ps (core_clk) and 329.7 ps (tx_clk) at the tree stage (run record *Shift insertion at the tree stage*). The
-  rebuild of the flow with it (commit 49eb108) passed the tree stage with the same figures, and its
-  routing is the next run.
-- Hand-off views (`make views`), the integration notes, six tests that catch the
-  surviving mutants, and the outline frozen in the configuration.
+- The gap between the flow's hold and sign-off's is found (run record *Hold gap and the hold ECO*): the
+  flow fixed the scan ports' reference register at the tree stage, and sign-off chooses it again on the
+  routed tree, 7.2 ps earlier at FF. Global route's hold repair now reads every port budget that counts
+  from a register 10 ps tighter (run record *Hold at global route*, which also measures what the
+  global-route estimate misses against extraction: 0.6 ps on average at FF, more than 9 ps on a dozen
+  endpoints).
+- The hold ECO (`make eco`, run by `make signoff`) times each mode alone at each corner as sign-off does,
+  and now mends a short pin by swapping cells on its worst path to another threshold flavour of the same
+  size and pins, so that no wire changes and no detailed route follows. On the first pass it took func
+  hold at FF from +2.6 to +5.0 ps and shift hold at FF from -8.9 to -5.7 ps in 27 minutes, with setup
+  unchanged; five scan input paths, whose cells are RVT already, stayed short. The buffer ECO of the last
+  commits, whose detailed route could not finish, is gone.
+- The rebuild of the flow with the new tree (tree T3, commit 49eb108 content) and the port allowance at
+  global route (commit 247876b) was in detailed routing at this commit. Its route converges more slowly
+  than the first pass's (108 violations after iteration 8, against 8), all of them in the register file's
+  hotspot, so its routed figures, ECO and sign-off run are still to come.
+- Routing time (run record *Detailed routing time*): each of the register file's 30 clock gates drives
+  32 flops spread over the whole register file, so all 30 gated trees start on one spot. Taking those
+  trees out removed the stack but routed the hotspot worse, and was rejected.
+- Hand-off views (`make views`), worst paths per clock (`make paths`), the integration notes, six tests
+  that catch the surviving mutants, and the outline frozen in the configuration.
 
 Figures below come from the runs named in the last column. `runs/` has the records, and
 `runs/signoff.csv` holds the main figures of the last full sign-off run, written by `signoff run --record`.
@@ -65,8 +69,8 @@ Figures below come from the runs named in the last column. `runs/` has the recor
 | Scan shift through every chain | every bit | 40 chains, 22,723 flops, 0 of 10,797 bits wrong | `scripts/scan_shift_sim.sh` on the final netlist, a93fc08 |
 | Hand-off views equal a rebuild | pass | LEF and six Liberty models, 7 of 7 items | `signoff --only rebuilt`, routed database of a93fc08, 031ec52 |
 
-The landing script `.ci/run` passed on a clean clone of commit ea950e6 with an empty HOME (25 min 45 s); the
-later commits change documents only.
+The landing script `.ci/run` passed on a clone of commit 34be8fc with an empty HOME and a new build
+folder (about 30 minutes); the later commits change documents and records only.
 
 ### Closed
 
@@ -94,20 +98,20 @@ later commits change documents only.
 ### Open
 
 - Hold in shift mode at FF (`signoff/pending`): -8.9 ps from scan_in[22] to the head of its chain on the
-  routed first pass, and func hold at FF +2.6 ps. The hold ECO finds and places the repair, but its
-  detailed route from the old wires stops on pins of untouched nets without an access point (DRT-1231).
-  Clearing the wires around each such pin let the route past it and then found others, seven pins in all.
-  The stage now places the buffers at the global-route stage of the same placement and lets the flow's
-  own detailed route take them, at the cost of one more detailed route of the block.
+  routed first pass, and func hold at FF +2.6 ps. The swap ECO mends the register-to-register paths but
+  not scan input paths whose port buffers are RVT already (-5.7 ps left on the first pass); those rely on
+  global route's repair with the tightened port budgets, which the rebuild's routed database will show.
 - Shift insertion (`signoff/pending`, own rows): on the routed first pass, core_clk 371.6 ps and tx_clk
   366.4 ps at SS against 350, scan_clk legs 112.3 to 113.0 ps against the 100 ps allocation, and below the
   mux 258.8 and 253.4 ps against 250. The new tree estimates within 350 ps at the tree stage, and its
   routed and extracted figures are still to come from the rebuild.
-- Detailed routing takes 3 h 24 min at 8 threads, nearly an hour of it on a few violations where the 30
-  clock trees of the register file stack their buffers near the north-east corner
-  (run record *Detailed routing time*). Padding the clock cells moved the violations without removing them.
-  A floorplan that shares the east strip by area is written but made a scan stitch take a
-  reset synchronizer's output net, on which the tree stage's reorder stopped. Both remain to be done.
+- Detailed routing takes 3 h 24 min at 8 threads on the first pass, and longer on the rebuild, on
+  violations in the register file, whose pin density is the block's highest and where the 30 gated clock
+  trees stack their first buffers (run record *Detailed routing time*). Padding the clock cells and taking
+  the gated trees out were both tried and rejected. A floorplan that shares the east strip by area is
+  written but made a scan stitch take a reset synchronizer's output net, on which the tree stage's reorder
+  stopped; that floorplan with a stitch rule that keeps chains off high-fanout functional nets is the next
+  step.
 - The timing models carry no on-chip-variation derate. At FF they read hold 11.0 ps (func) and 12.2 ps
   (shift) better than flat timing with the mode's derates, and a top must add the derate
   (integration notes, section *Hand-off views*).
