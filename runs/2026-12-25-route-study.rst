@@ -122,6 +122,39 @@ was rejected and not committed. The register file's pin density itself (17.8 sig
 likely limit, which points to the floorplan (the register file at the placement density of port 1's engines)
 rather than to the tree.
 
+Trial: the east strip shared by area, reset synchronizers off the chains
+-------------------------------------------------------------------------
+
+The floorplan that shares the east strip's height by area (register file and both engines at about the
+same density) was run again from synthesis of the rebuild, this time with a stitch rule: a synchronizer
+whose last stage drives more than 16 loads stays off the chains, with its SI pins tied low. That kept
+the four reset synchronizers (eight flops, 105, 47, 43 and 25 loads) off, the chains held 22,715 flops on
+40 chains, and the tree stage's reorder passed, which the same floorplan without the rule had not. The tree
+stage ended at setup +80.3 and hold +8.4 ps (the rebuild: +23.9 and +7.7), global route at setup +3.3 and
+hold +6.4 ps (estimate; the rebuild +25.2 and +0.6), 1,601 hold buffers at global route. Shift insertion
+at SS estimates 335.5 ps at most (tx_clk), skew at most 55.7 ps (rx_clk1).
+
+The densest register-file bin after the tree moved to (151.2, 156.6) um at 0.938 (the rebuild: 0.964 at
+(151.2, 162.0)). Two windows were cut out and routed alone, three iterations at 2 threads:
+
+.. list-table:: Cut-out windows, violations after iterations 0, 1 and 2
+   :header-rows: 1
+
+   * - Window
+     - Rebuild
+     - Trial
+   * - x 145 to 163, y 155 to 173 um (the rebuild's hotspot)
+     - 1,630, 604, 396
+     - 1,182, 360, 309
+   * - x 142 to 160, y 147 to 165 um (the trial's densest bin)
+     - 703, 100, 70
+     - 799, 178, 158
+
+The old hotspot eased and the densest area moved south with the register file's new height; the new
+one routes worse than the same window of the rebuild. The gated trees still start on one spot, now
+inside the taller register file. The change was not committed; the stitch rule is worth keeping with any
+floorplan that moves the reset synchronizers, and the trees, not the floorplan, remain the thing to fix.
+
 Open
 ----
 
