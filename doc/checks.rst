@@ -2,7 +2,7 @@ Ondangwa-WIS implementation checks
 ==================================
 
 The sign-off command judges timing, layout, power and the testbench, but several targets of the
-specification are not among its checks. We measure those with short scripts of our own, run on the flow's
+specification are not among its checks. The project measures those with short scripts of its own, run on the flow's
 databases and netlists. Every script prints its figure, exits with 0 when the target is met and with a
 non-zero code on a miss. It also fails when it cannot read its input or finds nothing to measure, so a
 check that cannot run never passes.

@@ -8,7 +8,7 @@ mapper side it carries 66-bit blocks on a 1.0 GHz core clock. The block is one f
 are specified in the interface note. This note gives the design behind them, the numbers that size it,
 and its clocking, resets, floorplan and power grid.
 
-We count placed standard cells without fill, tap and decap cells. The size is tuned by one parameter,
+Placed standard cells are counted without fill, tap and decap cells. The size is tuned by one parameter,
 ``IDLE_STAGE_DEPTH``, the depth in blocks of the staging buffers where idles are edited. It is planned at
 8 and may be set from 4 to 12 after the first synthesis. The estimate at depth 8 is about 55,000 cells,
 so depth 4 is the likely setting. If the count is still off at depth 4, the planned size is corrected
@@ -591,7 +591,7 @@ source cannot start another transfer over a waiting delta. The source keeps accu
 round-robin arbiter grants one waiting delta per cycle, and the adder writes it at the next edge, so a
 delta is in its counter at most 31 hclk edges after it was taken, even when all 30 wait at once.
 
-We count a synchronizer crossing as up to four cycles of the receiving clock, one of them for a sample
+A synchronizer crossing counts as up to four cycles of the receiving clock, one of them for a sample
 that resolves late. With Th the hclk period and Ts the source period:
 
 - An event that arrives as its source starts a transfer waits for that transfer and the next.
