@@ -204,7 +204,8 @@ the architecture is reviewed in the same way and adds rows here.
        sign-off does and agrees with it to 0.01 ps on the worst paths. It swaps cells on the worst path of
        every register pin under 5 ps to another threshold flavour of the same size and pins, up to 8 ps,
        so no wire changes; scan input paths whose cells are RVT already stay with global route's repair.
-     - The hold-gap comparison and the ECO's sign-off run (run record of the hold ECO).
+     - Closed by the rebuild's sign-off run (run record Rebuild with the new tree): hold +5.0 ps at FF in
+       both modes, SIGNOFF PASS.
    * - R24
      - Shift insertion at SS read 371.6 ps (core_clk) and 366.4 ps (tx_clk) against 350 ps. The scan_clk
        legs took 112 to 113 ps, one stage of it a second tree level that the tree builder gave the five
@@ -215,5 +216,6 @@ the architecture is reviewed in the same way and adds rows here.
      - The tree is built and estimated with the clock wire fitted to the extracted routing, the mux
        gates hang on the scan_clk root, and a delay buffer is bypassed where it holds back a domain's
        latest sink. At the tree stage this estimates 331.4 ps (core_clk) and 329.7 ps (tx_clk).
-     - The tree-stage trials of the shift insertion work (estimate). The routed and extracted figures
-       of the rebuild with these changes are still to come.
+     - Closed by the rebuild (run record Rebuild with the new tree): on the routed and extracted tree,
+       shift insertion at SS is 329.4 ps (core_clk) and 325.3 ps (tx_clk), the scan_clk legs 94.9 to
+       95.4 ps and at most 234.5 ps below a mux, from our clock-tree report in the own checks.

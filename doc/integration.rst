@@ -2,16 +2,17 @@ Ondangwa-WIS integration notes
 ==============================
 
 Ondangwa-WIS goes to the top as one flat hard block, ``ondangwa_wis``, of 178.578 x 178.740 um in ASAP7.
-It holds 16 two-clock SRAMs and 71,137 cells after routing (full sign-off run of a93fc08). It takes five
+It holds 16 two-clock SRAMs and 70,587 cells after routing (rebuild with the new tree, flow inputs of e8b9e55). It takes five
 mutually asynchronous functional clocks and one scan clock, routes its signals on M1 to M7 and joins the
 top's supply on M8 and M9. The ports, registers and handshakes are specified in the interface note and the
 design behind them in the specification. These notes give what the top needs to place, power, clock and
 time the block.
 
-The block is not signed off. Every view below, and every measured figure that names no other run, comes
-from the routed database of the first full pass, built from the flow inputs of commit a93fc08. Its full
-sign-off run left one hold item open in shift mode (see Hold closure). When the hold ECO has produced its
-database, the views are written again from it, and its figures replace the a93fc08 figures named here.
+The hand-off views (LEF and Liberty under ``views/``) come from the routed and hold-repaired database of
+the rebuild with the new clock tree, whose flow inputs are those of commit e8b9e55, and so do the clock-tree
+table and the hold figures below (run record *Rebuild with the new tree*). Tables that name a93fc08 come
+from the routed database of the first full pass and were not measured again on the new database; the
+block is the same RTL and outline, but its tree, hold buffers and parasitics differ.
 
 Hand-off views
 --------------
@@ -54,9 +55,9 @@ The timing models carry no on-chip-variation derate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The models are written with the mode's SDC loaded, derates included, but they do not carry the derates.
-We read the FF models back in OpenSTA and timed one input of each mode through them, with zero input
-delay against the clock at the block's pin. We timed the same path flat on the routed database and its
-SPEF. The model reads exactly as flat timing without derates. With the mode's 5% early and late derates,
+The FF models were read back in OpenSTA and one input of each mode timed through them, with zero input
+delay against the clock at the block's pin, and the same path was timed flat on the routed database and
+its SPEF. The model reads exactly as flat timing without derates. With the mode's 5% early and late derates,
 flat timing asks for more hold:
 
 .. csv-table:: Hold needed at the pin at FF, make views and flat timing on the routed database of a93fc08 (ps)
@@ -69,14 +70,14 @@ flat timing asks for more hold:
 The 8 ps hold uncertainty of the SDC is taken out of every column. The models are therefore optimistic
 by the derate, and a top that times the block from them must add it. Either the top applies the mode's
 derates (0.95 early, 1.05 late) to the block's arcs, or it keeps at least 11.0 ps (func) and 12.2 ps
-(shift) of extra hold margin at FF on paths into the block. We measured hold only, and we have not
-checked that a derate on the model's arcs in the top's timer reproduces the flat figures.
+(shift) of extra hold margin at FF on paths into the block. Only hold was measured, and no check was
+made that a derate on the model's arcs in the top's timer reproduces the flat figures.
 
 Outline and pins
 ----------------
 
-The die is 178.578 x 178.740 um, fixed at RTL freeze (commit fd57e14). We counted the pins of each edge
-with a short script from the abstract that ``make views`` wrote on the routed database of a93fc08. Every
+The die is 178.578 x 178.740 um, fixed at RTL freeze (commit fd57e14). The pins of each edge were counted
+by a short script from the abstract that ``make views`` wrote on the routed database of a93fc08. Every
 pin has one rectangle on the die edge, 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, and neighbouring
 pins stand at least 0.192 um apart.
 
@@ -150,7 +151,7 @@ Each functional clock enters its own clock mux (``wis_clock_mux``) at the root o
 test_mode at 1 every mux selects scan_clk instead, so in shift one test clock drives all five trees. The
 SRAM clock pins are sinks of their domain's register tree.
 
-The table comes from our clock-tree report on the routed database of a93fc08, one session for each
+The table comes from our clock-tree report on the routed database of the rebuild, one session for each
 corner and mode, with parasitics extracted from the routing. Times are late arrivals of the rising edge
 with the mode's derates, counted from the arrival at the block's clock pin behind the assumed BUFx4
 driver. The pin is the domain's own clock pin in func and scan_clk in shift. Insertion runs from the pin
@@ -158,33 +159,33 @@ to the earliest and to the latest sink. Skew is the latest less the earliest sin
 trees below the muxes are the same in both modes, so skew and sinks do not change with the mode. The
 hold ECO changes the threshold flavour of data-path cells only and touches no clock net.
 
-.. csv-table:: Clock trees per domain, our clock-tree report on the routed database of a93fc08 (ps)
+.. csv-table:: Clock trees per domain, our clock-tree report on the routed database of the rebuild (ps)
    :header: "Domain", "Corner", "Sinks", "Pin to mux, func / shift", "Insertion, func", "Insertion, shift", "Skew"
    :widths: 11 8 8 19 19 19 8
 
-   "core_clk", "SS", "5,781", "55.3 / 112.8", "252.8 to 314.1", "310.3 to 371.6", "61.3"
-   "core_clk", "TT", "5,781", "40.1 / 83.9", "199.7 to 255.5", "243.5 to 299.3", "55.8"
-   "core_clk", "FF", "5,781", "32.4 / 69.3", "172.3 to 226.6", "209.2 to 263.5", "54.3"
-   "rx_clk0", "SS", "3,877", "64.3 / 112.3", "234.3 to 290.5", "282.3 to 338.5", "56.2"
-   "rx_clk0", "TT", "3,877", "46.5 / 83.7", "180.6 to 233.1", "217.8 to 270.4", "52.6"
-   "rx_clk0", "FF", "3,877", "37.3 / 69.3", "152.7 to 205.6", "184.7 to 237.5", "52.9"
-   "rx_clk1", "SS", "3,877", "74.3 / 112.5", "256.6 to 300.1", "294.8 to 338.4", "43.5"
-   "rx_clk1", "TT", "3,877", "53.8 / 83.6", "196.9 to 241.3", "226.7 to 271.0", "44.3"
-   "rx_clk1", "FF", "3,877", "43.7 / 69.0", "165.5 to 213.1", "190.8 to 238.4", "47.6"
-   "tx_clk", "SS", "7,563", "63.8 / 113.0", "274.1 to 317.2", "323.3 to 366.4", "43.2"
-   "tx_clk", "TT", "7,563", "46.0 / 84.0", "210.1 to 250.2", "248.1 to 288.3", "40.2"
-   "tx_clk", "FF", "7,563", "36.9 / 69.4", "177.5 to 217.3", "210.0 to 249.8", "39.8"
-   "hclk", "SS", "1,657", "53.9 / 113.0", "214.1 to 250.9", "273.2 to 309.9", "36.8"
-   "hclk", "TT", "1,657", "39.2 / 84.1", "165.6 to 198.6", "210.5 to 243.4", "33.0"
-   "hclk", "FF", "1,657", "31.6 / 69.4", "140.7 to 172.5", "178.5 to 210.3", "31.8"
+   "core_clk", "SS", "5,781", "56.2 / 94.9", "247.7 to 290.7", "286.4 to 329.4", "42.9"
+   "core_clk", "TT", "5,781", "40.7 / 69.8", "195.1 to 234.8", "224.2 to 263.9", "39.6"
+   "core_clk", "FF", "5,781", "32.8 / 57.1", "168.4 to 208.4", "192.7 to 232.8", "40.0"
+   "rx_clk0", "SS", "3,877", "64.6 / 95.4", "221.5 to 259.3", "252.3 to 290.1", "37.8"
+   "rx_clk0", "TT", "3,877", "46.7 / 70.6", "170.6 to 205.0", "194.5 to 228.9", "34.4"
+   "rx_clk0", "FF", "3,877", "37.4 / 57.9", "144.2 to 178.7", "164.7 to 199.2", "34.5"
+   "rx_clk1", "SS", "3,877", "73.9 / 95.4", "232.4 to 280.6", "253.9 to 302.1", "48.2"
+   "rx_clk1", "TT", "3,877", "53.6 / 70.3", "180.0 to 224.5", "196.7 to 241.2", "44.5"
+   "rx_clk1", "FF", "3,877", "43.5 / 57.5", "154.2 to 199.4", "168.2 to 213.4", "45.2"
+   "tx_clk", "SS", "7,563", "64.5 / 95.2", "251.9 to 294.6", "282.6 to 325.3", "42.6"
+   "tx_clk", "TT", "7,563", "46.4 / 70.1", "195.8 to 231.5", "219.5 to 255.1", "35.7"
+   "tx_clk", "FF", "7,563", "37.2 / 57.4", "165.3 to 199.9", "185.5 to 220.0", "34.6"
+   "hclk", "SS", "1,657", "55.0 / 95.4", "216.4 to 252.8", "256.8 to 293.2", "36.5"
+   "hclk", "TT", "1,657", "39.9 / 70.3", "166.9 to 199.1", "197.3 to 229.5", "32.2"
+   "hclk", "FF", "1,657", "32.2 / 57.5", "141.2 to 172.3", "166.5 to 197.6", "31.1"
 
-- In func every domain meets the specification's 350 ps of insertion at SS and 80 ps of skew at every
-  corner.
-- In shift, core_clk (371.6 ps) and tx_clk (366.4 ps) exceed 350 ps at SS. The scan_clk legs to the
-  muxes take 112.3 to 113.0 ps against 100, matched within 0.7 ps, and core_clk and tx_clk take 258.8
-  and 253.4 ps below the mux against 250 (see Open items).
+- Every domain meets the specification's 350 ps of insertion at SS in both modes (at most 294.6 ps in
+  func, tx_clk, and 329.4 ps in shift, core_clk) and 80 ps of skew at every corner (at most 48.2 ps,
+  rx_clk1 at SS).
+- The scan_clk legs to the muxes take 94.9 to 95.4 ps at SS, within the 100 ps allocation and matched
+  within 0.5 ps, and every tree takes at most 234.5 ps below its mux (core_clk) against 250.
 - In shift the five trees hang on one pin, so the top sees their spread as one tree. At SS the sinks of
-  scan_clk arrive between 273.2 ps (hclk) and 371.6 ps (core_clk).
+  scan_clk arrive between 252.3 ps (rx_clk0) and 329.4 ps (core_clk).
 
 A top timer that reads the models sees the clock trees through their clock-tree-path arcs instead. These
 carry no derate and were written without a driver on the clock pin, so they read lower than the table.
@@ -331,40 +332,35 @@ derate for the SRAM either.
 Hold closure
 ------------
 
-Hold is not closed. The full sign-off run of a93fc08 passed 27 checks and failed one item. Hold in
-shift mode at FF misses by 8.9 ps from scan_in[22] to the head of its chain, 1 of 46,743 endpoints.
-Func hold at FF passes with 2.6 ps.
+On the first full pass (a93fc08) sign-off read hold in shift at FF 8.9 ps short on one scan input path.
+Two changes closed it on the rebuild. Global route's hold repair reads every port budget that counts
+from a register 10 ps tighter, since sign-off chooses the reference register again on the routed tree;
+and the hold ECO stage, which times each mode alone at each corner as sign-off does, swaps cells on the
+worst path of each register pin under 5 ps to another threshold flavour of the same size and pins, so no
+wire changes (run records Hold gap and the hold ECO, Hold at global route, Rebuild with the new tree).
 
-The hold ECO stage times each mode alone at each corner as sign-off does and reads the same figures. It
-swaps cells on the worst path of each short register pin to another threshold flavour of the same size
-and pins, so no wire changes. On the first pass it raised func hold at FF to +5.0 ps and shift hold at FF
-to -5.7 ps; the scan input paths left short have RVT cells already and rely on global route's repair,
-which now reads the port budgets 10 ps tighter (run records Hold gap and the hold ECO, Hold at global
-route). No repaired database exists yet. Until a repaired database signs off, the top must treat the scan_in[22]
-path as failing at FF in shift, and the func paths into the B2 rings of u_rx_term1 as holding only
-2.6 to 5 ps.
+On the rebuild's routed database the ECO found two pins under 5 ps in each mode at FF (3.2 ps at worst),
+swapped three SDFHx1 to RVT, and left hold at FF at 5.0 ps in both modes, 13.5 ps at TT and 14.6 ps at
+SS, with setup at SS at 55.4 ps (func). A top that sees the block through its Liberty models must still
+add the derate (see Hand-off views) and keep the 4 to 6 ps that flat timing of a block inside a top can
+lose against the block alone.
 
 Open items
 ----------
 
-- Shift-mode insertion at SS is 371.6 ps for core_clk and 366.4 ps for tx_clk against 350, from our
-  clock-tree report on the routed database of a93fc08. The scan_clk legs take 112.3 to 113.0 ps against
-  100, and core_clk and tx_clk take 258.8 and 253.4 ps below the mux against 250. A rebuilt tree stage
-  estimates 331.4 and 329.7 ps (run record Shift insertion at the tree stage), and its routed figures,
-  which will replace the clock table above, are still to come.
-- Hold in shift at FF, -8.9 ps on one scan input path (see Hold closure).
 - The timing models carry no derate (see Hand-off views).
 - The hand-off SDC needs the sign-off command's SDC library (see Port budgets).
 - The specification plans denser M8 and M9 straps over the SRAM blocks and the B2 rings. The routed
   database of a93fc08 holds only the uniform straps described above, and its 34 M9 straps are all
   1.6 um wide. The IR figures were measured on this grid.
-- The placed count is 71,137 cells against the planned 50,000, with the staging depth at 4, its
-  minimum. No function was cut, and the planned size is corrected to the measured one.
+- The routed count is 70,587 cells (rebuild) against the planned 50,000, with the staging depth at 4,
+  its minimum. No function was cut, and the planned size is corrected to the measured one.
 - The floorplan's proportions in the first full pass moved from the plan. The SRAM blocks sit near the
   centre, the SONET logic takes about 40% of the width, and the engines and register file take a 46 um
   east strip.
-- Detailed routing took 3 h 24 min at 8 threads, nearly an hour of it on a few violations where the
-  register file's clock trees stack their buffers near the north-east corner. It ended with none.
+- Detailed routing took 3 h 24 min at 8 threads on the first pass and 4 h 46 min on the rebuild, the
+  last two hours of it on a few violations where the register file's clock trees stack their buffers near
+  the north-east corner. Both ended with none.
 
-For these notes we did not simulate a change of test_mode, run top-level timing with derated model
-arcs, or compare the setup arcs of the models with derated flat timing.
+These notes rest on no simulation of a change of test_mode, no top-level timing with derated model
+arcs and no comparison of the models' setup arcs with derated flat timing; none of those was run.

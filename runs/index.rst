@@ -179,6 +179,16 @@ Records of the runs that decided something are beside this table.
      - 527 in the hotspot window after three iterations (396 without the trial)
      - 76,091 cells
      - route-study
+   * - rebuild with the new tree, signed off
+     - e8b9e55 (flow inputs)
+     - routed, hold ECO by swaps, sign-off timing at SS, TT and FF, both modes
+     - +55.4
+     - 0
+     - +5.0 (FF, both modes)
+     - 0 (global route)
+     - 0
+     - 17,748 (70,587 cells)
+     - rebuild
 
 The landing script ``.ci/run`` was last run on a clone of commit 34be8fc with an empty HOME and a new
 build folder, and passed in about 30 minutes; before that on a clean clone of commit 41a0663 (the same

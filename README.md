@@ -10,64 +10,60 @@ clocks and a scan shift mode.
 
 <img src="doc/images/routed.png" alt="Routed layout" width="360"> <img src="doc/images/placed.png" alt="Placed layout" width="360">
 
-*Left: routed layout of the first full pass (commit a93fc08, `scripts/routed_picture.py` on the GDS), M2 blue, M3 green, M4 red, M5 yellow; the SRAMs are the dark blocks and the southwest keep-out is empty. Right: cell density of the trial placement (commit b777bef, `make picture`), from black (empty) through green to pale yellow (full), in 1.08 um bins; SRAMs in blue; the keep-out hatched in red; M7 straps dotted.*
+*Left: routed layout of the signed-off database (rebuild with the new tree, flow inputs of commit e8b9e55, `scripts/routed_picture.py` on the GDS), M2 blue, M3 green, M4 red, M5 yellow; the SRAMs are the dark blocks and the southwest keep-out is empty. Right: cell density of the trial placement (commit b777bef, `make picture`), from black (empty) through green to pale yellow (full), in 1.08 um bins; SRAMs in blue; the keep-out hatched in red; M7 straps dotted.*
 
 ## Status
 
-The design is not signed off. The last full `signoff run` (first full pass, flow inputs of commit
-a93fc08, RTL of fd57e14) passed 27 checks and failed one item, hold in shift mode at FF (-8.9 ps on one
-scan input path, 1 of 46,743 endpoints), which `signoff/pending` lists. Since then:
+The block is signed off. `signoff run` on the hold-repaired database of the rebuild with the new clock
+tree (flow inputs of commit e8b9e55, RTL of fd57e14) ended in **SIGNOFF PASS**: 28 checks passed in both
+modes at SS, TT and FF, and lock, frozen, antenna, levels, faults and record had nothing to judge (run
+record *Rebuild with the new tree*). `scripts/own_checks.sh` passed every check on the same database.
+`signoff/pending` is empty. Release 1.0 is not made: the run was made in one working tree whose stages
+were built over several commits from the same committed content, not by one `make signoff` from a clean
+checkout, which the release asks for.
 
-- The gap between the flow's hold and sign-off's is found (run record *Hold gap and the hold ECO*): the
-  flow fixed the scan ports' reference register at the tree stage, and sign-off chooses it again on the
-  routed tree, 7.2 ps earlier at FF. Global route's hold repair now reads every port budget that counts
-  from a register 10 ps tighter (run record *Hold at global route*, which also measures what the
-  global-route estimate misses against extraction: 0.6 ps on average at FF, more than 9 ps on a dozen
-  endpoints).
-- The hold ECO (`make eco`, run by `make signoff`) times each mode alone at each corner as sign-off does,
-  and now mends a short pin by swapping cells on its worst path to another threshold flavour of the same
-  size and pins, so that no wire changes and no detailed route follows. On the first pass it took func
-  hold at FF from +2.6 to +5.0 ps and shift hold at FF from -8.9 to -5.7 ps in 27 minutes, with setup
-  unchanged; five scan input paths, whose cells are RVT already, stayed short. The buffer ECO of the last
-  commits, whose detailed route could not finish, is gone.
-- The rebuild of the flow with the new tree (tree T3, commit 49eb108 content) and the port allowance at
-  global route (commit 247876b) was in detailed routing at this commit. Its route converges more slowly
-  than the first pass's (108 violations after iteration 8, against 8), all of them in the register file's
-  hotspot, so its routed figures, ECO and sign-off run are still to come.
-- Routing time (run record *Detailed routing time*): each of the register file's 30 clock gates drives
-  32 flops spread over the whole register file, so all 30 gated trees start on one spot. Taking those
-  trees out removed the stack but routed the hotspot worse, and was rejected.
-- Hand-off views (`make views`), worst paths per clock (`make paths`), the integration notes, six tests
-  that catch the surviving mutants, and the outline frozen in the configuration.
+What closed it, since the first full pass (which failed hold in shift at FF by 8.9 ps):
+
+- Global route's hold repair reads every port budget that counts from a register 10 ps tighter, because
+  sign-off chooses the reference register again on the routed tree (run records *Hold gap and the hold
+  ECO*, *Hold at global route*).
+- The hold ECO (`make eco`) times each mode alone at each corner as sign-off does and swaps cells on the
+  worst path of each pin under 5 ps to another threshold flavour of the same size and pins, so no wire
+  changes: on the rebuild it took hold at FF from +3.2 to +5.0 ps in both modes with three swaps.
+- The tree stage with a calibrated clock wire, scan_clk legs one level shorter and the delay buffers
+  trimmed brought shift insertion at SS to 329.4 ps and the legs to 95.4 ps (run record *Shift insertion
+  at the tree stage*).
 
 Figures below come from the runs named in the last column. `runs/` has the records, and
 `runs/signoff.csv` holds the main figures of the last full sign-off run, written by `signoff run --record`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, `bench_line_rate_pct` | 100 | 100 | `make test` bench, fd57e14 |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the last control mutant is proved to change no output | `signoff --only mutants`, 05c6a9d |
-| Coverage of the RTL by the testbench | 90% of lines and branches | 98.60% of lines (1,413 of 1,433), 97.74% of branches (606 of 620) | `signoff --only coverage`, 05c6a9d |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed, 6 with nothing to judge | full `signoff run`, rebuild, e8b9e55 |
+| Throughput, `bench_line_rate_pct` | 100 | 100 | full `signoff run`, rebuild, e8b9e55 |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 19 of 20; the last control mutant is proved to change no output | full `signoff run`, rebuild, e8b9e55 |
+| Coverage of the RTL by the testbench | 90% of lines and branches | 98.60% of lines (1,413 of 1,433), 97.74% of branches (606 of 620) | full `signoff run`, rebuild, e8b9e55 |
 | Placed setup WNS at SS, core_clk | at least -50 ps | +59.2 ps | trial placement, b777bef |
 | Placed setup WNS at SS, rx_clk0, rx_clk1, tx_clk | at least -80 ps | +787.7, +792.0, +634.3 ps | trial placement, b777bef |
 | Placed setup WNS at SS, hclk | at least -125 ps | +389.8 ps | trial placement, b777bef |
 | map_rxN_ready to the output stage | met | +415.4 ps | trial placement, b777bef |
-| Setup and hold at SS, TT, FF, both modes, extracted | no violation | setup +48.3 ps (func, SS); hold +2.6 ps in func, -8.9 ps in shift at FF (1 endpoint) | full `signoff run`, a93fc08 |
-| Insertion delay per domain, SS | at most 350 ps (100 to the mux, 250 below) | func 250.9 to 317.2 ps; shift 309.9 to 371.6 ps; below the mux 196.9 to 258.8 ps (core_clk 258.8, tx_clk 253.4). Tree-stage estimate of the new tree: shift 285.4 to 331.4 ps | `scripts/own_checks.sh`, routed database, a93fc08; tree trial T3, 49eb108 |
-| Skew per domain, every corner | at most 80 ps | 31.8 to 61.3 ps | `scripts/own_checks.sh`, routed database, a93fc08 |
-| scan_clk legs, SS | within 100 ps, matched within 20 ps | 112.3 to 113.0 ps, matched within 0.7 ps; new tree 104.2 to 105.6 ps on the estimate, which reads about 10 ps high | `scripts/own_checks.sh`, a93fc08; tree trial T3, 49eb108 |
-| Hold buffers | under 10% of cell area | 3.87% (7,061 buffers; by cause 0.26% domain crossing, 0.77% macro pin, 1.16% scan stitch, 0.72% B2 parity ring, 0.33% XSBI input port, 0.29% other input port, 0.35% other) | `scripts/hold_buffers.tcl`, routed database of a93fc08, script at HEAD |
-| SLVT share | at most 25% of cells | 21.95% (of 71,137) | `scripts/check_vt_share.tcl`, routed database, a93fc08 |
-| Starting utilization | 53% | 53.13% at the floorplan, 58.66% routed | `scripts/check_utilization.tcl`, a93fc08 |
-| Outline | die area at most 31,920 um2 | 178.578 x 178.740 um (31,919.6 um2), taken from the configuration; the floorplan check fails on any other | floorplan of the rebuild, 49eb108 |
-| Static IR drop per rail, 1.2 mW per SRAM | 2% | VDD 1.82%, VSS 1.45% at TT, fed from the bump points | full `signoff run`, a93fc08 |
-| Signal routing layers | M1 to M7 | M2 to M7, 0 router violations, 0 opens or shorts, DRC clean, no signal wire on M8 or M9 | full `signoff run`, a93fc08 |
-| Power, workload at TT | reported | 118.3 mW (SRAMs 91.1 mW with 1.2 mW each on top of Liberty) | full `signoff run`, a93fc08 |
-| Equivalence, gate-level simulation | pass | final netlist equal to the synthesized one and to the RTL; every test passes on both netlists from 4 starts | full `signoff run`, a93fc08 |
-| Placed cells | about 50,000 | 71,137 routed (57,796 synthesized) | full `signoff run`, a93fc08 |
-| Control outputs known after reset, four-state | none unknown | none unknown in 399 samples of 9 outputs, synthesized and final netlist | `scripts/own_checks.sh`, a93fc08 |
-| Scan shift through every chain | every bit | 40 chains, 22,723 flops, 0 of 10,797 bits wrong | `scripts/scan_shift_sim.sh` on the final netlist, a93fc08 |
-| Hand-off views equal a rebuild | pass | LEF and six Liberty models, 7 of 7 items | `signoff --only rebuilt`, routed database of a93fc08, 031ec52 |
+| Setup and hold at SS, TT, FF, both modes, extracted | no violation | setup +55.4 ps (func, SS); hold +5.0 ps (FF, both modes), +13.5 ps at TT, +14.6 ps at SS | full `signoff run`, rebuild, e8b9e55; hold per mode and corner from `make eco` |
+| Insertion delay per domain, SS | at most 350 ps (100 to the mux, 250 below) | func 252.8 to 294.6 ps; shift 290.1 to 329.4 ps; below the mux 194.7 to 234.5 ps | `scripts/own_checks.sh`, rebuild, e8b9e55 |
+| Skew per domain, every corner | at most 80 ps | 31.1 to 48.2 ps | `scripts/own_checks.sh`, rebuild, e8b9e55 |
+| scan_clk legs, SS | within 100 ps, matched within 20 ps | 94.9 to 95.4 ps, matched within 0.5 ps | `scripts/own_checks.sh`, rebuild, e8b9e55 |
+| Hold buffers | under 10% of cell area | 3.54% (6,436 buffers; by cause 0.21% domain crossing, 0.69% macro pin, 1.10% scan stitch, 0.68% B2 parity ring, 0.29% XSBI input port, 0.39% other input port, 0.18% other) | `scripts/hold_buffers.tcl`, rebuild, e8b9e55 |
+| SLVT share | at most 25% of cells | 22.16% (of 70,587) | `scripts/own_checks.sh`, rebuild, e8b9e55 |
+| Starting utilization | 53% | 53.13% at the floorplan, 58.55% routed | `scripts/own_checks.sh`, rebuild, e8b9e55 |
+| Outline | die area at most 31,920 um2 | 178.578 x 178.740 um (31,919.6 um2), taken from the configuration; the floorplan check fails on any other | full `signoff run`, rebuild, e8b9e55 (goals) |
+| Static IR drop per rail, 1.2 mW per SRAM | 2% | VDD 1.81%, VSS 1.50% at TT, fed from the bump points | full `signoff run`, rebuild, e8b9e55 |
+| Signal routing layers | M1 to M7 | M2 to M7, 0 router violations, 0 opens or shorts, no DRC violation judged, no signal wire on M8 or M9 | full `signoff run`, rebuild, e8b9e55 |
+| Power, workload at TT | reported | 118.5 mW (SRAMs 1.2 mW each on top of Liberty) | full `signoff run`, rebuild, e8b9e55 |
+| Equivalence, gate-level simulation | pass | final netlist equal to the synthesized one and to the RTL; every test passes on both netlists from 4 starts | full `signoff run`, rebuild, e8b9e55 |
+| Placed cells | about 50,000 | 70,587 routed (57,796 synthesized) | `scripts/own_checks.sh`, rebuild, e8b9e55 |
+| Control outputs known after reset, four-state | none unknown | none unknown in 399 samples of 9 outputs, synthesized and final netlist | `scripts/own_checks.sh`, rebuild, e8b9e55 |
+| Scan shift through every chain | every bit | 40 chains, 22,723 flops, 0 of 10,797 bits wrong | `scripts/scan_shift_sim.sh` on the final netlist, rebuild, e8b9e55 |
+| Hand-off views equal a rebuild | pass | LEF and six Liberty models, 7 of 7 items | full `signoff run`, rebuild, e8b9e55 (rebuilt) |
+| Detailed routing time | well under 2 h | 4 h 46 min on the rebuild, 3 h 24 min on the first pass (best); limited by the register file's hotspot | rebuild, e8b9e55; first pass, a93fc08 |
 
 The landing script `.ci/run` passed on a clone of commit 34be8fc with an empty HOME and a new build
 folder (about 30 minutes); the later commits change documents and records only.
@@ -84,46 +80,41 @@ folder (about 30 minutes); the later commits change documents and records only.
   phase of the pointer, flush, counter and configuration handshakes.
 - Func, shift and flow constraints; `signoff run --early` on the placed database passes sdc, constrained and
   exceptions in both modes.
-- Flow to GDS with our own synthesis, floorplan, power-grid, scan and clock-tree hooks, and a full
-  `signoff run` of its first pass in both modes at every corner: 27 checks pass, among them clocks,
-  electrical, ir, power, drc, lvs, routing, equiv, rtl, gatesim, crossings and structure.
+- Flow to GDS with the project's own synthesis, floorplan, power-grid, scan and clock-tree hooks, global
+  route's hold repair against tightened port budgets, and the hold ECO by threshold-voltage swaps.
+- Sign-off: SIGNOFF PASS in both modes at SS, TT and FF on the rebuild (flow inputs of e8b9e55), and every
+  own check passing; hold, shift insertion, scan_clk legs and the part of the tree below the muxes are
+  all within their limits, and `signoff/pending` is empty.
 - The outline is frozen in the configuration (die 178.578 x 178.740 um), and the floorplan check fails
   on any other.
-- The flow-to-sign-off hold gap is explained, and the hold ECO's timing agrees with sign-off's.
-- Hand-off views built by `make views` (and by `make signoff`), the LEF and Liberty committed under
-  `views/` and checked by sign-off's rebuilt; integration notes for chip integration.
+- Hand-off views built by `make views` (and by `make signoff`) from the signed-off database, the LEF and
+  Liberty committed under `views/` and checked by sign-off's rebuilt; worst paths per clock in
+  `runs/paths/`; integration notes for chip integration.
 - `make signoff` and `scripts/own_checks.sh`: the flow from a clean checkout to GDS, the hold ECO, the views,
   the sign-off run and the project's own checks on the final database.
 
 ### Open
 
-- Hold in shift mode at FF (`signoff/pending`): -8.9 ps from scan_in[22] to the head of its chain on the
-  routed first pass, and func hold at FF +2.6 ps. The swap ECO mends the register-to-register paths but
-  not scan input paths whose port buffers are RVT already (-5.7 ps left on the first pass); those rely on
-  global route's repair with the tightened port budgets, which the rebuild's routed database will show.
-- Shift insertion (`signoff/pending`, own rows): on the routed first pass, core_clk 371.6 ps and tx_clk
-  366.4 ps at SS against 350, scan_clk legs 112.3 to 113.0 ps against the 100 ps allocation, and below the
-  mux 258.8 and 253.4 ps against 250. The new tree estimates within 350 ps at the tree stage, and its
-  routed and extracted figures are still to come from the rebuild.
-- Detailed routing takes 3 h 24 min at 8 threads on the first pass, and longer on the rebuild, on
-  violations in the register file, whose pin density is the block's highest and where the 30 gated clock
-  trees stack their first buffers (run record *Detailed routing time*). Padding the clock cells and taking
-  the gated trees out were both tried and rejected. A floorplan that shares the east strip by area is
-  written but made a scan stitch take a reset synchronizer's output net, on which the tree stage's reorder
-  stopped; that floorplan with a stitch rule that keeps chains off high-fanout functional nets is the next
-  step.
+- Release 1.0: it waits for one `make signoff` from a clean checkout that ends in SIGNOFF PASS, and for
+  `signoff run --release`. The signed-off database was built in one working tree over several commits
+  from the same committed content; a clean run takes the flow's whole time, above all the detailed route.
+- Detailed routing time: 4 h 46 min on the rebuild (3 h 24 min on the first pass), against the aim of well
+  under two hours. Every late violation lies in the register file, whose pin density is the block's
+  highest and whose 30 gated clock trees all start on one spot, because each gate's 32 flops span the
+  whole register file. Three attempts missed (run record *Detailed routing time*): padding the clock cells
+  moved the violations; taking the gated trees out routed the hotspot window worse; sharing the east strip
+  by area, with the reset synchronizers kept off the chains, eased the old window and made a new one.
+  Placing each register's flops together, or splitting each gate's tree by area, is not yet tried.
 - The timing models carry no on-chip-variation derate. At FF they read hold 11.0 ps (func) and 12.2 ps
-  (shift) better than flat timing with the mode's derates, and a top must add the derate
-  (integration notes, section *Hand-off views*).
+  (shift) better than flat timing with the mode's derates on the first pass, and a top must add the
+  derate (integration notes, section *Hand-off views*).
 - The specification plans denser M8 and M9 straps over the SRAM blocks and the B2 rings; the routed
-  database holds the uniform grid only (34 M9 straps, all 1.6 um wide), on which the IR figures were
-  measured.
+  database holds the uniform grid only, on which the IR figures (VDD 1.81%, VSS 1.50%) were measured.
 - The hand-off SDC counts the port budgets with the sign-off command's SDC library (`at_mean_arrival`), so
   a top reads it only where that command is installed (integration notes, section *Port budgets*).
-- Release 1.0 waits for a `make signoff` from a clean checkout that ends in SIGNOFF PASS. The views in
-  `views/` and the figures of the integration notes come from the routed first pass (a93fc08), not from
-  a signed-off database.
-- The placed count (71,137 routed) is above the planned 50,000 with the staging depth at its minimum of 4;
+- Some tables of the integration notes (hold needed at the pin, IR, the models' clock arcs, the mean clock
+  arrival) still give the first pass's figures and were not measured again on the signed-off database.
+- The placed count (70,587 routed) is above the planned 50,000 with the staging depth at its minimum of 4;
   no function was cut, and the planned size is corrected to the measured one.
 - The plan's floorplan proportions moved: the SRAM blocks sit near the centre and the SONET logic takes
   about 40% of the width, because the engines and register file need a 46 um east strip.
