@@ -117,7 +117,7 @@ The abstract gives VDD and VSS on M8 and M9 only. In the routed database of a93f
   straps and the M1 and M2 rails. Each SRAM has denser M5 to M7 straps of its own that join its M4
   supply stripes.
 
-The IR analysis of the full sign-off run of a93fc08 fed each rail from bumps on a 50 um pitch, with the
+The IR analysis of the full sign-off run of the rebuild fed each rail from bumps on a 50 um pitch, with the
 VSS grid shifted by half a pitch both ways from the VDD grid. Each bump is modelled by the points of the
 M9 straps under a 16 um pad. The grid was chosen so that a VDD and a VSS bump land on each port's SRAM
 block.
@@ -132,17 +132,17 @@ block.
 A top with other bump positions must repeat the analysis. The drop below was measured with ideal
 supplies at these points, so the top's own drop from the bumps to them adds to it.
 
-.. csv-table:: Static IR drop at TT, full sign-off run of a93fc08
+.. csv-table:: Static IR drop at TT, full sign-off run of the rebuild (flow inputs of e8b9e55)
    :header: "Rail", "Drop", "Worst point"
    :widths: 10 25 65
 
-   "VDD", "1.82% (12.8 mV)", "wclk driver of the SRAM u_tx_fifo0 bank 1, at (86.6, 169.3) um"
-   "VSS", "1.45% (10.1 mV)", "rclk driver of the SRAM u_tx_fifo1 bank 4, at (90.0, 80.5) um"
+   "VDD", "1.81% (12.7 mV)", "wclk driver of the SRAM u_tx_fifo0 bank 1, at (86.6, 169.3) um"
+   "VSS", "1.50% (10.5 mV)", "rclk driver of the SRAM u_tx_fifo1 bank 4, at (90.0, 80.5) um"
 
 The specification's limit is 2% per rail, and the supply at TT is 0.7 V. In the same run the block drew
-118.3 mW at TT on the testbench's workload, of which the SRAMs take 91.1 mW with 1.2 mW each counted on
-top of their Liberty. Power and drop are estimates, since the SRAM's power is a stated figure. The ECO
-run's IR figures will replace these.
+118.5 mW at TT on the testbench's workload, with 1.2 mW for each SRAM counted on top of its Liberty (the
+first pass's run put the SRAMs' share at 91.1 of 118.3 mW). Power and drop are estimates, since the
+SRAM's power is a stated figure.
 
 Clocks
 ------
