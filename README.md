@@ -112,7 +112,7 @@ folder (about 30 minutes); the later commits change documents and records only.
   database holds the uniform grid only, on which the IR figures (VDD 1.81%, VSS 1.50%) were measured.
 - The hand-off SDC counts the port budgets with the sign-off command's SDC library (`at_mean_arrival`), so
   a top reads it only where that command is installed (integration notes, section *Port budgets*).
-- Some tables of the integration notes (hold needed at the pin, IR, the models' clock arcs, the mean clock
+- Some tables of the integration notes (hold needed at the pin, the models' clock arcs, the mean clock
   arrival) still give the first pass's figures and were not measured again on the signed-off database.
 - The placed count (70,587 routed) is above the planned 50,000 with the staging depth at its minimum of 4;
   no function was cut, and the planned size is corrected to the measured one.
