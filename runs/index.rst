@@ -190,8 +190,9 @@ Records of the runs that decided something are beside this table.
      - 17,748 (70,587 cells)
      - rebuild
 
-The landing script ``.ci/run`` was last run on a clone of commit 34be8fc with an empty HOME and a new
-build folder, and passed in about 30 minutes; before that on a clean clone of commit 41a0663 (the same
+The landing script ``.ci/run`` was last run on a clean clone of commit ac71f85 with an empty HOME and a
+new build folder, and passed in about 30 minutes; before that on a clone of commit 34be8fc (about 30
+minutes), on a clean clone of commit 41a0663 (the same
 flow and test inputs) in about 25 minutes, and on a clean clone of commit ea950e6 in 25 min 45 s, with coverage added to its function sign-off. A run on commit 33b1053 took 28 minutes. An earlier run, on a clean clone of commit f956035, passed in
 42 minutes: the model tests, both unit benches, lock, design and bench (17 of
 17 items), mutants (beside the flow, 878 s), the flow to detailed placement, every placed-design and

@@ -65,8 +65,8 @@ Figures below come from the runs named in the last column. `runs/` has the recor
 | Hand-off views equal a rebuild | pass | LEF and six Liberty models, 7 of 7 items | full `signoff run`, rebuild, e8b9e55 (rebuilt) |
 | Detailed routing time | well under 2 h | 4 h 46 min on the rebuild, 3 h 24 min on the first pass (best); limited by the register file's hotspot | rebuild, e8b9e55; first pass, a93fc08 |
 
-The landing script `.ci/run` passed on a clone of commit 34be8fc with an empty HOME and a new build
-folder (about 30 minutes); the later commits change documents and records only.
+The landing script `.ci/run` passed on a clean clone of commit ac71f85 with an empty HOME and a new
+build folder (about 30 minutes); the later commits change documents only.
 
 ### Closed
 
