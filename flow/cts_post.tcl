@@ -3,6 +3,43 @@ set flow_dir [file dirname [file normalize [info script]]]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# SPLIT CLOCK GATES
+# The parts of a split gate (cts.tcl) drive their flops directly, so the
+# buffers and dummy loads that the tree builder put below them are taken out.
+set removed 0
+foreach name $::split_gate_nets {
+  set net [$block findNet $name]
+  set pending [list $net]
+  while { [llength $pending] } {
+    set pending [lassign $pending below]
+    foreach iterm [$below getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+        set output [[$inst findITerm Y] getNet]
+        if { [string match INV* [[$inst getMaster] getName]] && $output ne "NULL" } {
+          error "An inverter [$inst getName] lies below the split gate net $name."
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        if { $output ne "NULL" } {
+          lappend pending $output
+        }
+      } elseif { $below ne $net } {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    if { $below ne $net } {
+      odb::dbNet_destroy $below
+    }
+  }
+  $net setNonDefaultRule NULL
+}
+puts "Tree buffers removed below split clock gates: $removed"
+
 # SCAN_CLK LEG
 # The tree builder gives scan_clk a root buffer and a second level of two
 # buffers with a dummy load, although its only sinks are the five mux gates
