@@ -58,8 +58,10 @@ PORT_HOLD_ALLOWANCE ?= 10
 GRT_HASH := $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(ROUTE_HOLD_MARGIN) $(PORT_HOLD_ALLOWANCE)
 ROUTE_HASH := $(GRT_HASH)
 FINISH_HASH := $(ROUTE_HASH) $(call hash,$(FINISH_INPUTS))
-ECO_INPUTS := flow/eco_session.tcl flow/eco_timing.tcl flow/eco_pick.tcl flow/eco_setup.tcl flow/eco_apply.tcl
-ECO_HASH = $(FINISH_HASH) $(call hash,$(ECO_INPUTS)) $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN)
+ECO_INPUTS := flow/eco_session.tcl flow/eco_timing.tcl flow/eco_pick.tcl flow/eco_setup.tcl flow/eco_apply.tcl \
+  flow/eco_slew.tcl
+ECO_HASH = $(FINISH_HASH) $(call hash,$(ECO_INPUTS)) $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN) \
+  $(ECO_SLEW_MARGIN)
 
 .PHONY: all synth floorplan place cts grt route finish eco check timing test early clean FORCE
 all: place
@@ -114,7 +116,10 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.want $(STAMPS)/route.done
 # (flow/eco_pick.tcl); swaps whose paths would fall under the setup margin at the slow corner are left out
 # (flow/eco_setup.tcl, flow/eco_apply.tcl). No cell moves and no wire changes, so the flow's final report
 # and GDS steps follow on the filled database. The same timing is then read on the result
-# (hold_after_*.tsv, eco_timing.log).
+# (hold_after_*.tsv, eco_timing.log). Before the hold swaps, the driver of every net whose slew at SS
+# comes within ECO_SLEW_MARGIN percent of its limit is swapped to a faster flavour of the same size
+# (flow/eco_slew.tcl); the hold sessions see those swaps, and the ECO's database is checked for any pin
+# over its slew limit at the end.
 ECO_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/eco
 ECO_LIBS := $(BUILD)/eco_libs
 ECO_MODES := func shift
@@ -122,6 +127,7 @@ ECO_CORNERS := FF TT SS
 ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_TARGET ?= 8
 ECO_SETUP_MARGIN ?= 30
+ECO_SLEW_MARGIN ?= 2
 eco: $(STAMPS)/eco.done
 
 # Run-time copies of the register libraries without the 'when' condition of the clock gates' clock
@@ -131,16 +137,30 @@ eco_libs = mkdir -p $(ECO_LIBS) && for vt in R L SL; do for corner in $(ECO_CORN
 	  sed 's/when : "(ENA) + (!ENA \* SE)";//' $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib > $(ECO_LIBS)/$$lib; \
 	  ! grep -q 'when : "(ENA)' $(ECO_LIBS)/$$lib || exit 1; done; done
 
+SLEW_SWAPS = $(foreach mode,$(ECO_MODES),$(ECO_RESULTS)/slew_swaps_$(mode).tsv)
+HOLD_SWAPS = $$(ls $(ECO_RESULTS)/swaps_*.tsv 2>/dev/null)
+ALL_SWAPS = $(SLEW_SWAPS) $(HOLD_SWAPS)
+
 ECO_SESSION = ECO_LIB_DIR=$(ECO_LIBS) ECO_PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
 # $(1) database, $(2) parasitics, $(3) margin in ps, $(4) list prefix: every mode at every corner, in parallel
 eco_timing = for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
 	  ECO_CORNER=$$corner ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(1) ECO_SPEF=$(2) \
-	  ECO_MARGIN=$(3) ECO_OUT=$(ECO_RESULTS)/$(4)_$${mode}_$$corner.tsv $(ECO_SESSION) \
+	  ECO_MARGIN=$(3) ECO_OUT=$(ECO_RESULTS)/$(4)_$${mode}_$$corner.tsv ECO_PRESWAPS="$(5)" $(ECO_SESSION) \
 	  openroad -exit -no_init -threads 2 flow/eco_timing.tcl > $(ECO_RESULTS)/$(4)_$${mode}_$$corner.log 2>&1 & \
 	  done; done; wait; \
 	  grep -h '^eco_timing:' $(ECO_RESULTS)/$(4)_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
 	  test $$(cat $(ECO_RESULTS)/$(4)_*.log | grep -c '^eco_timing:') -eq 6
+
+# Slew swaps at the slow corner in each mode on the routed block, in parallel. $(1) is 0 to pick the swaps
+# (slew_swaps_MODE.tsv), 1 to check the ECO's database for any pin over its limit.
+eco_slew = sessions=""; for mode in $(ECO_MODES); do \
+	  ECO_CORNER=SS ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_CHECK=$(1) ECO_OUT=$(ECO_RESULTS)/slew_swaps_$$mode.tsv $(ECO_SESSION) \
+	  openroad -exit -no_init -threads 2 flow/eco_slew.tcl > $(ECO_RESULTS)/slew_$(1)_$$mode.log 2>&1 & \
+	  sessions="$$sessions $$!"; done; status=0; for session in $$sessions; do wait $$session || status=1; done; \
+	  grep -h '^eco_slew:' $(ECO_RESULTS)/slew_$(1)_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
+	  test $$status -eq 0 && test $$(cat $(ECO_RESULTS)/slew_$(1)_*.log | grep -c '^eco_slew: .* pins') -eq 2
 
 # The swaps, for each mode and corner with a pin short of the margin, in parallel
 eco_pick = for list in $(ECO_RESULTS)/hold_before_*.tsv; do \
@@ -148,7 +168,7 @@ eco_pick = for list in $(ECO_RESULTS)/hold_before_*.tsv; do \
 	  case=$$(basename $$list .tsv | sed 's/^hold_before_//'); mode=$${case%_*}; corner=$${case\#\#*_}; \
 	  ECO_CORNER=$$corner ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(RESULTS)/6_final.odb \
 	  ECO_SPEF=$(RESULTS)/6_final.spef ECO_LIST=$$list ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) \
-	  ECO_OUT=$(ECO_RESULTS)/swaps_$$case.tsv $(ECO_SESSION) \
+	  ECO_OUT=$(ECO_RESULTS)/swaps_$$case.tsv ECO_PRESWAPS="$(SLEW_SWAPS)" $(ECO_SESSION) \
 	  openroad -exit -no_init -threads 2 flow/eco_pick.tcl > $(ECO_RESULTS)/swaps_$$case.log 2>&1 & \
 	  done; wait; \
 	  grep -h '^eco_pick:' $(ECO_RESULTS)/swaps_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
@@ -159,7 +179,7 @@ eco_pick = for list in $(ECO_RESULTS)/hold_before_*.tsv; do \
 # Setup through the swapped cells at the slow corner, in each mode
 eco_setup = for mode in $(ECO_MODES); do \
 	  ECO_CORNER=SS ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(RESULTS)/6_final.odb \
-	  ECO_SPEF=$(RESULTS)/6_final.spef ECO_PICKS="$$(ls $(ECO_RESULTS)/swaps_*.tsv)" \
+	  ECO_SPEF=$(RESULTS)/6_final.spef ECO_PICKS="$(HOLD_SWAPS)" ECO_PRESWAPS="$(SLEW_SWAPS)" \
 	  ECO_OUT=$(ECO_RESULTS)/setup_$${mode}_SS.tsv $(ECO_SESSION) \
 	  openroad -exit -no_init -threads 2 flow/eco_setup.tcl > $(ECO_RESULTS)/setup_$${mode}_SS.log 2>&1 & \
 	  done; wait; \
@@ -172,20 +192,22 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.want $(STAMPS)/finish.done
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc \
 	  $(RESULTS)/scan_chains.txt $(RESULTS)/scan_chains_cts.txt $(ECO_RESULTS)/
 	$(eco_libs)
-	$(call eco_timing,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(ECO_HOLD_MARGIN),hold_before)
-	if cat $(ECO_RESULTS)/hold_before_*.tsv | grep -q .; then \
+	$(call eco_slew,0,$(RESULTS))
+	$(call eco_timing,$(RESULTS)/6_final.odb,$(RESULTS)/6_final.spef,$(ECO_HOLD_MARGIN),hold_before,$(SLEW_SWAPS))
+	if cat $(ECO_RESULTS)/hold_before_*.tsv $(SLEW_SWAPS) | grep -q .; then \
 	  $(eco_pick) && $(eco_setup) && \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	    ECO_BASE_ODB=$(RESULTS)/6_1_fill.odb ECO_PICKS="$$(ls $(ECO_RESULTS)/swaps_*.tsv)" \
+	    ECO_BASE_ODB=$(RESULTS)/6_1_fill.odb ECO_PICKS="$(ALL_SWAPS)" \
 	    ECO_SETUPS="$$(ls $(ECO_RESULTS)/setup_*.tsv)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) && \
 	  $(ORFS_ECO) do-6_final.sdc do-6_report do-gds; \
 	else \
-	  echo "eco: no register pin is short of $(ECO_HOLD_MARGIN) ps of hold in any mode and corner;" \
+	  echo "eco: no register pin is short of $(ECO_HOLD_MARGIN) ps of hold and no pin near its slew limit;" \
 	    "the routed block is taken as it is" | tee -a $(ECO_RESULTS)/eco_timing.log && \
 	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
 	    $(ECO_RESULTS)/; \
 	fi
 	$(call eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,0,hold_after)
+	$(call eco_slew,1,$(ECO_RESULTS))
 	cp $< $@
 
 # HAND-OFF VIEWS

@@ -1,10 +1,10 @@
-# HOLD ECO BY THRESHOLD VOLTAGE: THE SWAPS
-# The flow's filled database (6_1_fill.odb of the frozen variant) gets every swap that eco_pick.tcl chose,
-# except those of cells whose paths eco_setup.tcl found under ECO_SETUP_MARGIN ps of setup in some mode at
-# the slow corner. Placement and wiring stay as they are; the result is written as 6_1_fill.odb of this
+# SLEW AND HOLD ECO BY THRESHOLD VOLTAGE: THE SWAPS
+# The flow's filled database (6_1_fill.odb of the frozen variant) gets every swap that eco_slew.tcl and
+# eco_pick.tcl chose, except hold swaps of cells whose paths eco_setup.tcl found under ECO_SETUP_MARGIN ps
+# of setup in some mode at the slow corner. Slew swaps only speed their cells up. Placement and wiring stay as they are; the result is written as 6_1_fill.odb of this
 # variant, from which the flow's own final report and GDS steps follow.
 #   ECO_BASE_ODB      the filled database
-#   ECO_PICKS         the swap lists of eco_pick.tcl
+#   ECO_PICKS         the swap lists of eco_slew.tcl, then those of eco_pick.tcl
 #   ECO_SETUPS        the setup lists of eco_setup.tcl
 #   ECO_SETUP_MARGIN  setup slack (ps) that a swapped cell's paths keep at the slow corner
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -49,5 +49,5 @@ foreach list $::env(ECO_PICKS) {
   }
   close $file
 }
-puts "eco_apply: [llength $swapped] cells swapped to their RVT twin, [llength $dropped] kept for setup"
+puts "eco_apply: [llength $swapped] cells swapped, [llength $dropped] kept for setup"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -35,6 +35,9 @@ proc worst_hold_from { inst } {
 
 # The other threshold flavours of an instance, RVT first, if it drives no clock net.
 proc twins { inst } {
+  if { [lsearch -exact $::eco_preswapped [get_full_name $inst]] >= 0 } {
+    return {}
+  }
   set master [[sta::sta_to_db_inst $inst] getMaster]
   if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour] } {
     return {}

@@ -32,6 +32,26 @@ foreach lib $libs {
 read_db $::env(ECO_ODB)
 read_spef $::env(ECO_SPEF)
 
+# SWAPS ALREADY CHOSEN
+# The hold sessions see the slew ECO's swaps (ECO_PRESWAPS, lists of eco_slew.tcl), and eco_pick.tcl leaves
+# those cells alone.
+set ::eco_preswapped {}
+if { [info exists ::env(ECO_PRESWAPS)] } {
+  foreach list $::env(ECO_PRESWAPS) {
+    set file [open $list r]
+    while { [gets $file line] >= 0 } {
+      lassign [split $line \t] cell old new
+      set master [[ord::get_db] findMaster $new]
+      if { $master eq "NULL" } {
+        error "eco_session: no master $new in $list"
+      }
+      [sta::sta_to_db_inst [get_cells $cell]] swapMaster $master
+      lappend ::eco_preswapped $cell
+    }
+    close $file
+  }
+}
+
 set here [pwd]
 cd $::env(ECO_PROJECT_DIR)
 set ::clock_tree_built 1
