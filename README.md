@@ -135,10 +135,11 @@ Icarus Verilog 13, KLayout (pictures) and Python 3.11.
 | `make timing` | Placed timing at the slow corner by clock, worst paths, the mapper ready path and a congestion estimate. |
 | `make picture` | Renders the placed database to `doc/images/placed.png`. |
 | `make cts`, `make route`, `make finish` | Clock trees with repair, routing, and GDS. |
-| `make eco` | The hold ECO on the routed database (`flow/eco_session.tcl`, `flow/eco_timing.tcl`, `flow/eco_pick.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`): each mode timed alone at each corner as sign-off does; on the worst path of each register pin under 5 ps, cells swapped to their RVT twin (same size, pins and wires) until the pin reaches 8 ps, unless setup at SS would fall under 30 ps; then the flow's final report and GDS, as the variant `eco`. |
+| `make eco` | The slew and hold ECO on the routed database (`flow/eco_session.tcl`, `flow/eco_slew.tcl`, `flow/eco_timing.tcl`, `flow/eco_pick.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`): each mode timed alone at each corner as sign-off does; the driver of every net within 2% of its slew limit at SS swapped to a faster flavour of the same size; on the worst path of each register pin under 5 ps, cells swapped to another flavour (same size, pins and wires) until the pin reaches 8 ps, unless setup at SS would fall under 30 ps; then the flow's final report and GDS, as the variant `eco`, and a check that no pin is over its slew limit. |
 | `make paths` | The worst setup path of each clock at SS and the worst hold path of each clock at FF, in both modes, on the ECO's database (or `PATHS_RESULTS`), into `build/paths` (`scripts/worst_paths.tcl`); the final ones are committed in `runs/paths/`. |
 | `make views` | Hand-off views of the ECO's database (or of `VIEWS_RESULTS`) into `build/views`: GDS, netlists, LEF, Liberty per mode and corner, SPEF, SDC. |
 | `make signoff` | From a clean checkout: the flow to GDS, the hold ECO, the views, the full `signoff run` in both modes at every corner, and `scripts/own_checks.sh`, which runs the project's own checks on the final database. It fails if either fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `scripts/integration_tables.sh` | The tables of the integration notes that come from the final database, its views and its sign-off report: hold needed at the pin through the models and flat, the models' clock-tree arcs, mean clock arrival, supply straps and scan chains. |
 | `.ci/run` | What CI runs on every landing. |
 
 `build/` is ignored by git and may be a link to a scratch disk.
