@@ -61,7 +61,7 @@ FINISH_HASH := $(ROUTE_HASH) $(call hash,$(FINISH_INPUTS))
 ECO_INPUTS := flow/eco_session.tcl flow/eco_timing.tcl flow/eco_pick.tcl flow/eco_setup.tcl flow/eco_apply.tcl \
   flow/eco_slew.tcl
 ECO_HASH = $(FINISH_HASH) $(call hash,$(ECO_INPUTS)) $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN) \
-  $(ECO_SLEW_MARGIN)
+  $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_LIMIT)
 
 .PHONY: all synth floorplan place cts grt route finish eco check timing test early clean FORCE
 all: place
@@ -117,7 +117,8 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.want $(STAMPS)/route.done
 # (flow/eco_setup.tcl, flow/eco_apply.tcl). No cell moves and no wire changes, so the flow's final report
 # and GDS steps follow on the filled database. The same timing is then read on the result
 # (hold_after_*.tsv, eco_timing.log). Before the hold swaps, the driver of every net whose slew at SS
-# comes within ECO_SLEW_MARGIN percent of its limit is swapped to a faster flavour of the same size
+# comes within ECO_SLEW_MARGIN percent of its limit, and of every clock net whose register clock pins at TT
+# come within it of ECO_CLOCK_SLEW_LIMIT, is swapped to a faster flavour of the same size
 # (flow/eco_slew.tcl); the hold sessions see those swaps, and the ECO's database is checked for any pin
 # over its slew limit at the end.
 ECO_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/eco
@@ -128,6 +129,8 @@ ECO_HOLD_MARGIN ?= 5
 ECO_HOLD_TARGET ?= 8
 ECO_SETUP_MARGIN ?= 30
 ECO_SLEW_MARGIN ?= 2
+# Sign-off's limit on the slew at register clock pins at the typical corner (ASAP7)
+ECO_CLOCK_SLEW_LIMIT ?= 60
 eco: $(STAMPS)/eco.done
 
 # Run-time copies of the register libraries without the 'when' condition of the clock gates' clock
@@ -137,7 +140,7 @@ eco_libs = mkdir -p $(ECO_LIBS) && for vt in R L SL; do for corner in $(ECO_CORN
 	  sed 's/when : "(ENA) + (!ENA \* SE)";//' $(FLOW_HOME)/platforms/asap7/lib/NLDM/$$lib > $(ECO_LIBS)/$$lib; \
 	  ! grep -q 'when : "(ENA)' $(ECO_LIBS)/$$lib || exit 1; done; done
 
-SLEW_SWAPS = $(foreach mode,$(ECO_MODES),$(ECO_RESULTS)/slew_swaps_$(mode).tsv)
+SLEW_SWAPS = $(foreach mode,$(ECO_MODES),$(ECO_RESULTS)/slew_swaps_$(mode).tsv $(ECO_RESULTS)/clock_swaps_$(mode).tsv)
 HOLD_SWAPS = $$(ls $(ECO_RESULTS)/swaps_*.tsv 2>/dev/null)
 ALL_SWAPS = $(SLEW_SWAPS) $(HOLD_SWAPS)
 
@@ -152,15 +155,21 @@ eco_timing = for mode in $(ECO_MODES); do for corner in $(ECO_CORNERS); do \
 	  grep -h '^eco_timing:' $(ECO_RESULTS)/$(4)_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
 	  test $$(cat $(ECO_RESULTS)/$(4)_*.log | grep -c '^eco_timing:') -eq 6
 
-# Slew swaps at the slow corner in each mode on the routed block, in parallel. $(1) is 0 to pick the swaps
-# (slew_swaps_MODE.tsv), 1 to check the ECO's database for any pin over its limit.
+# Slew swaps in each mode on the routed block, in parallel: data pins at the slow corner against their
+# limits, and register clock pins at the typical corner against ECO_CLOCK_SLEW_LIMIT. $(1) is 0 to pick the
+# swaps (slew_swaps_MODE.tsv, clock_swaps_MODE.tsv), 1 to check the ECO's database for any pin over its limit.
 eco_slew = sessions=""; for mode in $(ECO_MODES); do \
 	  ECO_CORNER=SS ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SLEW_CHECK=$(1) ECO_OUT=$(ECO_RESULTS)/slew_swaps_$$mode.tsv $(ECO_SESSION) \
 	  openroad -exit -no_init -threads 2 flow/eco_slew.tcl > $(ECO_RESULTS)/slew_$(1)_$$mode.log 2>&1 & \
+	  sessions="$$sessions $$!"; \
+	  ECO_CORNER=TT ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(2)/6_final.odb ECO_SPEF=$(2)/6_final.spef \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CLOCK_SLEW_LIMIT=$(ECO_CLOCK_SLEW_LIMIT) ECO_SLEW_CHECK=$(1) \
+	  ECO_OUT=$(ECO_RESULTS)/clock_swaps_$$mode.tsv $(ECO_SESSION) \
+	  openroad -exit -no_init -threads 2 flow/eco_slew.tcl > $(ECO_RESULTS)/slew_$(1)_clock_$$mode.log 2>&1 & \
 	  sessions="$$sessions $$!"; done; status=0; for session in $$sessions; do wait $$session || status=1; done; \
 	  grep -h '^eco_slew:' $(ECO_RESULTS)/slew_$(1)_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
-	  test $$status -eq 0 && test $$(cat $(ECO_RESULTS)/slew_$(1)_*.log | grep -c '^eco_slew: .* pins') -eq 2
+	  test $$status -eq 0 && test $$(cat $(ECO_RESULTS)/slew_$(1)_*.log | grep -c '^eco_slew: .* pins') -eq 4
 
 # The swaps, for each mode and corner with a pin short of the margin, in parallel
 eco_pick = for list in $(ECO_RESULTS)/hold_before_*.tsv; do \

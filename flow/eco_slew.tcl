@@ -2,11 +2,15 @@
 # Every pin whose slew at this corner comes within ECO_SLEW_MARGIN percent of its limit gets the driver of
 # its net swapped to a faster threshold flavour of the same size (RVT to LVT, then SLVT), the slowest that
 # brings every pin of the net under that mark. The routed estimates of the repair in the flow read a few
-# percent below extraction, so a few nets end up over the limit only after routing. Clock-network cells
-# are never swapped, and a pin that no swap mends stops the stage. The session is set up as sign-off's
-# (eco_session.tcl). With ECO_SLEW_CHECK set, nothing is swapped and any pin over the limit fails.
-#   ECO_SLEW_MARGIN  percent of the limit kept free
-#   ECO_OUT          the swaps: instance, old master, new master, pin, slew before, slew after (ps)
+# percent below extraction, so a few nets end up over the limit only after routing. Data pins are held to
+# their Liberty and SDC limits, and only data-network cells are swapped for them. With ECO_CLOCK_SLEW_LIMIT
+# set, register clock pins are held to that limit instead (sign-off's clock-pin slew at the typical corner),
+# and only clock-network cells are swapped. A pin that no swap mends stops the stage. The session is set up
+# as sign-off's (eco_session.tcl). With ECO_SLEW_CHECK set, nothing is swapped and any pin over the limit
+# fails.
+#   ECO_SLEW_MARGIN       percent of the limit kept free
+#   ECO_CLOCK_SLEW_LIMIT  clock-pin limit in ps, for the clock pass
+#   ECO_OUT               the swaps: instance, old master, new master, pin, slew before, slew after (ps)
 source [file join [file dirname [info script]] eco_session.tcl]
 set db [ord::get_db]
 set check [expr { [info exists ::env(ECO_SLEW_CHECK)] && $::env(ECO_SLEW_CHECK) }]
@@ -40,13 +44,32 @@ proc slew_violators { fraction } {
   return $pins
 }
 
-set violators [slew_violators $fraction]
+# Register clock pins over the mark, against the clock-pin limit
+proc clock_violators { limit fraction } {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [pin_slew $pin]
+    if { $slew > $limit * $fraction } {
+      lappend pins [list [get_full_name $pin] [expr { $limit * $fraction }] $slew]
+    }
+  }
+  return [lsort -real -decreasing -index 2 $pins]
+}
+
+set clocks [expr { [info exists ::env(ECO_CLOCK_SLEW_LIMIT)] && $::env(ECO_CLOCK_SLEW_LIMIT) ne "" }]
+if { $clocks } {
+  set violators [clock_violators $::env(ECO_CLOCK_SLEW_LIMIT) $fraction]
+  set kind "clock pins"
+} else {
+  set violators [slew_violators $fraction]
+  set kind "pins"
+}
 set mode [file rootname [file tail $::env(ECO_SDC)]]
 if { $check } {
   foreach entry $violators {
     puts "eco_slew: [lindex $entry 0] at [lindex $entry 2] ps against [lindex $entry 1]"
   }
-  puts [format "eco_slew: %s %s: %d pins over their slew limit" $mode $::env(ECO_CORNER) [llength $violators]]
+  puts [format "eco_slew: %s %s: %d %s over their slew limit" $mode $::env(ECO_CORNER) [llength $violators] $kind]
   if { [llength $violators] } {
     exit 1
   }
@@ -75,7 +98,8 @@ foreach entry $violators {
   set before [net_slew $loads]
   set master [$dbinst getMaster]
   set done 0
-  if { [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"
+  set on_clock [expr { [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" }]
+  if { $on_clock == $clocks
        && [regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour] } {
     set faster [lrange {R L SL} [expr { [lsearch {R L SL} $flavour] + 1 }] end]
     foreach twin $faster {
@@ -105,8 +129,8 @@ foreach entry $violators {
 }
 close $out
 
-puts [format "eco_slew: %s %s: %d pins over %.0f%% of their limit, %d drivers swapped, %d pins left" \
-  $mode $::env(ECO_CORNER) [llength $violators] [expr { 100 * $fraction }] [llength $swapped] $left]
+puts [format "eco_slew: %s %s: %d %s over %.0f%% of their limit, %d drivers swapped, %d pins left" \
+  $mode $::env(ECO_CORNER) [llength $violators] $kind [expr { 100 * $fraction }] [llength $swapped] $left]
 if { $left } {
   exit 1
 }
