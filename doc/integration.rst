@@ -2,17 +2,15 @@ Ondangwa-WIS integration notes
 ==============================
 
 Ondangwa-WIS goes to the top as one flat hard block, ``ondangwa_wis``, of 178.578 x 178.740 um in ASAP7.
-It holds 16 two-clock SRAMs and 70,587 cells after routing (rebuild with the new tree, flow inputs of e8b9e55). It takes five
-mutually asynchronous functional clocks and one scan clock, routes its signals on M1 to M7 and joins the
-top's supply on M8 and M9. The ports, registers and handshakes are specified in the interface note and the
-design behind them in the specification. These notes give what the top needs to place, power, clock and
-time the block.
+It holds 16 two-clock SRAMs and 69,884 cells after routing. It takes five mutually asynchronous functional
+clocks and one scan clock, routes its signals on M1 to M7 and joins the top's supply on M8 and M9. The
+ports, registers and handshakes are specified in the interface note and the design behind them in the
+specification. These notes give what the top needs to place, power, clock and time the block.
 
-The hand-off views (LEF and Liberty under ``views/``) come from the routed and hold-repaired database of
-the rebuild with the new clock tree, whose flow inputs are those of commit e8b9e55, and so do the clock-tree
-table and the hold figures below (run record *Rebuild with the new tree*). Tables that name a93fc08 come
-from the routed database of the first full pass and were not measured again on the new database; the
-block is the same RTL and outline, but its tree, hold buffers and parasitics differ.
+The hand-off views (LEF and Liberty under ``views/``) come from the release database (release 1.0:
+``make signoff`` of commit f1112e7 to GDS, and of commit 1a5ee81 from the ECO on; views as committed in
+34a598d; run record *Release 1.0*). Every measured table and figure in these notes comes from the release
+database, its views or its sign-off run, which ended in SIGNOFF PASS in both modes at SS, TT and FF.
 
 Hand-off views
 --------------
@@ -35,7 +33,7 @@ configuration checks that a rebuild gives the same files.
 
 They are made as follows:
 
-- Each timing model is written in a session of its own that reads the libraries of one corner only.
+- Each timing model is written by a timer run of its own that reads the libraries of one corner only.
   With several corners loaded, the fast model took the slow corner's clock-to-output delays.
 - The models are written without port drivers and loads. The timer adds the delay of a port's driving
   cell to every arc from that port, the clock ports included, and the top drives the ports itself.
@@ -55,21 +53,21 @@ The timing models carry no on-chip-variation derate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The models are written with the mode's SDC loaded, derates included, but they do not carry the derates.
-The FF models were read back in OpenSTA and one input of each mode timed through them, with zero input
-delay against the clock at the block's pin, and the same path was timed flat on the routed database and
-its SPEF. The model reads exactly as flat timing without derates. With the mode's 5% early and late derates,
-flat timing asks for more hold:
+``scripts/integration_tables.sh`` read the FF models back in OpenSTA and timed one input of each mode
+through them, with zero input delay against the clock at the block's pin, and timed the same path flat on
+the release database and its SPEF. The model reads exactly as flat timing without derates. With the mode's
+5% early and late derates, flat timing asks for more hold:
 
-.. csv-table:: Hold needed at the pin at FF, make views and flat timing on the routed database of a93fc08 (ps)
+.. csv-table:: Hold needed at the pin at FF, FF models and flat timing of the release database (ps)
    :header: "Mode", "Input", "Timing model", "Flat, no derate", "Flat, mode's derates", "Model short by"
    :widths: 10 20 16 16 20 18
 
-   "func", "map_rx0_ready", "122.65", "122.65", "133.68", "11.03"
-   "shift", "scan_in[0]", "148.85", "148.85", "161.07", "12.22"
+   "func", "map_rx0_ready", "98.07", "98.07", "109.30", "11.23"
+   "shift", "scan_in[0]", "108.46", "108.46", "122.22", "13.76"
 
 The 8 ps hold uncertainty of the SDC is taken out of every column. The models are therefore optimistic
 by the derate, and a top that times the block from them must add it. Either the top applies the mode's
-derates (0.95 early, 1.05 late) to the block's arcs, or it keeps at least 11.0 ps (func) and 12.2 ps
+derates (0.95 early, 1.05 late) to the block's arcs, or it keeps at least 11.23 ps (func) and 13.76 ps
 (shift) of extra hold margin at FF on paths into the block. Only hold was measured, and no check was
 made that a derate on the model's arcs in the top's timer reproduces the flat figures.
 
@@ -77,11 +75,11 @@ Outline and pins
 ----------------
 
 The die is 178.578 x 178.740 um, fixed at RTL freeze (commit fd57e14). The pins of each edge were counted
-by a short script from the abstract that ``make views`` wrote on the routed database of a93fc08. Every
-pin has one rectangle on the die edge, 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on M5, and neighbouring
-pins stand at least 0.192 um apart.
+by a short script from the abstract (``ondangwa_wis.lef``) that ``make views`` wrote from the release
+database. Every pin has one rectangle on the die edge, 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on
+M5, and neighbouring pins stand at least 0.192 um apart.
 
-.. csv-table:: Pins by edge (positions are pin centres along the edge, um)
+.. csv-table:: Pins by edge in the abstract of the release database (pin centres along the edge, um)
    :header: "Edge", "Layer", "Pins", "Interface", "Position"
    :widths: 8 8 7 47 30
 
@@ -106,21 +104,29 @@ pins stand at least 0.192 um apart.
 Power hookup
 ------------
 
-The abstract gives VDD and VSS on M8 and M9 only. In the routed database of a93fc08:
+The abstract gives VDD and VSS on M8 and M9 only. The straps of the release database are listed below.
+M9 carries a VDD and a VSS strap in every 10 um, which is five pairs in each 50 um bump pitch. Below M8,
+sparse M7 straps carry the via stacks down to the M5 and M6 straps and the M1 and M2 rails. Each SRAM has
+denser M5 to M7 straps of its own that join its M4 supply stripes. A strap that spans less than three
+quarters of the core is listed as local.
 
-- M9 carries vertical straps 1.6 um wide, a VDD and a VSS strap in every 10 um, which is five pairs in
-  each 50 um bump pitch. The 17 VSS straps are centred at x = 8.2 to 168.2 um and the 17 VDD straps at
-  x = 13.2 to 173.2 um.
-- M8 carries horizontal straps 1.6 um wide with 1.1 um between VDD and VSS, one pair every 5.4 um (33 of
-  each).
-- Below them, sparse M7 straps (0.544 um every 10.8 um) carry the via stacks down to the M5 and M6
-  straps and the M1 and M2 rails. Each SRAM has denser M5 to M7 straps of its own that join its M4
-  supply stripes.
+.. csv-table:: Supply straps on M9, M8 and M7 of the release database (um)
+   :header: "Layer", "Rail", "Direction", "Reach", "Straps", "Width", "Pitch", "Centres", "Span", "Gap to the other rail"
+   :widths: 7 7 10 12 7 7 9 14 14 13
 
-The IR analysis of the full sign-off run of the rebuild fed each rail from bumps on a 50 um pitch, with the
-VSS grid shifted by half a pitch both ways from the VDD grid. Each bump is modelled by the points of the
-M9 straps under a 16 um pad. The grid was chosen so that a VDD and a VSS bump land on each port's SRAM
-block.
+   "M9", "VDD", "vertical", "across the block", "17", "1.6", "10", "13.2 to 173.2", "174.4", "3.4"
+   "M9", "VSS", "vertical", "across the block", "17", "1.6", "10", "8.2 to 168.2", "174.4", "3.4"
+   "M8", "VDD", "horizontal", "across the block", "33", "1.6", "5.4", "4.78 to 177.58", "161.6 to 165.092", "1.1"
+   "M8", "VSS", "horizontal", "across the block", "33", "1.6", "5.4", "2.08 to 174.88", "169.452 to 173.344", "1.1"
+   "M7", "VDD", "vertical", "across the block", "16", "0.544", "10.8", "9.18 to 171.18", "147.4 to 176.547", "4.856"
+   "M7", "VSS", "vertical", "across the block", "17", "0.544", "10.8", "3.78 to 176.58", "142 to 174.4", "4.856"
+   "M7", "VDD", "vertical", "local", "8", "0.544", "0.28 to 8.64", "75.33 to 126.33", "71.8 to 73.477", "2.156"
+   "M7", "VSS", "vertical", "local", "18", "0.544", "0.28 to 5.4", "72.63 to 129.03", "72.768 to 81.288", "2.156 to 7.818"
+
+The IR analysis in the sign-off run of the release database fed each rail from bumps on a 50 um pitch,
+with the VSS grid shifted by half a pitch both ways from the VDD grid. Each bump is modelled by the points
+of the M9 straps under a 16 um pad. The grid was chosen so that a VDD and a VSS bump land on each port's
+SRAM block.
 
 .. csv-table:: Bumps assumed by the IR analysis
    :header: "Rail", "Bumps", "Centres x (um)", "Centres y (um)", "Feed points on M9"
@@ -132,17 +138,27 @@ block.
 A top with other bump positions must repeat the analysis. The drop below was measured with ideal
 supplies at these points, so the top's own drop from the bumps to them adds to it.
 
-.. csv-table:: Static IR drop at TT, full sign-off run of the rebuild (flow inputs of e8b9e55)
+.. csv-table:: Static IR drop at TT, sign-off of the release database
    :header: "Rail", "Drop", "Worst point"
    :widths: 10 25 65
 
-   "VDD", "1.81% (12.7 mV)", "wclk driver of the SRAM u_tx_fifo0 bank 1, at (86.6, 169.3) um"
-   "VSS", "1.50% (10.5 mV)", "rclk driver of the SRAM u_tx_fifo1 bank 4, at (90.0, 80.5) um"
+   "VDD", "1.82% (12.7 mV)", "wclk driver of the SRAM u_tx_fifo0 bank 1, at (86.562, 169.29) um"
+   "VSS", "1.44% (10.1 mV)", "wclk driver of the SRAM u_tx_fifo1 bank 4, at (89.964, 80.46) um"
 
 The specification's limit is 2% per rail, and the supply at TT is 0.7 V. In the same run the block drew
-118.5 mW at TT on the testbench's workload, with 1.2 mW for each SRAM counted on top of its Liberty (the
-first pass's run put the SRAMs' share at 91.1 of 118.3 mW). Power and drop are estimates, since the
-SRAM's power is a stated figure.
+the power below at TT on the testbench's workload, with 1.2 mW for each SRAM counted on top of its
+Liberty. Leakage accounts for 2.46 mW of the total. Power and drop are estimates, since the SRAM's power
+is a stated figure.
+
+.. csv-table:: Power at TT on the workload, sign-off of the release database (mW)
+   :header: "Group", "Power"
+   :widths: 50 20
+
+   "SRAMs (16)", "91.10"
+   "Sequential cells", "13.20"
+   "Clock network", "11.69"
+   "Combinational cells", "2.59"
+   "Total", "118.58"
 
 Clocks
 ------
@@ -151,57 +167,73 @@ Each functional clock enters its own clock mux (``wis_clock_mux``) at the root o
 test_mode at 1 every mux selects scan_clk instead, so in shift one test clock drives all five trees. The
 SRAM clock pins are sinks of their domain's register tree.
 
-The table comes from our clock-tree report on the routed database of the rebuild, one session for each
+The table comes from our clock-tree report on the release database after the ECO, one timer run for each
 corner and mode, with parasitics extracted from the routing. Times are late arrivals of the rising edge
 with the mode's derates, counted from the arrival at the block's clock pin behind the assumed BUFx4
 driver. The pin is the domain's own clock pin in func and scan_clk in shift. Insertion runs from the pin
 to the earliest and to the latest sink. Skew is the latest less the earliest sink of the domain. The
 trees below the muxes are the same in both modes, so skew and sinks do not change with the mode. The
-hold ECO changes the threshold flavour of data-path cells only and touches no clock net.
+ECO moves no cell and changes no wire, but it gives 9 clock gates of the register file a faster threshold
+flavour (see Hold closure), and the report reads the database after it.
 
-.. csv-table:: Clock trees per domain, our clock-tree report on the routed database of the rebuild (ps)
+.. csv-table:: Clock trees per domain, our clock-tree report on the release database (ps)
    :header: "Domain", "Corner", "Sinks", "Pin to mux, func / shift", "Insertion, func", "Insertion, shift", "Skew"
    :widths: 11 8 8 19 19 19 8
 
-   "core_clk", "SS", "5,781", "56.2 / 94.9", "247.7 to 290.7", "286.4 to 329.4", "42.9"
-   "core_clk", "TT", "5,781", "40.7 / 69.8", "195.1 to 234.8", "224.2 to 263.9", "39.6"
-   "core_clk", "FF", "5,781", "32.8 / 57.1", "168.4 to 208.4", "192.7 to 232.8", "40.0"
-   "rx_clk0", "SS", "3,877", "64.6 / 95.4", "221.5 to 259.3", "252.3 to 290.1", "37.8"
-   "rx_clk0", "TT", "3,877", "46.7 / 70.6", "170.6 to 205.0", "194.5 to 228.9", "34.4"
-   "rx_clk0", "FF", "3,877", "37.4 / 57.9", "144.2 to 178.7", "164.7 to 199.2", "34.5"
-   "rx_clk1", "SS", "3,877", "73.9 / 95.4", "232.4 to 280.6", "253.9 to 302.1", "48.2"
-   "rx_clk1", "TT", "3,877", "53.6 / 70.3", "180.0 to 224.5", "196.7 to 241.2", "44.5"
-   "rx_clk1", "FF", "3,877", "43.5 / 57.5", "154.2 to 199.4", "168.2 to 213.4", "45.2"
-   "tx_clk", "SS", "7,563", "64.5 / 95.2", "251.9 to 294.6", "282.6 to 325.3", "42.6"
-   "tx_clk", "TT", "7,563", "46.4 / 70.1", "195.8 to 231.5", "219.5 to 255.1", "35.7"
-   "tx_clk", "FF", "7,563", "37.2 / 57.4", "165.3 to 199.9", "185.5 to 220.0", "34.6"
-   "hclk", "SS", "1,657", "55.0 / 95.4", "216.4 to 252.8", "256.8 to 293.2", "36.5"
-   "hclk", "TT", "1,657", "39.9 / 70.3", "166.9 to 199.1", "197.3 to 229.5", "32.2"
-   "hclk", "FF", "1,657", "32.2 / 57.5", "141.2 to 172.3", "166.5 to 197.6", "31.1"
+   "core_clk", "SS", "5,781", "55.8 / 95.0", "245.5 to 288.6", "284.7 to 327.8", "43.1"
+   "core_clk", "TT", "5,781", "40.4 / 69.9", "194.6 to 232.5", "224.1 to 262.0", "37.9"
+   "core_clk", "FF", "5,781", "32.6 / 57.2", "167.7 to 206.6", "192.3 to 231.2", "38.9"
+   "rx_clk0", "SS", "3,877", "61.5 / 95.1", "200.1 to 252.1", "233.7 to 285.7", "52.0"
+   "rx_clk0", "TT", "3,877", "44.5 / 70.4", "153.4 to 200.6", "179.3 to 226.5", "47.2"
+   "rx_clk0", "FF", "3,877", "35.9 / 57.8", "129.8 to 177.1", "151.7 to 199.0", "47.4"
+   "rx_clk1", "SS", "3,877", "74.5 / 95.1", "236.1 to 285.9", "256.7 to 306.5", "49.9"
+   "rx_clk1", "TT", "3,877", "53.9 / 70.0", "183.2 to 230.8", "199.3 to 246.9", "47.6"
+   "rx_clk1", "FF", "3,877", "43.8 / 57.3", "157.0 to 204.9", "170.5 to 218.4", "47.8"
+   "tx_clk", "SS", "7,563", "64.5 / 95.0", "250.4 to 298.9", "280.9 to 329.4", "48.5"
+   "tx_clk", "TT", "7,563", "46.4 / 70.0", "194.8 to 235.8", "218.4 to 259.4", "41.0"
+   "tx_clk", "FF", "7,563", "37.1 / 57.2", "165.1 to 204.1", "185.2 to 224.3", "39.0"
+   "hclk", "SS", "1,657", "53.9 / 95.2", "203.5 to 240.3", "244.8 to 281.6", "36.8"
+   "hclk", "TT", "1,657", "39.1 / 70.2", "156.2 to 187.9", "187.3 to 218.9", "31.6"
+   "hclk", "FF", "1,657", "31.6 / 57.4", "131.0 to 162.5", "156.8 to 188.4", "31.5"
 
-- Every domain meets the specification's 350 ps of insertion at SS in both modes (at most 294.6 ps in
-  func, tx_clk, and 329.4 ps in shift, core_clk) and 80 ps of skew at every corner (at most 48.2 ps,
-  rx_clk1 at SS).
-- The scan_clk legs to the muxes take 94.9 to 95.4 ps at SS, within the 100 ps allocation and matched
-  within 0.5 ps, and every tree takes at most 234.5 ps below its mux (core_clk) against 250.
+- Every domain meets the specification's 350 ps of insertion at SS in both modes (at most 298.9 ps in
+  func and 329.4 ps in shift, both tx_clk) and 80 ps of skew at every corner (at most 52.0 ps, rx_clk0 at
+  SS).
+- The scan_clk legs to the muxes take 95.0 to 95.2 ps at SS, within the 100 ps allocation. They differ
+  by at most 0.2 ps at SS, 0.5 ps at TT and 0.6 ps at FF. Every tree takes at most 234.4 ps below its mux
+  (tx_clk) against 250.
 - In shift the five trees hang on one pin, so the top sees their spread as one tree. At SS the sinks of
-  scan_clk arrive between 252.3 ps (rx_clk0) and 329.4 ps (core_clk).
+  scan_clk arrive between 233.7 ps (rx_clk0) and 329.4 ps (tx_clk).
+- The worst slew at any pin of the trees is 117.0 ps at SS, 114.0 ps at TT and 118.8 ps at FF, each at
+  the input of a leaf buffer, and the SDC sets no slew limit on clock paths. Sign-off holds the register
+  clock pins to 60 ps at TT, where the worst of them reads 58.72 ps.
 
 A top timer that reads the models sees the clock trees through their clock-tree-path arcs instead. These
 carry no derate and were written without a driver on the clock pin, so they read lower than the table.
 
-.. csv-table:: Clock-tree-path arcs of the timing models, rising edge, min to max (ps), make views on a93fc08
+.. csv-table:: Clock-tree-path arcs of the timing models of the release database, rising edge, min to max (ps)
    :header: "Clock", "SS", "TT", "FF"
    :widths: 19 27 27 27
 
-   "core_clk", "212.1 to 288.2", "170.7 to 236.7", "149.3 to 211.2"
-   "rx_clk0", "194.9 to 259.9", "152.6 to 212.4", "130.1 to 189.5"
-   "rx_clk1", "210.1 to 265.5", "165.5 to 218.4", "142.2 to 195.6"
-   "tx_clk", "225.6 to 285.8", "177.4 to 228.8", "152.2 to 200.6"
-   "hclk", "183.6 to 229.1", "144.1 to 183.1", "123.8 to 160.2"
-   "scan_clk (shift)", "229.5 to 336.6", "180.3 to 274.6", "155.0 to 243.8"
+   "core_clk", "210.4 to 263.6", "167.8 to 214.6", "145.2 to 192.1"
+   "rx_clk0", "164.2 to 224.6", "129.4 to 181.9", "111.4 to 162.5"
+   "rx_clk1", "192.5 to 251.9", "154.4 to 208.6", "134.9 to 187.8"
+   "tx_clk", "209.1 to 267.5", "165.3 to 214.6", "141.9 to 187.8"
+   "hclk", "169.3 to 219.0", "133.0 to 173.0", "113.0 to 150.7"
+   "scan_clk (shift)", "192.3 to 296.4", "151.2 to 239.2", "130.0 to 213.2"
 
-The same models give the clock pins a load of 3.7 fF (hclk) to 10.0 fF (rx_clk1) at SS.
+The same models give the clock pins the loads below.
+
+.. csv-table:: Clock pin capacitance at SS in the timing models of the release database (fF)
+   :header: "Clock", "Capacitance"
+   :widths: 30 20
+
+   "core_clk", "4.3"
+   "rx_clk0", "6.3"
+   "rx_clk1", "10.1"
+   "tx_clk", "7.3"
+   "hclk", "3.7"
+   "scan_clk (shift)", "5.8"
 
 Port budgets
 ------------
@@ -233,17 +265,16 @@ The other ports are bounded rather than budgeted:
 The budgets count from the register whose clock arrival is nearest the mean of its domain, chosen again
 at every corner each time the SDC is read on a database with its trees. A top budget of a mapper or AHB
 path should therefore add the mean arrival below to the clock's arrival at the block's pin. A budget
-check must read the SDC again on the final database. On the routed database of a93fc08 sign-off picks
-another reference than the flow had fixed at the tree stage, which costs the scan inputs 7.2 ps of hold
-at FF (run record Hold gap and the hold ECO).
+check must read the SDC again on the final database, because sign-off can pick another reference register
+on the routed tree than the flow fixed at the tree stage (run record *Hold gap and the hold ECO*).
 
-.. csv-table:: Mean clock arrival at the registers, full sign-off run of a93fc08 (ps)
+.. csv-table:: Mean clock arrival at the registers, sign-off of the release database (ps)
    :header: "Clock", "SS", "TT", "FF", "Farthest port register from the mean, SS"
    :widths: 14 12 12 12 50
 
-   "core_clk", "261.6", "206.7", "178.7", "28.9 (272 port registers, limit 50)"
-   "hclk", "215.3", "168.6", "145.0", "16.5 (1,269 port registers, limit 125)"
-   "scan_clk", "297.9", "232.5", "199.5", "42.3 (80 port registers, limit 500)"
+   "core_clk", "240.8", "190.3", "164.6", "9.7 (272 port registers, limit 50)"
+   "hclk", "203.3", "157.6", "134.2", "17.4 (1,269 port registers, limit 125)"
+   "scan_clk", "265.1", "206.8", "177.2", "49.0 (80 port registers, limit 500)"
 
 The SDC calls ``at_mean_arrival`` from the SDC library of the sign-off command, so it reads only where
 that command is installed. Before the trees exist the call gives a plain ``-clock``, and a top that
@@ -303,20 +334,29 @@ Scan is full mux-D scan, and every clock gate has its SE driven by scan_en.
   run can therefore give short pulses in every domain. Our shift simulation holds test_mode at 1
   throughout and does not cover a change of mode.
 
-The 40 chains run from scan_in[i] to scan_out[i]. A chain never leaves its domain. The chains hold
-22,723 flops and were reordered by clock-tree leaf after the tree was built. In the chain list of the tree
-stage at a93fc08 they are 552 to 581 flops long. Chains 2 and 11 have 552, and 11 chains have 581. A full
-load therefore takes 581 scan_clk cycles, 5.81 us at 100 MHz. The chain list is not among the views, but
-the chains can be traced in the netlist from each scan_in through the SI and QN pins.
+The 40 chains run from scan_in[i] to scan_out[i]. A chain never leaves its domain. The chains were
+reordered by clock-tree leaf after the tree was built. The table is taken from the chain list that the
+tree stage of the release database wrote. A full load takes 581 scan_clk cycles, 5.81 us at 100 MHz. The
+chain list is not among the views, but the chains can be traced in the netlist from each scan_in through
+the SI and QN pins.
+
+.. csv-table:: Scan chains of the release database
+   :header: "Figure", "Value"
+   :widths: 20 80
+
+   "Chains", "40"
+   "Flops", "22,723"
+   "Shortest", "552 flops, 2 chains (2, 11)"
+   "Longest", "581 flops, 11 chains (13, 15, 17, 20, 23, 24, 25, 28, 32, 35, 38)"
+   "Odd length", "23 chains (0, 3, 5, 7, 8, 10, 13, 15, 17, 18, 20, 21, 23, 24, 25, 27, 28, 30, 32, 34, 35, 36, 38)"
 
 The scan flop (SDFHx1) has only a QN output, so every stage inverts, and the stitching adds no inverter.
 In every chain the tracer counts exactly as many inversions as flops. A bit shifted into a chain of odd
 length therefore appears at scan_out complemented, one chain length later, and a bit shifted into a
-chain of even length appears true. The 23 chains of odd length are 0, 3, 5, 7, 8, 10, 13, 15, 17, 18, 20,
-21, 23, 24, 25, 27, 28, 30, 32, 34, 35, 36 and 38. The other 17 have even length.
+chain of even length appears true.
 
-Our scan shift simulation of the final netlist of a93fc08 ran the chains for 837 cycles of scan_clk
-with the functional clocks running, and compared 10,797 bits with 0 wrong.
+Our scan shift simulation of the final netlist of the release database ran the chains for 837 cycles of
+scan_clk with the functional clocks running, and compared 10,797 bits with 0 wrong.
 
 SRAM model
 ----------
@@ -332,35 +372,73 @@ derate for the SRAM either.
 Hold closure
 ------------
 
-On the first full pass (a93fc08) sign-off read hold in shift at FF 8.9 ps short on one scan input path.
-Two changes closed it on the rebuild. Global route's hold repair reads every port budget that counts
-from a register 10 ps tighter, since sign-off chooses the reference register again on the routed tree;
-and the hold ECO stage, which times each mode alone at each corner as sign-off does, swaps cells on the
-worst path of each register pin under 5 ps to another threshold flavour of the same size and pins, so no
-wire changes (run records Hold gap and the hold ECO, Hold at global route, Rebuild with the new tree).
+Hold is closed in two steps (run records *Hold gap and the hold ECO* and *Hold at global route*). Global
+route's hold repair reads every port budget that counts from a register 10 ps tighter, because sign-off
+chooses the reference register again on the routed tree. The ECO stage then times each mode alone at each
+corner as sign-off does and swaps cells to another threshold flavour of the same size and pins, so no
+cell moves and no wire changes. It mends slew before hold:
 
-On the rebuild's routed database the ECO found two pins under 5 ps in each mode at FF (3.2 ps at worst),
-swapped three SDFHx1 to RVT, and left hold at FF at 5.0 ps in both modes, 13.5 ps at TT and 14.6 ps at
-SS, with setup at SS at 55.4 ps (func). A top that sees the block through its Liberty models must still
-add the derate (see Hand-off views) and keep the 4 to 6 ps that flat timing of a block inside a top can
-lose against the block alone.
+- The driver of every net within 2% of its slew limit at SS gets a faster flavour.
+- The driver of every clock net whose register clock pins come within 2% of sign-off's clock-pin slew
+  limit at TT (see Clocks) gets a faster flavour. The Liberty models do not carry this limit, so the
+  flow's own repair does not see it.
+- The cells on the worst path of each register pin under 5 ps of hold get the flavour that raises the
+  pin most.
+
+On the release database the ECO made the 35 swaps below. Before it, the register clock pins behind the
+split clock gates of the register file read up to 62.2 ps at TT, and register pins under 5 ps of hold
+were found only at FF.
+
+.. csv-table:: ECO swaps on the release database
+   :header: "Step", "Swaps", "Cells", "Flavour"
+   :widths: 14 8 58 20
+
+   "Data slew", "4", "u_rx_fifo0/_0870_, u_rx_fifo0/_0840_, u_rx_term0/u_pointer/_477_ and the scan_en buffer wire3065", "RVT to LVT"
+   "Clock slew", "9", "Split counter clock gates of the register file (ICGx2)", "LVT to SLVT"
+   "Hold", "22", "Mostly scan flops (SDFHx1)", "LVT to RVT"
+   "Total", "35", "", ""
+
+After the ECO, sign-off of the release database reads the worst slacks below.
+
+.. csv-table:: Worst slack in sign-off of the release database (ps)
+   :header: "Mode", "Setup, SS", "Hold, SS", "Hold, TT", "Hold, FF"
+   :widths: 12 16 16 16 16
+
+   "func", "+37.4", "+22.5", "+12.9", "+5.0"
+   "shift", "+6,853.9", "+14.5", "+11.7", "+5.0"
+
+A top that sees the block through its Liberty models must still add the derate (see Hand-off views).
+
+The hold buffers of the release database take 3.24% of its 13,192.5 um2 of standard cells, against the
+specification's limit of 10%.
+
+.. csv-table:: Hold buffers by cause, ``scripts/hold_buffers.tcl`` on the release database
+   :header: "Cause", "Buffers", "Area (um2)", "Share of cell area (%)"
+   :widths: 34 14 18 24
+
+   "Domain crossing", "396", "28.87", "0.22"
+   "Macro pin", "1,158", "84.42", "0.64"
+   "Scan stitch", "1,869", "136.25", "1.03"
+   "B2 parity ring", "912", "66.48", "0.50"
+   "XSBI input port", "524", "38.20", "0.29"
+   "Other input port", "659", "48.11", "0.36"
+   "Other", "345", "25.15", "0.19"
+   "Total", "5,863", "427.49", "3.24"
 
 Open items
 ----------
 
-- The timing models carry no derate (see Hand-off views).
-- The hand-off SDC needs the sign-off command's SDC library (see Port budgets).
-- The specification plans denser M8 and M9 straps over the SRAM blocks and the B2 rings. The routed
-  database of a93fc08 holds only the uniform straps described above, and its 34 M9 straps are all
-  1.6 um wide. The IR figures were measured on this grid.
-- The routed count is 70,587 cells (rebuild) against the planned 50,000, with the staging depth at 4,
-  its minimum. No function was cut, and the planned size is corrected to the measured one.
-- The floorplan's proportions in the first full pass moved from the plan. The SRAM blocks sit near the
-  centre, the SONET logic takes about 40% of the width, and the engines and register file take a 46 um
-  east strip.
-- Detailed routing took 3 h 24 min at 8 threads on the first pass and 4 h 46 min on the rebuild, the
-  last two hours of it on a few violations where the register file's clock trees stack their buffers near
-  the north-east corner. Both ended with none.
+- The timing models carry no on-chip-variation derate. A top that times the block from them must add
+  the derate or keep 11.23 ps (func) and 13.76 ps (shift) of extra hold margin at FF (see Hand-off views).
+- The hand-off SDC counts the port budgets with ``at_mean_arrival`` from the sign-off command's SDC
+  library, so it reads only where that command is installed (see Port budgets).
+- The specification plans denser M8 and M9 straps over the SRAM blocks and the B2 rings. The release
+  database holds only the uniform straps listed under Power hookup, and its 34 M9 straps are all 1.6 um
+  wide. The IR figures were measured on this grid.
+- The routed count is 69,884 cells against the planned 50,000, with the staging depth at 4, its minimum.
+  No function was cut, and the planned size is corrected to the measured one.
+- The floorplan's proportions moved from the plan. The SRAM blocks sit near the centre, the SONET logic
+  takes about 40% of the width, and the engines and register file take a 46 um east strip.
 
-These notes rest on no simulation of a change of test_mode, no top-level timing with derated model
-arcs and no comparison of the models' setup arcs with derated flat timing; none of those was run.
+No simulation of a change of test_mode and no top-level timing with derated model arcs were run. The
+models' setup arcs were not compared with derated flat timing either.
