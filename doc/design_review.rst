@@ -219,3 +219,23 @@ the architecture is reviewed in the same way and adds rows here.
      - Closed by the rebuild (run record Rebuild with the new tree): on the routed and extracted tree,
        shift insertion at SS is 329.4 ps (core_clk) and 325.3 ps (tx_clk), the scan_clk legs 94.9 to
        95.4 ps and at most 234.5 ps below a mux, from our clock-tree report in the own checks.
+   * - R25
+     - Detailed routing took 4 h 46 min on the rebuild, three hours of it on two 5.4 um bins of the
+       register file. Each of its 30 counter clock gates drives 32 flops that the placer lines up by bit
+       across the whole register file, so all 30 gated trees start at one centroid, where the densest
+       bin reached 0.964 utilization after the tree.
+     - Medium
+     - The tree stage splits every clock gate of at most 48 flops that spread more than 20 um both ways
+       into parts of at most 8 flops, each a copy of the gate with the same inputs, placed among its
+       flops and driving them without a tree. The densest register-file bin falls to 0.786.
+     - Closed by the clean run of 6befdad and the release (run records Clock gates split by area,
+       Release 1.0): six router iterations, 56 min 53 s and 1 h 7 min.
+   * - R26
+     - The split gates are ICGx2 in LVT and drive 8 flops each. At TT, 50 counter clock pins read up to
+       62.2 ps of slew against sign-off's 60 ps clock-pin limit, which no Liberty model carries, so
+       neither the flow's repair nor the ECO's slew step judged it.
+     - Medium
+     - The ECO's slew step also holds register clock pins at TT to 98% of 60 ps and swaps the driving
+       gate to a faster flavour of the same size, and the ECO's database fails on any clock pin over
+       60 ps. Sizing the parts at the tree stage is not done.
+     - Closed by the release (run record Release 1.0): 9 gates to SLVT, 58.7 ps at worst, SIGNOFF PASS.
