@@ -189,13 +189,45 @@ Records of the runs that decided something are beside this table.
      - 0
      - 17,748 (70,587 cells)
      - rebuild
+   * - clock gates split by area
+     - 6befdad
+     - tree and global route from the rebuild's placement, routed hotspot window
+     - +11.7 (global route)
+     - 0
+     - +7.0 (tree stage estimate)
+     - 0 (global route)
+     - 14 in the hotspot window after four iterations (2 min 49 s)
+     - 70,203 cells after the tree
+     - gate-split
+   * - clean run of 6befdad
+     - 6befdad
+     - routed in 56 min 53 s, hold ECO, sign-off (electrical failed on 8 pins over 320 ps at SS)
+     - +37.4
+     - 0
+     - +5.0 (FF, both modes)
+     - 0 (global route)
+     - not kept
+     - 17,687 (69,884 cells, as the release)
+     - release
+   * - release 1.0
+     - f1112e7 to GDS, 1a5ee81 from the ECO
+     - routed, slew and hold ECO, sign-off timing at SS, TT and FF, both modes
+     - +37.4
+     - 0
+     - +5.0 (FF, both modes)
+     - 0 (global route)
+     - 0
+     - 17,687 (69,884 cells)
+     - release
 
-The landing script ``.ci/run`` was last run on a clean clone of commit ac71f85 with an empty HOME and a
-new build folder, and passed in about 30 minutes; before that on a clone of commit 34be8fc (about 30
-minutes), on a clean clone of commit 41a0663 (the same
-flow and test inputs) in about 25 minutes, and on a clean clone of commit ea950e6 in 25 min 45 s, with coverage added to its function sign-off. A run on commit 33b1053 took 28 minutes. An earlier run, on a clean clone of commit f956035, passed in
-42 minutes: the model tests, both unit benches, lock, design and bench (17 of
-17 items), mutants (beside the flow, 878 s), the flow to detailed placement, every placed-design and
+The landing script ``.ci/run`` was last run on a clean clone of commit 54358ff with an empty HOME and a
+new build folder, and passed in 28 min 13 s beside the release run's first stages; before that on a clean
+clone of commit 6befdad (25 min 58 s), on a clean clone of commit ac71f85 (about 30 minutes), on a clone
+of commit 34be8fc (about 30 minutes), on a clean clone of commit 41a0663 (the same flow and test inputs)
+in about 25 minutes, and on a clean clone of commit ea950e6 in 25 min 45 s, with coverage added to its
+function sign-off. A run on commit 33b1053 took 28 minutes. An earlier run, on a clean clone of commit
+f956035, passed in 42 minutes: the model tests, both unit benches, lock, design and bench (17 of 17
+items), mutants (beside the flow, 878 s), the flow to detailed placement, every placed-design and
 floorplan check, and the early sign-off (placement, exceptions, sdc and constrained).
 
 The commits give the RTL and flow that each run used. Runs whose record says "not run" stopped before that
