@@ -14,14 +14,17 @@ clocks and a scan shift mode.
 
 ## Status
 
-Release 1.0 is signed off. `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f1112e7
-built the flow to GDS in 2 h 25 min at 8 threads. Its sign-off failed one item, the slew at 50 register
-clock pins at TT (62.2 ps against 60). Commit 1a5ee81 added those pins to the ECO's slew step, and
-`make signoff` in the same working tree reran the ECO, the views and the sign-off; the earlier stages'
-inputs are the same in content and were not rerun. The full `signoff run` on the ECO's database ended in
-**SIGNOFF PASS**: 29 checks passed in both modes at SS, TT and FF, and frozen, antenna, levels, faults and
-record had nothing to judge. `scripts/own_checks.sh` passed every check on the same database.
-`signoff/pending` is empty. `signoff run --release` on the same database found nothing open and ended in SIGNOFF PASS (30 checks passed). The run record is *Release 1.0*.
+Release 1.0 is signed off, at commit 34a598d (its views) with the sign-off record of 9b23e8d. `make
+signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f1112e7 built the flow to GDS in 2 h 25 min
+at 8 threads. Its sign-off failed one item, the slew at 50 register clock pins at TT (62.2 ps against 60).
+Commit 1a5ee81 added those pins to the ECO's slew step, and `make signoff` in the same working tree reran
+the ECO, the views and the own checks; the earlier stages' inputs are the same in content and were not
+rerun. Its sign-off run was started again by hand with the same command line, because the folder of the
+stopped run stood in its way. That full `signoff run` on the ECO's database ended in **SIGNOFF PASS**: 29
+checks passed in both modes at SS, TT and FF, and frozen, antenna, levels, faults and record had nothing
+to judge. `scripts/own_checks.sh` passed every check on the same database, and `signoff/pending` is empty.
+`signoff run --release` on the same database then found nothing open and ended in SIGNOFF PASS with 30
+checks passed. The run record is *Release 1.0*.
 
 Figures below come from the runs named in the last column. "Release" is the release database: flow of
 commit f1112e7 to GDS, ECO and views of commit 1a5ee81, views as committed in 34a598d. `runs/` has the
