@@ -220,15 +220,16 @@ Records of the runs that decided something are beside this table.
      - 17,687 (69,884 cells)
      - release
 
-The landing script ``.ci/run`` was last run on a clean clone of commit 54358ff with an empty HOME and a
-new build folder, and passed in 28 min 13 s beside the release run's first stages; before that on a clean
-clone of commit 6befdad (25 min 58 s), on a clean clone of commit ac71f85 (about 30 minutes), on a clone
-of commit 34be8fc (about 30 minutes), on a clean clone of commit 41a0663 (the same flow and test inputs)
-in about 25 minutes, and on a clean clone of commit ea950e6 in 25 min 45 s, with coverage added to its
-function sign-off. A run on commit 33b1053 took 28 minutes. An earlier run, on a clean clone of commit
-f956035, passed in 42 minutes: the model tests, both unit benches, lock, design and bench (17 of 17
-items), mutants (beside the flow, 878 s), the flow to detailed placement, every placed-design and
-floorplan check, and the early sign-off (placement, exceptions, sdc and constrained).
+The landing script ``.ci/run`` was last run on a clean clone of commit 263ca50 with an empty HOME and a
+new build folder, and passed in 27 min 23 s; before that on a clean clone of commit 54358ff in 28 min 13 s
+beside the release run's first stages, on a clean clone of commit 6befdad (25 min 58 s), on a clean clone
+of commit ac71f85 (about 30 minutes), on a clone of commit 34be8fc (about 30 minutes), on a clean clone of
+commit 41a0663 (the same flow and test inputs) in about 25 minutes, and on a clean clone of commit ea950e6
+in 25 min 45 s, with coverage added to its function sign-off. A run on commit 33b1053 took 28 minutes. An
+earlier run, on a clean clone of commit f956035, passed in 42 minutes: the model tests, both unit benches,
+lock, design and bench (17 of 17 items), mutants (beside the flow, 878 s), the flow to detailed placement,
+every placed-design and floorplan check, and the early sign-off (placement, exceptions, sdc and
+constrained).
 
 The commits give the RTL and flow that each run used. Runs whose record says "not run" stopped before that
 figure exists.

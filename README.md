@@ -74,8 +74,8 @@ Hold buffers by cause on the release database, from `scripts/hold_buffers.tcl` (
 | Other | 345 | 25.15 | 0.19% |
 | Total | 5,863 | 427.49 | 3.24% (limit 10%) |
 
-The landing script `.ci/run` passed on a clean clone of commit 54358ff with an empty HOME and a new build
-folder in 28 min 13 s; the later commits change the ECO, the views and documents.
+The landing script `.ci/run` passed on a clean clone of commit 263ca50 with an empty HOME and a new build
+folder in 27 min 23 s; the later commits change documents only.
 
 ### Closed
 
