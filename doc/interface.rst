@@ -34,7 +34,8 @@ sets the width of the scan ports.
      - in
      - 1
      - async
-     - Core reset, active low, synchronized inside.
+     - Core reset, active low, synchronized inside. It also holds map_rxN_valid and map_txN_ready at 0
+       directly, without a clock edge.
    * - rx_clk0, rx_clk1
      - in
      - 1

@@ -489,6 +489,14 @@ bits, write port on wclk, read port on rclk, read data 218 ps after rclk). Each 
 in the reading domain, so read data arrives two cycles after the read enable. The write mask is tied
 high.
 
+The macro's Liberty charges 1.345 pJ on every edge of wclk and rclk, whatever the enables do, while a FIFO
+side reaches one bank a cycle and at line rate about one word in 6.4 core cycles. So ``wis_sram_2clk``
+gates each clock pin through a ``wis_clock_gate`` of its own. The write gate is enabled by the bank's
+write enable and the read gate by its read enable, the same signals that the macro samples, so the macro
+sees an edge exactly where it makes an access. The register that takes the read data stays on the
+ungated read clock and keeps its own enable. In shift the gates follow scan_en like every other gate, so
+the macros see every scan_clk edge.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 10 12 12 48
@@ -573,7 +581,9 @@ Clock trees
 - The scan_clk pin and the five muxes are placed so that each scan_clk leg stays within 100 ps at SS and
   the legs match within 20 ps. All five trees are built to one target below the mux, so their arrivals in
   shift stay close.
-- The SRAM clock pins are sinks of the register tree of their domain.
+- Each SRAM clock gate is fed from a register leaf of its domain's tree and drives its macro pin alone,
+  so the pin stays a sink of that register tree, one gate below the leaf's registers. The gate is an
+  ICGx5 SLVT placed at the macro's pin edge, sized for the 25 fF pin against the 60 ps clock-pin limit.
 
 The ready path sets the tightest budget. map_rxN_ready arrives 400 ps after core_clk, and the output
 stage must take it at the next edge. With 30 ps uncertainty, 5% derate on a 350 ps tree and the setup of
@@ -619,6 +629,13 @@ Each line and core domain has a separate active-low reset (core_rst_n, rx_rst0_n
 synchronized by a two-stage ``wis_reset_sync`` and then used as a synchronous reset. ahb_hresetn is
 released by the fabric on an hclk edge, timed as an AHB input and used directly as a synchronous reset,
 so a transfer in the first cycle after it is taken.
+
+The synchronizer asserts its reset only on the second clock edge, and until then the output stages and
+pacers keep their power-up state. The mapper handshake outputs map_rx0_valid, map_rx1_valid,
+map_tx0_ready and map_tx1_ready are therefore each gated with the raw core_rst_n, so they are 0 from the
+moment that core_rst_n is asserted, power-up included. The release of core_rst_n reaches them while the
+synchronized reset still holds the engines, so it causes no glitch. The path from core_rst_n to these
+four outputs is combinational and is bounded like the reset's path into its synchronizer.
 
 .. list-table::
    :header-rows: 1

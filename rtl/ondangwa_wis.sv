@@ -107,6 +107,20 @@ module ondangwa_wis #(
     .rst        (core_rst)
   );
 
+  // MAPPER HANDSHAKE DURING RESET
+  // The synchronizer asserts core_rst on core_clk edges, so the raw core_rst_n holds the port valids and
+  // readies at 0 from the moment that it is asserted, power-up included. Its release reaches them only
+  // while core_rst still holds the engines, so the port sees no glitch.
+  logic rx0_map_valid;
+  logic rx1_map_valid;
+  logic tx0_map_ready;
+  logic tx1_map_ready;
+
+  assign map_rx0_valid = rx0_map_valid & core_rst_n;
+  assign map_rx1_valid = rx1_map_valid & core_rst_n;
+  assign map_tx0_ready = tx0_map_ready & core_rst_n;
+  assign map_tx1_ready = tx1_map_ready & core_rst_n;
+
   wis_reset_sync u_rx0_reset_sync (
     .clk        (rx0_clock),
     .reset_n_in (rx_rst0_n),
@@ -328,7 +342,7 @@ module ondangwa_wis #(
     .line_lost     (line_lost[0]),
     .start_fill    (start_fill[0]),
     .map_data      (map_rx0_data),
-    .map_valid     (map_rx0_valid),
+    .map_valid     (rx0_map_valid),
     .map_ready     (map_rx0_ready),
     .block_lock    (block_lock[0]),
     .frame_dropped (rx_frame_dropped[0]),
@@ -396,7 +410,7 @@ module ondangwa_wis #(
     .line_lost     (line_lost[1]),
     .start_fill    (start_fill[1]),
     .map_data      (map_rx1_data),
-    .map_valid     (map_rx1_valid),
+    .map_valid     (rx1_map_valid),
     .map_ready     (map_rx1_ready),
     .block_lock    (block_lock[1]),
     .frame_dropped (rx_frame_dropped[1]),
@@ -426,7 +440,7 @@ module ondangwa_wis #(
     .rst           (core_rst),
     .map_data      (map_tx0_data),
     .map_valid     (map_tx0_valid),
-    .map_ready     (map_tx0_ready),
+    .map_ready     (tx0_map_ready),
     .fifo_flush    (tx_write_flush[0]),
     .fifo_free     (tx_fifo_free[0]),
     .fifo_write    (tx_fifo_write[0]),
@@ -476,7 +490,7 @@ module ondangwa_wis #(
     .rst           (core_rst),
     .map_data      (map_tx1_data),
     .map_valid     (map_tx1_valid),
-    .map_ready     (map_tx1_ready),
+    .map_ready     (tx1_map_ready),
     .fifo_flush    (tx_write_flush[1]),
     .fifo_free     (tx_fifo_free[1]),
     .fifo_write    (tx_fifo_write[1]),

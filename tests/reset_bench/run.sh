@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 out=${RESET_BENCH_OUT:-build/reset_bench}
 mkdir -p "$out"
 
-units="rtl/fakeregfile_128x64.sv rtl/wis_reset_sync.sv rtl/wis_sram_2clk.sv rtl/wis_rx_fifo.sv rtl/wis_tx_fifo.sv
+units="rtl/fakeregfile_128x64.sv rtl/wis_clock_gate.sv rtl/wis_reset_sync.sv rtl/wis_sram_2clk.sv rtl/wis_rx_fifo.sv rtl/wis_tx_fifo.sv
   rtl/wis_count_xfer.sv rtl/wis_config_xfer.sv rtl/wis_clock_monitor.sv rtl/wis_regs.sv"
 
 for variant in ideal metastable; do
