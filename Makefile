@@ -313,6 +313,14 @@ MODEL_TOP_OUT ?= build/model_top
 model-top:
 	bash tests/model_top/run.sh --views $(MODEL_TOP_VIEWS) --models $(MODEL_TOP_MODELS) --out $(MODEL_TOP_OUT)
 
+# SRAM CLOCK GATES
+# The check that each macro clock pin has its own gate on the bank's enable, on the final database in
+# SRAM_GATES_ODB (the hold ECO's unless named) and on two broken copies of it, which must fail (tests/sram_gates).
+SRAM_GATES_ODB ?= $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS))/6_final.odb
+.PHONY: sram-gates-test
+sram-gates-test:
+	ODB=$(SRAM_GATES_ODB) sh tests/sram_gates/run.sh
+
 # WORST PATHS
 # The worst setup path of each clock at SS and the worst hold path of each clock at FF, in both modes, on
 # the routed block in PATHS_RESULTS (the hold ECO's unless named), one session each as sign-off times it

@@ -15,22 +15,28 @@ set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
 # wiring of the leaf nets, so the tree is built and balanced for that.
 set_wire_rc -clock -resistance 0.013 -capacitance 0.18
 
-# SRAM CLOCK PINS
+# SRAM CLOCK GATES
 # The tree builder would give the SRAMs a macro tree of their own, clocked far
-# ahead of the registers. Their clock pins are taken off here and join their
-# domain's register tree once it is built.
+# ahead of the registers. The clock input of each macro pin's own gate is taken
+# off here, and joins its domain's register tree once it is built, while the
+# gate keeps driving its pin.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
   }
   foreach pin {wclk rclk} {
-    set iterm [$inst findITerm $pin]
-    lappend sram_clock_pins [list [$inst getName] $pin [[$iterm getNet] getName]]
-    $iterm disconnect
+    set net [[$inst findITerm $pin] getNet]
+    set gate [[$net getFirstOutput] getInst]
+    if { ![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2 } {
+      error "[$inst getName]/$pin is not driven by a clock gate of its own."
+    }
+    set clock_input [$gate findITerm CLK]
+    lappend sram_clock_pins [list [$inst getName] $pin [$gate getName] [[$clock_input getNet] getName]]
+    $clock_input disconnect
   }
 }
-puts "SRAM clock pins taken off the tree: [llength $sram_clock_pins]"
+puts "SRAM clock gates taken off the tree: [llength $sram_clock_pins]"
 
 # SPLIT CLOCK GATES
 # The register file's 30 counter gates drive 32 flops each, and the placer

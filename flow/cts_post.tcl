@@ -135,15 +135,14 @@ foreach mux {u_core_clock_mux u_rx0_clock_mux u_rx1_clock_mux u_tx_clock_mux u_h
   puts "[[$output getInst] getName] drives ${mux}_driver"
 }
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin gets a BUFx12f of its own, fed from the input net of the
-# leaf of its domain's tree whose buffer is nearest, among the leaves that
-# drive registers and lie behind no clock gate. The pin then sits one buffer
-# below the same net as that leaf's registers. Hung on the leaf itself, its
-# 25 fF took seven leaf nets over the 60 ps clock slew limit at TT, and the
+# SRAM CLOCK GATES
+# Each SRAM clock gate is fed from the input net of the leaf of its domain's
+# tree whose buffer is nearest the macro pin, among the leaves that drive
+# registers and lie behind no other clock gate. The pin then sits one gate
+# below the same net as that leaf's registers. Hung on the leaf itself, a
+# 25 fF pin took seven leaf nets over the 60 ps clock slew limit at TT, and the
 # leaf wire to a distant pin cost rx_clk0 about 20 ps of skew. A feed net
-# takes one SRAM pin at most. The buffer goes 2 um left of the pin, since the
-# SRAM clock pins lie on the macro's left edge.
+# takes one SRAM gate at most.
 proc leaf_drivers { root_name } {
   set block [ord::get_db_block]
   set pending [list [$block findNet $root_name]]
@@ -176,14 +175,12 @@ proc leaf_drivers { root_name } {
 
 set leaves [dict create]
 set taken [dict create]
-set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
 foreach entry $sram_clock_pins {
-  lassign $entry inst_name pin root_name
+  lassign $entry inst_name pin gate_name root_name
   if { ![dict exists $leaves $root_name] } {
     dict set leaves $root_name [leaf_drivers $root_name]
   }
-  set iterm [[$block findInst $inst_name] findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
+  lassign [[[$block findInst $inst_name] findITerm $pin] getAvgXY] found x y
   set nearest ""
   foreach driver [dict get $leaves $root_name] {
     if { [dict exists $taken [$driver getId]] } {
@@ -200,23 +197,12 @@ foreach entry $sram_clock_pins {
     error "No leaf of the $root_name tree for $inst_name/$pin."
   }
   dict set taken [$nearest getId] 1
-  set distance [expr { $best / double($units) }]
   set feed [[[$nearest getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $master "${inst_name}_${pin}_driver"]
-  set net [odb::dbNet_create $block "${inst_name}_${pin}"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr { $x - 2 * $units }] $y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s/%s on a buffer of its own fed from %s, %.1f um from the leaf buffer" $inst_name $pin \
-    [$feed getName] $distance]
+  [[$block findInst $gate_name] findITerm CLK] connect $feed
+  [[[$block findInst $inst_name] findITerm $pin] getNet] setSigType CLOCK
+  puts [format "%s/%s: its gate fed from %s, %.1f um from the leaf buffer" $inst_name $pin \
+    [$feed getName] [expr { $best / double($units) }]]
 }
-
-# SUPPLY PINS OF THE NEW BUFFERS
-global_connect
-detailed_placement
 
 # CLOCK DRIVER SIZING
 # Sign-off holds every register clock pin to 60 ps at TT. On the clean run of release 1.0, the extracted

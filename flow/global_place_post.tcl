@@ -13,3 +13,12 @@ foreach group [$block getGroups] {
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
+
+# SRAM CLOCK GATES
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    foreach pin {wclk rclk} {
+      [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst] setPlacementStatus PLACED
+    }
+  }
+}

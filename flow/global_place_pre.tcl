@@ -73,3 +73,41 @@ foreach mux {u_rx0_clock_mux u_rx1_clock_mux u_tx_clock_mux u_core_clock_mux u_h
     set x [expr { $x + $width }]
   }
 }
+
+# SRAM CLOCK GATES
+# Each macro clock pin has a gate of its own, sized for the 25 fF pin. The gates are held just outside the
+# macro's pin edge through global placement, so that their enable logic is placed towards them, and
+# global_place_post.tcl frees them for legalisation.
+set units [$block getDbUnitsPerMicron]
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_SL]
+set gate_pitch [expr { [$gate_master getWidth] + 2 * $site_width }]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set offset 0
+  foreach pin {wclk rclk} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]
+         || [llength [$net getITerms]] != 2 } {
+      error "[$inst getName]/$pin is not driven by a clock gate of its own."
+    }
+    set gate [$driver getInst]
+    $gate swapMaster $gate_master
+    lassign [$iterm getAvgXY] found x y
+    if { $x - [$box xMin] < [$box xMax] - $x } {
+      set x [expr { [$box xMin] - 2 * $units - $offset }]
+    } else {
+      set x [expr { [$box xMax] + $units + $offset }]
+    }
+    set y [expr { ($y / $row_height) * $row_height }]
+    set x [expr { ($x / $site_width) * $site_width }]
+    $gate setOrient [dict get $row_orient $y]
+    $gate setLocation $x $y
+    $gate setPlacementStatus FIRM
+    set offset [expr { $offset + $gate_pitch }]
+  }
+}

@@ -52,6 +52,32 @@ foreach clock $clocks {
 report_checks -path_delay max -corner $corner -from [get_ports {map_rx0_ready map_rx1_ready}] \
   -fields {fanout} -digits 1 > $report_dir/3_timing_ready.txt
 
+# SRAM GATE ENABLES
+# Each macro clock pin's gate takes the bank's enable, and the read enables are decoded in the cycle of the
+# access.
+set gate_file [open $report_dir/3_timing_sram_gates.txt w]
+set enable_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    foreach pin {wclk rclk} {
+      set gate [[[[$inst findITerm $pin] getNet] getFirstOutput] getInst]
+      lappend enable_pins [get_pins [$gate getName]/ENA]
+    }
+  }
+}
+set worst 1e9
+foreach pin $enable_pins {
+  set path [lindex [find_timing_paths -to $pin -path_delay max -corner $corner] 0]
+  set slack [get_property $path slack]
+  set worst [expr { min($worst, $slack) }]
+  puts $gate_file [format "%-60s %8.1f" [get_full_name $pin] $slack]
+}
+puts $gate_file [format "worst of %d gate enables %.1f ps" [llength $enable_pins] $worst]
+close $gate_file
+puts [format "SRAM gate enables: worst setup slack %.1f ps over %d gates" $worst [llength $enable_pins]]
+report_checks -path_delay max -corner $corner -to $enable_pins -fields {fanout} -digits 1 \
+  >> $report_dir/3_timing_paths.txt
+
 report_tns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

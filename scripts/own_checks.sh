@@ -52,6 +52,7 @@ check utilization_final env ODB=$odb UTILIZATION_TARGET=report \
 check vt_share env ODB=$odb openroad -exit -no_init -no_splash scripts/check_vt_share.tcl
 check hold_buffers env ODB=$odb OUT=$out/hold_buffers \
   openroad -exit -no_init -no_splash scripts/hold_buffers.tcl
+check sram_gates env ODB=$odb openroad -exit -no_init -no_splash scripts/check_sram_gates.tcl
 
 # SIMULATIONS
 # The final four-state run and the mode change run take the netlist that the scan run writes.
