@@ -19,6 +19,34 @@ proc scan_reorder_si_load { net } {
   return NULL
 }
 
+# The SI that a flop's QN feeds. Placement's repair may have put buffers
+# between them on a net with a large fan-out, such as a reset synchronizer's
+# output, so buffers are followed for a few levels.
+proc scan_reorder_next_si { net } {
+  set pending [list $net]
+  set level 0
+  while { [llength $pending] && $level <= 4 } {
+    set next {}
+    foreach net $pending {
+      set si [scan_reorder_si_load $net]
+      if { $si ne "NULL" } {
+        return $si
+      }
+      foreach iterm [$net getITerms] {
+        if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if { $output ne "NULL" } {
+            lappend next $output
+          }
+        }
+      }
+    }
+    set pending $next
+    incr level
+  }
+  return NULL
+}
+
 proc scan_reorder_loads { net } {
   set loads [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
@@ -123,7 +151,7 @@ foreach bterm [lsort -dictionary [lmap port [get_ports scan_in*] { get_full_name
   # Trace the chain through SI and QN.
   set flops {}
   set net $start_net
-  while { [set si [scan_reorder_si_load $net]] ne "NULL" } {
+  while { [set si [scan_reorder_next_si $net]] ne "NULL" } {
     set flop [$si getInst]
     if { [llength $flops] > 5000 } {
       error "scan_reorder: chain from $bterm does not end"
