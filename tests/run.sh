@@ -10,6 +10,10 @@ echo "== clear order proof"
 sh tests/proofs/run.sh
 sh tests/proofs/run.sh broken
 
+echo "== gate latch proof"
+sh tests/proofs/gate_latch.sh
+sh tests/proofs/gate_latch.sh broken
+
 echo "== reset bench"
 sh tests/reset_bench/run.sh
 
