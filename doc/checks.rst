@@ -309,3 +309,49 @@ Each was seen to fail once on a bad input. The hand-off SDC check failed with a 
 shift SDC replaced by the SS register (setup 5.31 ps off). The model check failed on a copy of the models
 with one hold arc of map_rx0_ready lowered by 3 ps, and on the release 1.0 models written without the
 derates (14 of 18 port groups).
+
+SRAM clock gate proof
+---------------------
+
+Each clock pin of the SRAM macro in ``wis_sram_2clk`` is gated by a ``wis_clock_gate`` on the enable that
+the macro samples at that pin (write_enable on wclk, read_enable on rclk). An edge that the gate removes
+finds the macro's own enable low and would change nothing, so a gate latch stuck at 1 costs power but
+changes no output. The mutants check drew one such mutant (``enable_latch`` of
+``u_rx_fifo0.gen_bank[0].u_sram.u_read_gate`` stuck at 1), and every test passes with it.
+
+``tests/proofs/gate_latch.sh`` proves this with sby for each gate. A run-time copy of ``wis_sram_2clk`` has
+the output of one gate latch replaced by 1, and the copy and the RTL are driven by the same free inputs.
+write_clk and read_clk are free inputs that change on any step independently of each other (multiclock),
+and the latches are kept as latches. Both copies start from the same macro words, rdata_out, read_pending
+and read_data, while the gate latches start free. The proof asserts that read_data is equal in every step.
+Read data alone is not inductive, so the rest of that state is asserted equal as well, and k-induction on
+smtbmc with z3 then closes after one step. The wrapper has no parameters, so the proof holds for all 16
+SRAMs. It uses the behavioural macro model from ``rtl/``.
+
+The broken variant has the read gate latch stuck at 0 instead, and must fail on the read data assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Copy
+     - Result
+     - Time (s)
+   * - Read gate latch stuck at 1
+     - PASS, k-induction
+     - 10
+   * - Write gate latch stuck at 1
+     - PASS, k-induction
+     - 9
+   * - Read gate latch stuck at 0
+     - FAIL, state differs at step 1 and read_data at step 3
+     - 4
+
+sby can print its result and then hang after its own timeout of 90 s, so the script runs it under a limit
+of 120 s. A timeout, an error or an undecided run fails the script. ``make test`` runs both modes after
+the clear order proof.
+
+::
+
+  sh tests/proofs/gate_latch.sh
+  sh tests/proofs/gate_latch.sh broken
