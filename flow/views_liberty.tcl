@@ -80,7 +80,9 @@ proc output_arrivals {} {
 
 # Setup and hold needed at each input for each clock (timed): the data delay from the pin against the capture
 # clock's latency, plus the check's own margin, on the worst path to each clock. Every endpoint of one input and
-# clock shares the clock edges, so the worst path is the one that needs most. Inputs that the SDC bounds with a
+# clock shares the clock edges, so the worst path is the one that needs most. Each endpoint is searched, since
+# core_rst_n also reaches four outputs, whose paths would otherwise hide its synchronizer's path in the capture
+# clock's group. Inputs that the SDC bounds with a
 # path delay instead of a budget (bounded) are only listed, because their worst slack does not mark the path
 # that needs most.
 proc input_checks { clock_ports } {
@@ -91,8 +93,8 @@ proc input_checks { clock_ports } {
       continue
     }
     foreach rf {rise fall} {
-      set ends [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 1 \
-        -endpoint_path_count 1]
+      set ends [find_timing_paths -${rf}_from $port -path_delay min_max -group_path_count 100 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
       foreach end $ends {
         if { [$end is_output_delay] || [$end is_unconstrained] } {
           continue
