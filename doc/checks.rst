@@ -31,6 +31,12 @@ check that cannot run never passes.
      - a database with its tree, one corner and one mode, the mode's SDC
      - see the clock tree section
      - any domain misses a limit, a sink or mux is not reached, or a sink has no clock arrival
+   * - ``check_sram_gates.tcl``
+     - the final database
+     - each of the 32 macro clock pins driven by its own gate on the bank's enable
+     - a pin is driven by anything but an ICG's GCLK, a gate drives another load or pin, the gate's enable
+       and the macro's own enable have different sources, SE does not come from scan_en, or the count is
+       not 32
    * - ``scan_shift_sim.sh``
      - a placed or routed database (or its netlist) and the flow's chain list
      - every shifted bit correct
@@ -116,6 +122,21 @@ database of a93fc08 the copy read 13.14% and failed, and the database itself pas
 The script writes ``hold_buffers.csv`` and ``hold_buffers.rst`` (area by cause, with the share of
 standard-cell area) and ``hold_buffers_list.csv`` (every buffer with its master, area and cause). The rst
 table is the hand-off table of hold-buffer area by cause when it is run on the final database.
+
+SRAM clock gates
+----------------
+
+Each SRAM clock pin (wclk, rclk) must be driven by the GCLK of an ICG that drives nothing else, and no
+gate may serve two pins. The gate's ENA and the macro's own enable (wen_in for wclk, ren_in for rclk) are
+each traced back through buffers to their first cell that is not a buffer. They must reach the same pin,
+or two cells of one function whose inputs have the same sources, since repair may clone a driver. The
+gate's SE must trace back to the scan_en port, and its CLK must have a driver. The script prints each pin
+with its gate and enable source, and lists every fault.
+
+``tests/sram_gates/run.sh`` (``make sram-gates-test``) runs the check on a database and on two broken copies
+of it, which must fail: one macro pin moved from its gate's output to the gate's clock input, and two read
+gates with their enables swapped. On the placed database of 95feec7 the database passed, the bypassed copy
+failed with one fault and the swapped copy with two.
 
 Clock trees
 -----------

@@ -252,7 +252,9 @@ the architecture is reviewed in the same way and adds rows here.
      - The tree stage takes the gate's clock input off instead, keeps the gate-to-macro net and feeds the
        gate from the leaf where the BUFx12f stands today. A check on the final database fails unless
        each macro clock pin is driven by its own gate whose enable is that bank's enable.
-     - Open. Closes with release 1.2, by that check in make signoff and sign-off's power figure.
+     - Built for release 1.2 and passed on its trial database (run record Trial run of release 1.2): the
+       SRAM gate check finds each of the 32 pins on its own gate, and power at TT fell from 118.58 to
+       50.09 mW. Closes with the release run.
    * - R28
      - Synthesis maps the wrapper's gate to ICGx1 and the tree stage sizes gates as ICGx2. On a 23 fF
        macro pin they give 173 and 88 ps of transition at TT against sign-off's 60 ps clock-pin limit, and
@@ -261,8 +263,9 @@ the architecture is reviewed in the same way and adds rows here.
      - High
      - Each SRAM gate is sized for the pin (ICGx5 or stronger) and stands where the BUFx12f stands. The
        tree stage's clock-driver sizing against the clock-pin limit covers these gates too.
-     - Open. Closes with release 1.2, by sign-off's clock-pin slew at TT and our insertion and skew check
-       at SS in both modes.
+     - Built for release 1.2 (ICGx5 SLVT at the pin edge, no size change needed at the tree stage) and
+       passed on its trial database: clock-pin slew 51.9 ps at TT, insertion at SS 288.1 ps in func and
+       323.4 ps in shift, skew at most 58.4 ps. Closes with the release run.
    * - R29
      - The hand-off SDC gives each port budget against the mean clock arrival as one clock. The mean
        arrival of core_clk is about 267 ps at SS and 187 ps at FF, so one number per clock would
@@ -284,4 +287,18 @@ the architecture is reviewed in the same way and adds rows here.
      - Low
      - The plan names the read sides, and their enable-to-gate paths are timed at placement before the
        flow goes on.
-     - Open. Closes with release 1.2, by placed timing of those paths.
+     - Closed at placement of release 1.2 (run record Release 1.2 trial): the worst of the 32 gate
+       enables reads +406.2 ps at SS, on the read gates of receive FIFO 1, with core_clk at +208.9 ps.
+   * - R31
+     - The core reset synchronizer asserts core_rst on the second core_clk edge, and until then the
+       output stages keep their power-up state. On the final netlist of the release 1.1 trial, sign-off's
+       gate-level simulation from one of its four starting states failed every test: map_rx0_valid
+       powered up at 1, and the testbench's mapper took two blocks of power-up content while core_rst_n
+       was 0, against the interface's rule that map_rxN_valid is 0 during that reset. Release 1.0's netlist
+       passed only because its power-up state differed.
+     - High
+     - From release 1.2, map_rx0_valid, map_rx1_valid, map_tx0_ready and map_tx1_ready are gated with the
+       raw core_rst_n, so they are 0 from the moment that it is asserted. The path is combinational and is
+       bounded like the reset's path into its synchronizer.
+     - Fixed in the RTL of release 1.2. Gatesim passed 18 of 18 on both netlists of its trial database
+       from all four starts. Closes with the release run.

@@ -2,7 +2,7 @@ Ondangwa-WIS integration notes
 ==============================
 
 Ondangwa-WIS goes to the top as one flat hard block, ``ondangwa_wis``, of 178.578 x 178.740 um in ASAP7.
-It holds 16 two-clock SRAMs and 69,884 cells after routing. It takes five mutually asynchronous functional
+It holds 16 two-clock SRAMs and 69,884 cells after routing (70,550 on the release 1.2 trial). It takes five mutually asynchronous functional
 clocks and one scan clock, routes its signals on M1 to M7 and joins the top's supply on M8 and M9. The
 ports, registers and handshakes are specified in the interface note and the design behind them in the
 specification. These notes give what the top needs to place, power, clock and time the block.
@@ -11,9 +11,10 @@ Unless a table says otherwise, the measured tables and figures in these notes co
 database (release 1.0: ``make signoff`` of commit f1112e7 to GDS, and of commit 1a5ee81 from the ECO on;
 run record *Release 1.0*), its views or its sign-off run, which ended in SIGNOFF PASS in both modes at SS,
 TT and FF. The views committed under ``views/`` (LEF, Liberty and SDC) are newer. They were written by
-``make views`` of commit 1a34359 from the database of the trial run of release 1.1 (commit 8921f42, run
-record *Trial run of release 1.1*), which has the denser M9 grid and the sized clock drivers, and whose
-sign-off is not passed yet. Release 1.1 rebuilds that database, and these notes are renewed from it then.
+``make views`` of commit 083733c from the database of the trial run of release 1.2 (run record *Trial run
+of release 1.2*), which has the gated SRAM clock pins, the denser M9 grid and the sized clock drivers, and
+whose sign-off is not passed yet. Release 1.2 rebuilds that database, and these notes are renewed from it
+then. Where a figure of that trial is given below, it says so.
 
 Hand-off views
 --------------
@@ -182,8 +183,9 @@ quarters of the core is listed as local.
    "M7", "VDD", "vertical", "local", "8", "0.544", "0.28 to 8.64", "75.33 to 126.33", "71.8 to 73.477", "2.156"
    "M7", "VSS", "vertical", "local", "18", "0.544", "0.28 to 5.4", "72.63 to 129.03", "72.768 to 81.288", "2.156 to 7.818"
 
-The committed LEF comes from the trial database of release 1.1 (commit 8921f42). Its M9 carries a
-VDD and a VSS strap in every 5 um over the whole core, and M8 and M7 are as in the table above.
+The trial databases of releases 1.1 and 1.2 share one grid, and the committed LEF comes from the
+latter. Their M9 carries a VDD and a VSS strap in every 5 um over the whole core, and M8 and M7 are as in
+the table above.
 
 .. csv-table:: Supply straps on M9 of the trial database of release 1.1 (um)
    :header: "Layer", "Rail", "Direction", "Reach", "Straps", "Width", "Pitch", "Centres", "Span", "Gap to the other rail"
@@ -232,12 +234,20 @@ is a stated figure.
    "Combinational cells", "2.59"
    "Total", "118.58"
 
+On the trial database of release 1.2 the same run read 50.09 mW at TT on the workload, with the SRAMs at
+23.18 mW (their stated 19.2 mW included), sequential cells at 13.19 mW, the clock network at 11.09 mW and
+combinational cells at 2.64 mW. The 32 SRAM clock pins then see 2.71% of their clocks' edges. Its IR drop
+at TT was 0.74% (5.2 mV) on VDD and 0.71% (5.0 mV) on VSS, fed at the same bump points as the release 1.1
+trial.
+
 Clocks
 ------
 
 Each functional clock enters its own clock mux (``wis_clock_mux``) at the root of its tree. With
 test_mode at 1 every mux selects scan_clk instead, so in shift one test clock drives all five trees. The
-SRAM clock pins are sinks of their domain's register tree.
+SRAM clock pins are sinks of their domain's register tree. From release 1.2 each SRAM clock pin is driven
+by its own clock gate (an ICGx5 at the macro's pin edge, enabled by the bank's write or read enable), and
+the gate is fed from a register leaf.
 
 The table comes from our clock-tree report on the release database after the ECO, one timer run for each
 corner and mode, with parasitics extracted from the routing. Times are late arrivals of the rising edge
@@ -436,6 +446,12 @@ core_rst_n, rx_rst0_n, rx_rst1_n and tx_rst_n are asynchronous and active low. E
 by the fabric on an hclk edge, is timed as an AHB input and acts directly as a synchronous reset, so a
 transfer in the first cycle after it is taken.
 
+From release 1.2, core_rst_n also gates map_rx0_valid, map_rx1_valid, map_tx0_ready and map_tx1_ready
+directly, so they are 0 from the moment that it is asserted, before any clock edge. The path from
+core_rst_n to these outputs is combinational. The block's SDC bounds it with the same set_max_delay as
+the path into the synchronizer, and the timing models carry it as a combinational arc. A top that drives
+core_rst_n from a register must time that arc to its mapper like any other path.
+
 .. csv-table:: Minimum reset lengths (specification, section Resets)
    :header: "Reset", "Minimum length"
    :widths: 30 70
@@ -569,8 +585,10 @@ Open items
 - The timing models' arcs of the bounded inputs and their clock-tree-path arcs carry no derate, and a
   top must put the mode's cell derate on the block instance (see Hand-off views).
 - The straps and IR figures under Power hookup are release 1.0's, with M9 pairs every 10 um. The trial
-  database of release 1.1, from which the committed LEF comes, has M9 pairs (1.5 um straps) every 5 um
-  over the whole core and read 1.73% on VDD and 1.31% on VSS at TT in its sign-off run.
+  databases of releases 1.1 and 1.2 have M9 pairs (1.5 um straps) every 5 um over the whole core. The
+  committed LEF comes from the release 1.2 trial, which read 0.74% on VDD and 0.71% on VSS at TT.
+- Against release 1.0's LEF, 129 of the 516 signal pins of the committed LEF lie up to 0.24 um away, most
+  of them among port 0's mapper pins. The release run will place the pins as release 1.0 did.
 - The routed count is 69,884 cells against the planned 50,000, with the staging depth at 4, its minimum.
   No function was cut, and the planned size is corrected to the measured one.
 - The floorplan's proportions moved from the plan. The SRAM blocks sit near the centre, the SONET logic

@@ -229,6 +229,26 @@ Records of the runs that decided something are beside this table.
      - 0
      - 17,693 (69,926 cells)
      - release-1.1-trial
+   * - release 1.2 trial, main working tree
+     - 95feec7, 37f3633
+     - placed
+     - +208.9 (core_clk)
+     - 0
+     - -5.1 (scan_clk, before repair)
+     - n/a
+     - n/a
+     - 16,440 (placed)
+     - release-1.2-trial
+   * - release 1.2 trial, main working tree
+     - 37f3633, views 083733c
+     - routed, ECO, sign-off timing at SS, TT and FF, both modes
+     - +258.9
+     - 0
+     - +3.4 (FF, both modes)
+     - 0 (global route)
+     - 0
+     - 17,740 (70,550 cells)
+     - release-1.2-trial
 
 The landing script ``.ci/run`` passed on a clean clone of commit ffdc79a with an empty HOME in 29 min 38 s,
 and on a clean clone of commit 1a34359 in 28 min 16 s beside the trial run of release 1.1. Before that it

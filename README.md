@@ -30,18 +30,25 @@ to judge. `scripts/own_checks.sh` passed every check on the same database, and `
 `signoff run --release` on the same database then found nothing open and ended in SIGNOFF PASS with 30
 checks passed. The run record is *Release 1.0*.
 
-Release 1.1 is prepared but not yet made. It corrects the hand-off without any RTL change: the tree stage
-sizes the clock drivers against sign-off's clock-pin limit, global route ends with a slew repair that
-keeps a margin, M9 carries a strap pair in every 5 um, the hand-off SDC is plain SDC for each mode and
-corner, the timing models carry the block's derates, a gate-level simulation changes test_mode with
-traffic before and after, and `make signoff` empties its output folders before it runs. A trial run,
-one unbroken `make signoff` from a clean checkout of commit 8921f42, ran in 4 h 15 min with no slew
-swap in its ECO and ended in SIGNOFF FAIL on two checks, rebuilt (it compared release 1.0's views) and
-gatesim (one of four starting states of the final netlist, see Open). Its run record is *Trial run of
-release 1.1*, and its figures are in the second table below. The views under `views/` are written from
-that run's database, which release 1.1 rebuilds; release 1.0's own views are those of commit 34a598d. Release 1.1 itself is one unbroken
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of its commit followed by `signoff run
---release`, and that run has not been made.
+Release 1.1 was not made. It corrected the hand-off without any RTL change: the tree stage sizes the
+clock drivers against sign-off's clock-pin limit, global route ends with a slew repair that keeps a
+margin, M9 carries a strap pair in every 5 um, the hand-off SDC is plain SDC for each mode and corner, the
+timing models carry the block's derates, a gate-level simulation changes test_mode with traffic before
+and after, and `make signoff` empties its output folders before it runs. Its trial run, one unbroken
+`make signoff` from a clean checkout of commit 8921f42, ran in 4 h 15 min with no slew swap in its ECO
+and ended in SIGNOFF FAIL on rebuilt (it compared release 1.0's views) and gatesim. The gatesim miss is a
+defect of the frozen RTL (review row R31), so it cannot pass without an RTL change. Its run record is
+*Trial run of release 1.1*. Release 1.2 carries all of these changes with it.
+
+Release 1.2 is prepared but not yet made. It gates each of the 32 SRAM clock pins by the enable that the
+macro samples (`wis_sram_2clk`), and holds the mapper handshake outputs at 0 by the raw core_rst_n from
+power-up, the fix for R31. The tree stage feeds each SRAM gate, an ICGx5 SLVT at the macro's pin edge,
+from a register leaf, and a new own check fails unless each macro clock pin has its own gate on the
+bank's enable. Its trial run is described under *Release 1.2 trial* below and in the run record *Trial
+run of release 1.2*. Release 1.2 itself is one unbroken `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of its commit followed by `signoff run --release`, and that run has not been made. The
+views under `views/` are written from the trial database of release 1.2; release 1.0's own views are those
+of commit 34a598d.
 
 Figures below come from the runs named in the last column. "Release" is the release database: flow of
 commit f1112e7 to GDS, ECO and views of commit 1a5ee81, views as committed in 34a598d. `runs/` has the
@@ -93,24 +100,42 @@ Hold buffers by cause on the release database, from `scripts/hold_buffers.tcl` (
 | Other | 345 | 25.15 | 0.19% |
 | Total | 5,863 | 427.49 | 3.24% (limit 10%) |
 
-Release 1.0 against the trial run of release 1.1 (clean checkout of 8921f42, `make signoff SIGNOFF_JOBS=6`;
-the last three rows ran on its database from commit 1a34359):
+### Release 1.2 trial
 
-| Figure | Release 1.0 | Trial run of 8921f42 |
-|---|---|---|
-| ECO slew swaps, clock pins and data | 9 and 4 | 0 and 0 |
-| Worst clock-pin slew at TT, hclk (own clock-tree report) | 62.2 ps before the ECO, 58.7 ps after | 53.2 ps |
-| Worst clock-pin slew at TT, other domains | 21.9 to 28.7 ps | 21.9 to 28.6 ps |
-| SLVT share | 22.20% | 22.18% |
-| Setup at SS (func), hold at FF (both modes) | +37.4 ps, +5.0 ps | +27.6 ps, +5.0 ps |
-| Static IR drop at TT, VDD and VSS | 1.82%, 1.44% | 1.73%, 1.31% |
-| Power on the workload at TT | 118.58 mW | 118.58 mW |
-| Hold buffers | 3.24% | 3.24% |
-| Detailed route step | 1 h 13 min | 1 h 12 min |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rebuilt, gatesim (seed1) |
-| Hand-off SDC in OpenSTA against sign-off | needs the SDC library | 24 of 24 within 0.04 ps |
-| Timing models at a test top, 18 port groups | 14 fail (no derate) | 18 pass, within 0.005 ps |
-| Change of mode with traffic | not run | pass: 0 of 10,797 scan bits wrong, 63 frames after the change |
+Release 1.0 against the trial runs of release 1.1 (clean checkout of 8921f42, `make signoff
+SIGNOFF_JOBS=6`; hand-off SDC, model and mode change rows on its database from commit 1a34359) and of
+release 1.2 (main working tree: flow of 95feec7 to placement and of 37f3633 from the tree stage, the ECO
+by `make signoff`, views by `make views` of 083733c, then the full `signoff run` and
+`scripts/own_checks.sh` started by hand side by side; run record *Trial run of release 1.2*):
+
+| Figure | Release 1.0 | Trial of release 1.1 | Trial of release 1.2 |
+|---|---|---|---|
+| Power on the workload at TT (limit 60 mW for 1.2) | 118.58 mW | 118.58 mW | 50.09 mW |
+| SRAMs, sequential, clock network, combinational | 91.10, 13.20, 11.69, 2.59 mW | same within 0.01 mW | 23.18, 13.19, 11.09, 2.64 mW |
+| SRAM clock edges on the 32 pins | every clock edge | every clock edge | 704.1 per us, 2.71% of 25,953 |
+| ECO slew swaps, clock pins and data | 9 and 4 | 0 and 0 | 0 and 0 |
+| Worst clock-pin slew at TT (sign-off) | 58.7 ps | 53.2 ps | 51.9 ps |
+| Insertion at SS, func and shift (own check) | 298.9, 329.4 ps | 299.0, 329.0 ps | 288.1, 323.4 ps |
+| Skew, worst domain and corner | 52.0 ps | 51.9 ps | 58.4 ps |
+| SLVT share | 22.20% | 22.18% | 21.49% of 70,550 |
+| Setup at SS (func), hold at FF (both modes) | +37.4 ps, +5.0 ps | +27.6 ps, +5.0 ps | +258.9 ps, +3.4 ps |
+| Static IR drop at TT, VDD and VSS | 1.82%, 1.44% | 1.73%, 1.31% | 0.74%, 0.71% |
+| Hold buffers, all and at SRAM inputs | 3.24%, 0.64% | 3.24% | 3.55%, 0.65% |
+| Detailed route step | 1 h 13 min | 1 h 12 min | 1 h 20 min |
+| Gate-level simulation, both netlists, 4 starts | pass | final netlist fails from seed1 | pass, 18 of 18 |
+| Mutants caught, all and control | 30 of 30, 19 of 20 | same | 29 of 30, 20 of 20; the survivor is proved to change no output |
+| SRAM clock gate check (own) | not built | not built | 32 of 32 pins on their own gate |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rebuilt, gatesim | SIGNOFF FAIL: rebuilt, record (see below) |
+| Hand-off SDC in OpenSTA against sign-off | needs the SDC library | 24 of 24 within 0.04 ps | 24 of 24 within 0.05 ps |
+| Timing models at a test top, 18 port groups | 14 fail (no derate) | 18 pass | 18 pass |
+| Change of mode with traffic | not run | pass | pass: 0 of 10,797 scan bits wrong, 63 frames after |
+
+The release 1.2 trial's sign-off run failed two checks, both by construction. Rebuilt ran before `make
+views` had finished and found no rebuilt LEF. With the views committed (2336e7c), `signoff run --only
+rebuilt` on the same database passed 7 of 7. Record compares the figures with release 1.0's
+`runs/signoff.csv`, and power (50.09 against 118.58 mW), setup slack (+258.9 against +37.4 ps) and the
+excepted endpoints (4,516 against 4,500) moved as the change intends. The release run renews the record
+with `--record`.
 
 The landing script `.ci/run` passed on a clean clone of commit ffdc79a with an empty HOME and a new build
 folder in 29 min 38 s; the later commits change documents only. It also passed on a clean clone of
@@ -119,8 +144,8 @@ folder in 27 min 23 s.
 
 ### Closed
 
-- Specification, interface and review table (`doc/`), with rows R1 to R30 (R27, R28 and R30 open for
-  release 1.2).
+- Specification, interface and review table (`doc/`), with rows R1 to R31 (R30 closed at placement of
+  the release 1.2 trial; R27, R28 and R31 built and passed on that trial, and closed by the release run).
 - Reference model with its tests (`model/`, `tests/test_model.py`).
 - Full RTL of every unit at full size, both ports, 16 SRAMs, every clock, reset, scan and test port.
 - Self-checking testbench: every run passes on the RTL, throughput 100%, 30 of 30 and 19 of 20 mutants
@@ -155,28 +180,34 @@ folder in 27 min 23 s.
   the timing models carry the block's derates and match flat timing at a test top; a gate-level
   simulation changes test_mode with traffic before and after; `make signoff` empties its output folders
   first.
+- For release 1.2, shown on its trial database: each SRAM clock pin has its own clock gate on the enable
+  that the macro samples, and power at TT on the workload fell from 118.58 to 50.09 mW (target 60 mW);
+  the handshake outputs are held at 0 by the raw core_rst_n, and gatesim passes from every start; the
+  tree stage feeds each SRAM gate (ICGx5 SLVT at the pin edge) from a register leaf, and an own check
+  (`scripts/check_sram_gates.tcl`, `make sram-gates-test`) fails unless every macro clock pin has its own
+  gate on the bank's enable; the one surviving mutant of the new logic (a gate latch stuck at 1) is
+  proved to change no output (`tests/proofs/gate_latch.sh`, run by `make test`); the gate enables had
+  +406.2 ps of setup at SS when placed; the scan reorder follows repair buffers between a QN and the next
+  SI; the timing models keep the core reset's bounded arcs beside its new combinational arcs.
 
 ### Open
 
-- Release 1.1 is not made. Its trial run (commit 8921f42) failed two sign-off checks. Rebuilt compared
-  the views of release 1.0, which were still committed then; the views under `views/` are now from the
-  trial database. Gatesim failed on the final netlist from one of its four starting states (seed1): in
-  every test, at 58.5 ns, 38 core cycles after the core reset is released, map_rx0 delivered one control
-  block of type 0xcb between frames. A trace shows the cause: from that start the output stage of port 0
-  powers up with valid at 1, and valid stays at 1 for the first two core edges until the synchronized
-  reset reaches it, so the testbench's mapper takes two blocks of power-up content while core_rst_n is 0.
-  They use up the two blocks that the mapper ignores while its descrambler fills, and the first real
-  block descrambles wrongly. From the all-ones start those blocks are all ones, the scrambler's reset
-  value, so that start passes; the other starts were not traced. A fix needs an RTL
-  change (valid cleared by the raw reset at once) or a change of the interface and the locked testbench,
-  and neither is allowed in release 1.1, so the release run of the same commit will fail the same way
-  (run record *Trial run of release 1.1*).
+- Release 1.2 is not made. Its one unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
+  the release commit, followed by `signoff run --release`, is still to run. The trial's sign-off failed
+  rebuilt (run before the views existed; it passes 7 of 7 with the views now committed) and record (the
+  intended change in power and setup against release 1.0's record). Release 1.1 was not made, since the
+  RTL defect of review row R31 needed an RTL change (run record *Trial run of release 1.1*).
+- Pins moved between releases: against release 1.0's LEF, 129 of 516 pins of the release 1.2 trial are up
+  to 0.24 um away, 121 of them among port 0's mapper pins, because the floorplan spreads the mapper pins
+  over the engines' region, whose size follows synthesis. The plan keeps the pins of release 1.0, so the
+  floorplan must place them from release 1.0's positions before the release run.
+- The integration notes' measured tables are still release 1.0's, with the release 1.2 changes (SRAM
+  gates, the core reset's arcs to the handshake outputs) described in words. They are renewed from the
+  release database by `scripts/integration_tables.sh`.
 - The release 1.0 database was not built in one unbroken `make signoff`: the flow to GDS came from a clean
   checkout of f1112e7, and the ECO, views and sign-off of 1a5ee81 ran in the same working tree, its
   sign-off started by hand because a stopped run had left its output folder behind (run record *Release
   1.0*). `make signoff` now empties its output folders first, and the trial run of 8921f42 ran unbroken.
-- Setup at SS in func is +27.6 ps on the trial run, against +37.4 ps on release 1.0, on the same path from
-  the core reset synchronizer; one buffer of the reset net was routed 7.7 ps slower.
 - The timing models' arcs of the bounded inputs and their clock-tree-path arcs carry no derate, and a top
   must put the mode's cell derate (0.95 early, 1.05 late) on the block instance (integration notes,
   section *Hand-off views*). A top that times several corners in one session can hold only one reference
