@@ -135,8 +135,9 @@ with its gate and enable source, and lists every fault.
 
 ``tests/sram_gates/run.sh`` (``make sram-gates-test``) runs the check on a database and on two broken copies
 of it, which must fail: one macro pin moved from its gate's output to the gate's clock input, and two read
-gates with their enables swapped. On the placed database of 95feec7 the database passed, the bypassed copy
-failed with one fault and the swapped copy with two.
+gates with their enables swapped. On the placed database of 95feec7, and again on the final database of
+the release 1.2 trial, the database passed, the bypassed copy failed with one fault and the swapped copy
+with two.
 
 Clock trees
 -----------

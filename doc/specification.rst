@@ -799,6 +799,8 @@ Power grid
   three M9 straps of each net wherever it lands.
 - For IR drop the block is fed from bumps on a 50 um pitch for each rail. Each bump is modelled by the
   points of the M9 straps under a 16 um pad.
+- Gating the SRAM clock pins leaves each macro about one edge a word on each pin, so the SRAMs' clock
+  power falls from about 70 mW to a few mW, and the block draws at most 60 mW at TT on the workload.
 - Each SRAM counts 1.2 mW, so each port's SRAM block draws 9.6 mW on about 3,300 um2, about 3 W/mm2 and
   twice the block's average. The bump grid is aligned so that a VDD and a VSS bump land on each SRAM
   block.
