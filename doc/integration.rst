@@ -579,6 +579,25 @@ specification's limit of 10%.
    "Other", "345", "25.15", "0.19"
    "Total", "5,863", "427.49", "3.24"
 
+On the trial database of release 1.2, where each SRAM clock pin sits behind its own gate, the hold
+buffers take 3.55% of 13,245.2 um2, and those at the SRAM inputs 0.65%, against 0.64% above. The ECO
+swapped 16 cells in each mode at FF, no slew swap was needed, and hold at FF was +3.4 ps in both modes,
+at an SRAM data pin (u_rx_fifo0 bank 0, wdata_in[51]) that the ECO raised from -5.0 ps and could not take
+to its 8 ps target.
+
+.. csv-table:: Hold buffers by cause, ``scripts/hold_buffers.tcl`` on the trial database of release 1.2
+   :header: "Cause", "Buffers", "Area (um2)", "Share of cell area (%)"
+   :widths: 34 14 18 24
+
+   "Domain crossing", "279", "20.34", "0.15"
+   "Macro pin", "1,188", "86.61", "0.65"
+   "Scan stitch", "1,875", "136.69", "1.03"
+   "B2 parity ring", "1,053", "76.76", "0.58"
+   "XSBI input port", "512", "37.32", "0.28"
+   "Other input port", "809", "58.98", "0.45"
+   "Other", "729", "53.14", "0.40"
+   "Total", "6,445", "469.84", "3.55"
+
 Open items
 ----------
 
