@@ -226,7 +226,7 @@ Icarus Verilog 13, KLayout (pictures) and Python 3.11.
 
 | Command | What it does |
 |---|---|
-| `make test` | Reference model tests, the unit reset and counter benches, and `signoff run --only lock,design,bench` on the RTL. This is the test command. |
+| `make test` | Reference model tests, the clear-order and SRAM clock gate proofs with their broken variants, the unit reset and counter benches, and `signoff run --only lock,design,bench` on the RTL. This is the test command. |
 | `make synth`, `make floorplan`, `make place` | The flow stage by stage into `build/flow`; each stage reruns only when the content of its inputs changes. |
 | `make check` | Fails on an unbounded endpoint, a constraint that matches nothing, an illegal macro or placement, or an unconnected supply, and holds the placed database and the flow settings to the floorplan and scan targets. |
 | `make early` | `signoff run --early` on the placed database: constraints, exceptions and taps in both modes. |
@@ -234,6 +234,7 @@ Icarus Verilog 13, KLayout (pictures) and Python 3.11.
 | `make picture` | Renders the placed database to `doc/images/placed.png`. |
 | `make cts`, `make route`, `make finish` | Clock trees with repair, routing, and GDS. |
 | `make eco` | The slew and hold ECO on the routed database (`flow/eco_session.tcl`, `flow/eco_slew.tcl`, `flow/eco_timing.tcl`, `flow/eco_pick.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`): each mode timed alone at each corner as sign-off does; the driver of every net within 2% of its slew limit at SS, and of every clock net whose register clock pins come within 2% of the 60 ps clock-pin limit at TT, swapped to a faster flavour of the same size; on the worst path of each register pin under 5 ps, cells swapped to another flavour (same size, pins and wires) until the pin reaches 8 ps, unless setup at SS would fall under 30 ps; then the flow's final report and GDS, as the variant `eco`, and a check that no pin is over its slew limit and no register clock pin over 60 ps at TT. |
+| `make sram-gates-test` | The SRAM clock gate check (`scripts/check_sram_gates.tcl`, also an own check) on the ECO's database, or on `SRAM_GATES_ODB`, and on two broken copies of it, a bypassed gate and two swapped enables, which must fail. |
 | `make paths` | The worst setup path of each clock at SS and the worst hold path of each clock at FF, in both modes, on the ECO's database (or `PATHS_RESULTS`), into `build/paths` (`scripts/worst_paths.tcl`); the final ones are committed in `runs/paths/`. |
 | `make views` | Hand-off views of the ECO's database (or of `VIEWS_RESULTS`) into `build/views`: GDS, netlists, LEF, SPEF, and Liberty and plain SDC per mode and corner. A top reads the SDC of the mode and corner that it times, because sign-off picks the reference register of the port budgets again at each corner. |
 | `make handoff-sdc` | Times each mode and corner from the views' netlist, SPEF and SDC in OpenSTA without the sign-off SDC library, and fails if a worst slack is more than 1 ps from the sign-off report in `HANDOFF_REPORT`. On the release database all 24 figures came within 0.05 ps. |
