@@ -250,7 +250,8 @@ Records of the runs that decided something are beside this table.
      - 17,740 (70,550 cells)
      - release-1.2-trial
 
-The landing script ``.ci/run`` passed on a clean clone of commit ffdc79a with an empty HOME in 29 min 38 s,
+The landing script ``.ci/run`` passed on a clean clone of commit e80589a with an empty HOME in 36 min 27 s,
+after the release 1.2 trial. It passed on a clean clone of commit ffdc79a with an empty HOME in 29 min 38 s,
 and on a clean clone of commit 1a34359 in 28 min 16 s beside the trial run of release 1.1. Before that it
 was last run on a clean clone of commit 263ca50 with an empty HOME and a
 new build folder, and passed in 27 min 23 s; before that on a clean clone of commit 54358ff in 28 min 13 s

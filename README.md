@@ -137,8 +137,9 @@ rebuilt` on the same database passed 7 of 7. Record compares the figures with re
 excepted endpoints (4,516 against 4,500) moved as the change intends. The release run renews the record
 with `--record`.
 
-The landing script `.ci/run` passed on a clean clone of commit ffdc79a with an empty HOME and a new build
-folder in 29 min 38 s; the later commits change documents only. It also passed on a clean clone of
+The landing script `.ci/run` passed on a clean clone of commit e80589a with an empty HOME and a new build
+folder in 36 min 27 s, with the SRAM clock gate proofs in `make test`; the later commits change documents
+only. Before that it passed on a clean clone of commit ffdc79a in 29 min 38 s. It also passed on a clean clone of
 commit 1a34359 in 28 min 16 s beside the trial run, and before that on a clean clone of commit 263ca50 with an empty HOME and a new build
 folder in 27 min 23 s.
 
