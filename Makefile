@@ -36,7 +36,7 @@ hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 SYNTH_INPUTS := $(RTL) $(wildcard $(dir $(SDC))*.sdc) flow/config.mk flow/synth.tcl \
   flow/clock_gate_map.v flow/unit_report.tcl
 FLOORPLAN_INPUTS := flow/die_size.tcl flow/keepout.tcl flow/scan_replace.tcl \
-  flow/floorplan.tcl flow/bumps.tcl flow/pdn.tcl flow/ir_check.tcl flow/layer_rc.tcl
+  flow/floorplan.tcl flow/pins.txt flow/bumps.tcl flow/pdn.tcl flow/ir_check.tcl flow/layer_rc.tcl
 PLACE_INPUTS := flow/global_place_pre.tcl flow/global_place_post.tcl flow/scan_stitch.tcl \
   flow/detail_place_post.tcl
 CTS_INPUTS := flow/cts.tcl flow/cts_post.tcl flow/scan_reorder.tcl flow/xsbi_hold.tcl
@@ -343,12 +343,18 @@ paths:
 check: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_check
 	openroad -exit -no_init -python scripts/check_floorplan.py \
-	  --odb $(RESULTS)/3_place.odb --config flow/config.mk \
+	  --odb $(RESULTS)/3_place.odb --config flow/config.mk --pins flow/pins.txt \
 	  --chains $(RESULTS)/scan_chains.txt
 
 timing: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
 	  REPORT_CONGESTION=1
+
+# Pin table: release 1.0's pin places, written from that release's LEF (views/ at commit 34a598d)
+.PHONY: pin-table
+pin-table:
+	git show 34a598d:views/ondangwa_wis.lef | python3 scripts/pin_table.py \
+	  --source "the LEF of release 1.0 (views/ondangwa_wis.lef at commit 34a598d)" > flow/pins.txt
 
 # Density picture of the placed database for the README
 .PHONY: picture

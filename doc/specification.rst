@@ -783,6 +783,10 @@ and repair buffers), which the checks report as the final utilization.
   SRAMs on M5 to M7.
 - The engines of each port take the east quarter of its band, next to its mapper pins. The register file
   is under the AHB pins in the northeast.
+- Every pin keeps the rectangle that it has in release 1.0's abstract, so that a top built on that release
+  takes later ones without new routing to the block. The floorplan places the pins from a table generated
+  from that abstract (``flow/pins.txt``, written by ``make pin-table``), and the floorplan check fails on
+  any pin off its rectangle.
 - Each B2 ring and its bank are placed as one compact group, so that neighbouring stages share a leaf of
   the clock tree.
 

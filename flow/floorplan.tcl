@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set pin_table [file join [file dirname [file normalize [info script]]] pins.txt]
 set db [ord::get_db]
 
 proc um { value } {
@@ -351,24 +352,54 @@ lassign $hub hub_x hub_y
 puts [format "Clock muxes: hub at %.2f %.2f, farthest domain centre %.2f um away" \
   $hub_x $hub_y $hub_reach]
 
-proc clamp { value low high } {
-  return [expr { min(max($value, $low), $high) }]
+# PINS
+# The pins keep release 1.0's places: each goes to the centre of its
+# rectangle in flow/pins.txt, which scripts/pin_table.py wrote from that
+# release's LEF. A port without a row, or a row without a port, stops here.
+set pin_rows [dict create]
+set table [open $pin_table]
+while { [gets $table line] >= 0 } {
+  if { [string match "#*" $line] || [string trim $line] == "" } {
+    continue
+  }
+  if { [llength $line] != 6 } {
+    error "Pin table line is not 'name layer x0 y0 x1 y1': $line"
+  }
+  dict set pin_rows [lindex $line 0] [lrange $line 1 end]
 }
-set edge_distance [dict create north [expr { $die_height - $hub_y }] south $hub_y \
-  west $hub_x east [expr { $die_width - $hub_x }]]
-if { $hub_x < $keepout + $gap } {
-  dict unset edge_distance south
+close $table
+set signal_ports {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] ni {POWER GROUND} } {
+    lappend signal_ports [$bterm getName]
+  }
 }
-if { $hub_y < $keepout + $gap } {
-  dict unset edge_distance west
+set missing {}
+foreach name $signal_ports {
+  if { ![dict exists $pin_rows $name] } {
+    lappend missing $name
+  }
 }
+set extra {}
+foreach name [dict keys $pin_rows] {
+  if { $name ni $signal_ports } {
+    lappend extra $name
+  }
+}
+if { [llength $missing] || [llength $extra] } {
+  error "Pin table and ports differ: no row for [llength $missing] ports ([lrange $missing 0 4]),\
+ no port for [llength $extra] rows ([lrange $extra 0 4])."
+}
+proc pin_point { name } {
+  lassign [dict get $::pin_rows $name] layer x0 y0 x1 y1
+  return [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]]
+}
+
+# The muxes form a V that opens towards the scan_clk pin's edge.
+lassign [pin_point scan_clk] sx sy
+set edge_distance [dict create north [expr { $die_height - $sy }] south $sy west $sx \
+  east [expr { $die_width - $sx }]]
 set scan_edge [lindex [lsort -real -stride 2 -index 1 $edge_distance] 0]
-switch $scan_edge {
-  north { set scan_point [list $hub_x $die_height] }
-  south { set scan_point [list $hub_x 0.0] }
-  west { set scan_point [list 0.0 $hub_y] }
-  east { set scan_point [list $die_width $hub_y] }
-}
 
 # The mux cells only get a location here. Before global placement they are
 # put on free sites there and fixed, since a region of their own would cut
@@ -393,138 +424,20 @@ foreach domain {rx0 rx1 tx core hclk} {
   incr offset
 }
 
-# Each clock pin goes to the point of its own edge range nearest its mux.
-set clock_pin_point [dict create \
-  rx0 [list 0.0 [clamp [lindex $mux_point(rx0) 1] [expr { $band_split + $gap }] [expr { $core_y1 - $gap }]]] \
-  rx1 [list 0.0 [clamp [lindex $mux_point(rx1) 1] [expr { $keepout + $gap }] [expr { $band_split - $gap }]]] \
-  tx [list 0.0 [clamp [lindex $mux_point(tx) 1] [expr { $keepout + $gap }] [expr { $core_y1 - $gap }]]] \
-  core [list [lindex $mux_point(core) 0] $die_height] \
-  hclk [list [lindex $mux_point(hclk) 0] $die_height]]
-lassign $scan_point sx sy
-foreach domain {rx0 rx1 tx core hclk} {
+foreach {domain clock} {rx0 rx_clk0 rx1 rx_clk1 tx tx_clk core core_clk hclk hclk} {
   lassign $mux_point($domain) mx my
-  lassign [dict get $clock_pin_point $domain] px py
+  lassign [pin_point $clock] px py
   lassign [dict get $domain_center $domain] cx cy
   puts [format "Clock mux %-5s at %6.2f %6.2f: functional leg %6.2f um, scan_clk leg %6.2f um,\
  domain centre %6.2f um" $domain $mx $my [expr { abs($px - $mx) + abs($py - $my) }] \
     [expr { abs($sx - $mx) + abs($sy - $my) }] [expr { abs($cx - $mx) + abs($cy - $my) }]]
 }
 
-# PINS
-# Pins are spread over their interface's range in bus order, clock and reset
-# pins go next to their muxes, and each edge is then legalised at a fixed
-# pitch in the order of the wanted positions.
-proc bus { name width } {
-  set pins {}
-  for { set i [expr { $width - 1 }] } { $i >= 0 } { incr i -1 } {
-    lappend pins "$name\[$i\]"
-  }
-  return $pins
+set placed [dict create]
+dict for {name row} $pin_rows {
+  lassign $row layer
+  place_pin -pin_name $name -layer $layer -location [pin_point $name] -force_to_die_boundary
+  dict incr placed $layer
 }
-
-proc spread { pins low high } {
-  set placed {}
-  set count [llength $pins]
-  set step [expr { ($high - $low) / max($count, 1) }]
-  set position [expr { $high - $step / 2 }]
-  foreach pin $pins {
-    lappend placed [list $pin $position]
-    set position [expr { $position - $step }]
-  }
-  return $placed
-}
-
-set west {}
-set east {}
-set north {}
-set south {}
-foreach port {0 1} {
-  if { $port == 0 } {
-    set low [expr { $band_split + $gap }]
-    set high [expr { $core_y1 - $gap }]
-    set xsbi [concat [bus xsbi_tx0_data 16] [bus xsbi_rx0_data 16]]
-  } else {
-    set low [expr { $keepout + $gap }]
-    set high [expr { $band_split - $gap }]
-    set xsbi [concat [bus xsbi_rx1_data 16] [bus xsbi_tx1_data 16]]
-  }
-  lappend west {*}[spread $xsbi $low $high]
-  lassign [lindex $engine_box($port)] x0 y0 x1 y1
-  set mapper [concat [bus map_rx${port}_data 66] map_rx${port}_valid map_rx${port}_ready \
-    [bus map_tx${port}_data 66] map_tx${port}_valid map_tx${port}_ready]
-  lappend east {*}[spread $mapper [expr { $y0 + $gap }] [expr { $y1 - $gap }]]
-}
-foreach {clock reset domain} {rx_clk0 rx_rst0_n rx0 rx_clk1 rx_rst1_n rx1 tx_clk tx_rst_n tx} {
-  set position [lindex [dict get $clock_pin_point $domain] 1]
-  lappend west [list $clock $position] [list $reset $position]
-}
-
-set ahb [concat ahb_hresetn ahb_hsel ahb_hwrite ahb_hready [bus ahb_haddr 12] [bus ahb_htrans 2] \
-  [bus ahb_hsize 3] [bus ahb_hwdata 32] [bus ahb_hrdata 32] ahb_hreadyout ahb_hresp ahb_irq]
-lappend north {*}[spread $ahb [expr { $east_x0 + $gap }] [expr { $core_x1 - $gap }]]
-lappend north [list hclk [lindex [dict get $clock_pin_point hclk] 0]]
-lappend north [list core_clk [lindex [dict get $clock_pin_point core] 0]]
-lappend north [list core_rst_n [lindex [dict get $clock_pin_point core] 0]]
-
-set chains [llength [get_ports scan_in*]]
-set test {scan_en test_mode}
-for { set i 0 } { $i < $chains } { incr i } {
-  lappend test "scan_in\[$i\]" "scan_out\[$i\]"
-}
-lappend south {*}[spread $test [expr { $keepout + $gap }] [expr { $core_x1 - $gap }]]
-
-lappend $scan_edge [list scan_clk [expr { $scan_edge in {north south} ? $sx : $sy }]]
-
-proc legalize { wanted low high pitch } {
-  set wanted [lsort -real -index 1 $wanted]
-  set positions {}
-  set last [expr { $low - $pitch }]
-  foreach entry $wanted {
-    set last [expr { max([lindex $entry 1], $last + $pitch) }]
-    lappend positions $last
-  }
-  set next [expr { $high + $pitch }]
-  for { set i [expr { [llength $positions] - 1 }] } { $i >= 0 } { incr i -1 } {
-    set next [expr { min([lindex $positions $i], $next - $pitch) }]
-    lset positions $i $next
-  }
-  if { [lindex $positions 0] < $low } {
-    error "Pins do not fit between $low and $high at a pitch of $pitch."
-  }
-  set placed {}
-  foreach entry $wanted position $positions {
-    lappend placed [list [lindex $entry 0] $position]
-  }
-  return $placed
-}
-
-set pin_pitch 0.192
-set track_offset 0.012
-set track_pitch 0.048
-foreach {edge layer} {west M4 east M4 north M5 south M5} {
-  if { $edge == "west" || $edge == "east" } {
-    set low [expr { $keepout + $gap }]
-    set high [expr { $core_y1 - $gap }]
-    if { $edge == "east" } {
-      set low [expr { $core_y0 + $gap }]
-    }
-  } else {
-    set low [expr { $keepout + $gap }]
-    set high [expr { $core_x1 - $gap }]
-    if { $edge == "north" } {
-      set low [expr { $core_x0 + $gap }]
-    }
-  }
-  foreach entry [legalize [set $edge] $low $high $pin_pitch] {
-    lassign $entry pin position
-    set position [expr { $track_offset + round(($position - $track_offset) / $track_pitch) * $track_pitch }]
-    switch $edge {
-      west { set location [list 0 $position] }
-      east { set location [list $die_width $position] }
-      north { set location [list $position $die_height] }
-      south { set location [list $position 0] }
-    }
-    place_pin -pin_name $pin -layer $layer -location $location -force_to_die_boundary
-  }
-  puts "Pins: [llength [set $edge]] on the $edge edge"
-}
+puts "Pins: [dict size $pin_rows] placed from $pin_table ([dict get $placed M4] on M4,\
+ [dict get $placed M5] on M5)"

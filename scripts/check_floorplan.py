@@ -208,6 +208,39 @@ def check_pins(check, block, settings, dbu):
     check.report("pin order", order_ok, ", ".join(details))
 
 
+def check_pin_table(check, block, path, dbu):
+    """Every signal pin covers exactly its rectangle in the pin table, to the database unit."""
+    rows = {}
+    for line in open(path):
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 6:
+            raise SystemExit(f"check_floorplan: pin table line is not 'name layer x0 y0 x1 y1': {line.strip()}")
+        rows[fields[0]] = (fields[1], tuple(round(float(v) * dbu) for v in fields[2:]))
+    moved = []
+    missing = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        box = pin_box(bterm)
+        if name not in rows:
+            missing.append(name)
+            continue
+        layer, rect = rows.pop(name)
+        pins = bterm.getBPins()
+        boxes = pins[0].getBoxes() if pins else []
+        found = (boxes[0].getTechLayer().getName(), coords(box)) if len(boxes) == 1 else None
+        if found != (layer, rect):
+            moved.append(name)
+    extra = sorted(rows)
+    check.report("pin table", not moved and not missing and not extra,
+                 f"{len(moved)} pins off their table rectangle, {len(missing)} ports without a row, "
+                 f"{len(extra)} rows without a port"
+                 + (f" (first: {(moved + missing + extra)[0]})" if moved or missing or extra else ""))
+
+
 def check_macros(check, block, settings, dbu):
     tech = block.getTech()
     grid = tech.getManufacturingGrid()
@@ -414,6 +447,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--pins", required=True, help="pin table (flow/pins.txt)")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -427,6 +461,7 @@ def main():
     check_utilization(check, block, settings, dbu)
     check_keepout(check, block, settings, dbu)
     check_pins(check, block, settings, dbu)
+    check_pin_table(check, block, args.pins, dbu)
     check_macros(check, block, settings, dbu)
     check_chains(check, block, settings, args.chains)
     check_layers(check, block, settings)
