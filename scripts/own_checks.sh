@@ -54,6 +54,25 @@ check hold_buffers env ODB=$odb OUT=$out/hold_buffers \
   openroad -exit -no_init -no_splash scripts/hold_buffers.tcl
 check sram_gates env ODB=$odb openroad -exit -no_init -no_splash scripts/check_sram_gates.tcl
 
+# FLOORPLAN AND PINS
+# The floorplan check reads the placed database of the flow's own variant. The pins of the views' abstract
+# must be release 1.0's, as the pin table gives them.
+base=${BASE_RESULTS:-build/flow/results/asap7/ondangwa_wis/base}
+check floorplan openroad -exit -no_init -no_splash -python scripts/check_floorplan.py \
+  --odb "$base/3_place.odb" --config flow/config.mk --pins flow/pins.txt --chains "$base/scan_chains.txt"
+check_view_pins() {
+  local lef=$1
+  [ -s "$lef" ] || { echo "no abstract $lef"; return 1; }
+  python3 scripts/pin_table.py --source "$lef" < "$lef" | grep -v '^#' > "$out/view_pins.txt" || return 1
+  if diff <(grep -v '^#' flow/pins.txt) "$out/view_pins.txt"; then
+    echo "view pins: $(wc -l < "$out/view_pins.txt") pins of $lef on their table rectangles"
+  else
+    echo "view pins: the abstract's pins differ from flow/pins.txt"
+    return 1
+  fi
+}
+check view_pins check_view_pins "${VIEWS:-build/views}/ondangwa_wis.lef"
+
 # SIMULATIONS
 # The final four-state run and the mode change run take the netlist that the scan run writes.
 check scan_shift env ODB=$odb CHAIN_LIST=$results/scan_chains_cts.txt OUT=$out/scan scripts/scan_shift_sim.sh
