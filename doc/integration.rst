@@ -2,19 +2,21 @@ Ondangwa-WIS integration notes
 ==============================
 
 Ondangwa-WIS goes to the top as one flat hard block, ``ondangwa_wis``, of 178.578 x 178.740 um in ASAP7.
-It holds 16 two-clock SRAMs and 69,884 cells after routing (70,550 on the release 1.2 trial). It takes five mutually asynchronous functional
+It holds 16 two-clock SRAMs and 70,550 cells after routing. It takes five mutually asynchronous functional
 clocks and one scan clock, routes its signals on M1 to M7 and joins the top's supply on M8 and M9. The
 ports, registers and handshakes are specified in the interface note and the design behind them in the
 specification. These notes give what the top needs to place, power, clock and time the block.
 
-Unless a table says otherwise, the measured tables and figures in these notes come from the release
-database (release 1.0: ``make signoff`` of commit f1112e7 to GDS, and of commit 1a5ee81 from the ECO on;
-run record *Release 1.0*), its views or its sign-off run, which ended in SIGNOFF PASS in both modes at SS,
-TT and FF. The views committed under ``views/`` (LEF, Liberty and SDC) are newer. They were written by
-``make views`` of commit 083733c from the database of the trial run of release 1.2 (run record *Trial run
-of release 1.2*), which has the gated SRAM clock pins, the denser M9 grid and the sized clock drivers, and
-whose sign-off is not passed yet. Release 1.2 rebuilds that database, and these notes are renewed from it
-then. Where a figure of that trial is given below, it says so.
+Unless a table says otherwise, the measured tables and figures in these notes come from the trial
+database of release 1.2 (run record *Trial run of release 1.2*: flow of commit 95feec7 to placement and of
+commit 37f3633 from the tree stage on), its views, its full sign-off run and our own checks on it. That
+database has the gated SRAM clock pins, the M9 grid with a strap pair in every 5 um and the clock drivers
+sized against the clock-pin slew limit. The views committed under ``views/`` (LEF, Liberty and SDC) were
+written from it by ``make views`` of commit 083733c. Its sign-off run ended in SIGNOFF FAIL on two checks
+only. Rebuilt ran before the views existed, and record compares with release 1.0's recorded figures.
+Release 1.2 itself is not made yet. Its run rebuilds the database, and these notes will be renewed from
+it. Figures of release 1.0 (``make signoff`` of commit f1112e7 to GDS and of commit 1a5ee81 from the ECO
+on, run record *Release 1.0*, SIGNOFF PASS) are kept only where they are compared, and are marked as such.
 
 Hand-off views
 --------------
@@ -89,44 +91,45 @@ A top that times the block through the models must:
 the hand-off SDC of the mode and corner, so that the global derates reach the model's arcs. The SDC is read
 without its reference pins, which lie inside the block, and before any clock is propagated, so every budget
 counts from the clock at the block's pin. The same SDC is read on the block's final netlist with its SPEF,
-the block being the top, for flat timing. Each port group is timed for setup at SS and hold at FF, one mode and one corner per
-session. The check fails on a missing figure and on any port whose model slack is above flat timing or
-more than 2 ps below it. The table below was measured on the release 1.0 database (flow of commit f1112e7
-with the ECO of 1a5ee81) with the models that ``make views`` wrote from it with this recipe. Slacks are the
-worst of the group, and every port's model slack lies within 0.005 ps of its flat slack. Ports without a
-path in either timing (ahb_hsize, 21 ahb_hwdata and 2 ahb_haddr inputs, ahb_hreadyout and ahb_hresp) are
-left out of the count. The hold slacks of the mapper, AHB-Lite and scan inputs are negative because their
-0 ps minimum budget counts here from the clock at the pin, not from the mean arrival at the registers.
-They compare the two timings and are no hold figure of the block.
+the block being the top, for flat timing. Each port group is timed for setup at SS and hold at FF, one mode
+and one corner per session. The check fails on a missing figure and on any port whose model slack is above
+flat timing or more than 2 ps below it. The table below was measured on the trial database of release 1.2
+with the committed views, which ``make views`` wrote from it with this recipe. Slacks are the worst of the
+group, and every port's model slack lies within 0.002 ps of its flat slack. Ports without a path in either
+timing (the three ahb_hsize inputs, ahb_htrans[0], 21 ahb_hwdata and 2 ahb_haddr inputs, ahb_hreadyout and
+ahb_hresp) are left out of the count. The hold slacks of the mapper, AHB-Lite and scan inputs are negative
+because their 0 ps minimum budget counts here from the clock at the pin, not from the mean arrival at the
+registers. They compare the two timings and are no hold figure of the block.
 
-.. csv-table:: Worst slack per port group through the models and flat, release 1.0 database (ps)
+.. csv-table:: Worst slack per port group through the models and flat, trial database of release 1.2 (ps)
    :header: "Mode", "Check", "Port group", "Ports", "Model", "Flat", "Model less flat"
    :widths: 8 14 20 8 12 12 14
 
-   "func", "setup, SS", "XSBI rx0 inputs", "16", "554.18", "554.18", "0.00"
-   "func", "setup, SS", "XSBI rx1 inputs", "16", "401.88", "401.88", "0.00"
-   "func", "setup, SS", "XSBI tx outputs", "32", "471.63", "471.63", "0.00"
-   "func", "setup, SS", "Mapper inputs", "136", "541.93", "541.93", "0.00"
-   "func", "setup, SS", "Mapper outputs", "136", "83.24", "83.24", "0.00"
-   "func", "setup, SS", "AHB-Lite inputs", "26", "437.77", "437.77", "0.00"
-   "func", "setup, SS", "AHB-Lite outputs", "33", "769.86", "769.86", "0.00"
-   "func", "hold, FF", "XSBI rx0 inputs", "16", "24.97", "24.97", "0.00"
-   "func", "hold, FF", "XSBI rx1 inputs", "16", "36.77", "36.77", "0.00"
-   "func", "hold, FF", "XSBI tx outputs", "32", "190.30", "190.30", "0.00"
-   "func", "hold, FF", "Mapper inputs", "136", "-132.66", "-132.66", "0.00"
-   "func", "hold, FF", "Mapper outputs", "136", "175.62", "175.62", "0.00"
-   "func", "hold, FF", "AHB-Lite inputs", "26", "-110.34", "-110.34", "0.00"
-   "func", "hold, FF", "AHB-Lite outputs", "33", "160.60", "160.60", "0.00"
-   "shift", "setup, SS", "scan_in", "40", "7,204.59", "7,204.59", "0.00"
-   "shift", "setup, SS", "scan_out", "40", "6,594.04", "6,594.04", "0.00"
-   "shift", "hold, FF", "scan_in", "40", "-151.19", "-151.19", "0.00"
-   "shift", "hold, FF", "scan_out", "40", "221.30", "221.30", "0.00"
+   "func", "setup, SS", "XSBI rx0 inputs", "16", "551.76", "551.76", "0.00"
+   "func", "setup, SS", "XSBI rx1 inputs", "16", "423.99", "423.99", "0.00"
+   "func", "setup, SS", "XSBI tx outputs", "32", "451.26", "451.26", "0.00"
+   "func", "setup, SS", "Mapper inputs", "136", "539.92", "539.92", "0.00"
+   "func", "setup, SS", "Mapper outputs", "136", "57.32", "57.32", "0.00"
+   "func", "setup, SS", "AHB-Lite inputs", "26", "490.77", "490.77", "0.00"
+   "func", "setup, SS", "AHB-Lite outputs", "33", "815.99", "815.99", "0.00"
+   "func", "hold, FF", "XSBI rx0 inputs", "16", "24.82", "24.82", "0.00"
+   "func", "hold, FF", "XSBI rx1 inputs", "16", "37.98", "37.98", "0.00"
+   "func", "hold, FF", "XSBI tx outputs", "32", "178.98", "178.98", "0.00"
+   "func", "hold, FF", "Mapper inputs", "136", "-127.16", "-127.16", "0.00"
+   "func", "hold, FF", "Mapper outputs", "136", "180.07", "180.07", "0.00"
+   "func", "hold, FF", "AHB-Lite inputs", "26", "-108.02", "-108.02", "0.00"
+   "func", "hold, FF", "AHB-Lite outputs", "33", "164.33", "164.33", "0.00"
+   "shift", "setup, SS", "scan_in", "40", "7,180.89", "7,180.89", "0.00"
+   "shift", "setup, SS", "scan_out", "40", "6,542.63", "6,542.63", "0.00"
+   "shift", "hold, FF", "scan_in", "40", "-147.33", "-147.33", "0.00"
+   "shift", "hold, FF", "scan_out", "40", "218.66", "218.66", "0.00"
 
-The models of release 1.0 as first committed, without the derates, failed 14 of the 18 rows on the same
-database. Their inputs read 9.3 to 47.6 ps optimistic (xsbi_rx1 setup at SS by 41.7 ps, ahb inputs by 47.6
-ps), and their outputs 8.3 to 11.9 ps optimistic in hold at FF. Only output setup matched. The check also
-fails on a copy of the new models whose func FF hold arc of map_rx0_ready (rising data) was lowered by 3
-ps: that port read -114.30 ps through the model against -117.30 ps flat, and only its group failed.
+On the release 1.0 database, the models of release 1.0 as first committed, without the derates, failed
+14 of the 18 rows. Their inputs read 9.3 to 47.6 ps optimistic (xsbi_rx1 setup at SS by 41.7 ps, ahb
+inputs by 47.6 ps), and their outputs 8.3 to 11.9 ps optimistic in hold at FF. Only output setup matched.
+On the same database the check also failed on a copy of the derated models whose func FF hold arc of
+map_rx0_ready (rising data) was lowered by 3 ps. That port read -114.30 ps through the model against
+-117.30 ps flat, and only its group failed.
 
 Neither TT model nor setup at FF and hold at SS was compared, and the arcs of the bounded inputs were not
 timed at a top.
@@ -134,12 +137,18 @@ timed at a top.
 Outline and pins
 ----------------
 
-The die is 178.578 x 178.740 um, fixed at RTL freeze (commit fd57e14). The pins of each edge were counted
-by a short script from the abstract (``ondangwa_wis.lef``) that ``make views`` wrote from the release
-database. Every pin has one rectangle on the die edge, 0.084 x 0.024 um on M4 and 0.024 x 0.084 um on
-M5, and neighbouring pins stand at least 0.192 um apart.
+The die is 178.578 x 178.740 um, fixed at RTL freeze (commit fd57e14). The pin table is not renewed from
+the trial database of release 1.2. It gives the abstract (``ondangwa_wis.lef``) that ``make views`` wrote
+from the release 1.0 database, whose pin positions are frozen. The floorplan now places every pin at its
+release 1.0 rectangle (``flow/pins.txt``), so the release run keeps them. The pins of each edge were
+counted by a short script. Every pin has one rectangle on the die edge, 0.084 x 0.024 um on M4 and 0.024 x
+0.084 um on M5, and neighbouring pins stand at least 0.192 um apart.
 
-.. csv-table:: Pins by edge in the abstract of the release database (pin centres along the edge, um)
+The committed abstract, written from the trial database, has the same pins on the same edges and layers,
+and the same ranges except that port 0's mapper pins end at 142.860 um instead of 143.100 um. 129 of its
+516 signal pins lie up to 0.240 um from their release 1.0 positions (see Open items).
+
+.. csv-table:: Pins by edge in the abstract of release 1.0 (pin centres along the edge, um)
    :header: "Edge", "Layer", "Pins", "Interface", "Position"
    :widths: 8 8 7 47 30
 
@@ -164,81 +173,71 @@ M5, and neighbouring pins stand at least 0.192 um apart.
 Power hookup
 ------------
 
-The abstract gives VDD and VSS on M8 and M9 only. The straps of the release database are listed below.
-M9 carries a VDD and a VSS strap in every 10 um, which is five pairs in each 50 um bump pitch. Below M8,
-sparse M7 straps carry the via stacks down to the M5 and M6 straps and the M1 and M2 rails. Each SRAM has
-denser M5 to M7 straps of its own that join its M4 supply stripes. A strap that spans less than three
-quarters of the core is listed as local.
+The abstract gives VDD and VSS on M8 and M9 only. The straps of the trial database of release 1.2 are
+listed below. M9 carries a VDD and a VSS strap in every 5 um over the whole core, which is ten pairs in
+each 50 um bump pitch. Below M8, sparse M7 straps carry the via stacks down to the M5 and M6 straps and the
+M1 and M2 rails. Each SRAM has denser M5 to M7 straps of its own that join its M4 supply stripes. A strap
+that spans less than three quarters of the core is listed as local.
 
-.. csv-table:: Supply straps on M9, M8 and M7 of the release database (um)
-   :header: "Layer", "Rail", "Direction", "Reach", "Straps", "Width", "Pitch", "Centres", "Span", "Gap to the other rail"
-   :widths: 7 7 10 12 7 7 9 14 14 13
-
-   "M9", "VDD", "vertical", "across the block", "17", "1.6", "10", "13.2 to 173.2", "174.4", "3.4"
-   "M9", "VSS", "vertical", "across the block", "17", "1.6", "10", "8.2 to 168.2", "174.4", "3.4"
-   "M8", "VDD", "horizontal", "across the block", "33", "1.6", "5.4", "4.78 to 177.58", "161.6 to 165.092", "1.1"
-   "M8", "VSS", "horizontal", "across the block", "33", "1.6", "5.4", "2.08 to 174.88", "169.452 to 173.344", "1.1"
-   "M7", "VDD", "vertical", "across the block", "16", "0.544", "10.8", "9.18 to 171.18", "147.4 to 176.547", "4.856"
-   "M7", "VSS", "vertical", "across the block", "17", "0.544", "10.8", "3.78 to 176.58", "142 to 174.4", "4.856"
-   "M7", "VDD", "vertical", "local", "8", "0.544", "0.28 to 8.64", "75.33 to 126.33", "71.8 to 73.477", "2.156"
-   "M7", "VSS", "vertical", "local", "18", "0.544", "0.28 to 5.4", "72.63 to 129.03", "72.768 to 81.288", "2.156 to 7.818"
-
-The trial databases of releases 1.1 and 1.2 share one grid, and the committed LEF comes from the
-latter. Their M9 carries a VDD and a VSS strap in every 5 um over the whole core, and M8 and M7 are as in
-the table above.
-
-.. csv-table:: Supply straps on M9 of the trial database of release 1.1 (um)
+.. csv-table:: Supply straps on M9, M8 and M7 of the trial database of release 1.2 (um)
    :header: "Layer", "Rail", "Direction", "Reach", "Straps", "Width", "Pitch", "Centres", "Span", "Gap to the other rail"
    :widths: 7 7 10 12 7 7 9 14 14 13
 
    "M9", "VDD", "vertical", "across the block", "35", "1.5", "5", "4 to 174", "173.689", "1"
    "M9", "VSS", "vertical", "across the block", "35", "1.5", "5", "6.5 to 176.5", "174.4", "1"
+   "M8", "VDD", "horizontal", "across the block", "33", "1.6", "5.4", "4.78 to 177.58", "171.5", "1.1"
+   "M8", "VSS", "horizontal", "across the block", "33", "1.6", "5.4", "2.08 to 174.88", "171.5 to 173.742", "1.1"
+   "M7", "VDD", "vertical", "across the block", "16", "0.544", "10.8", "9.18 to 171.18", "147.4 to 176.547", "4.856"
+   "M7", "VSS", "vertical", "across the block", "17", "0.544", "10.8", "3.78 to 176.58", "142 to 174.4", "4.856"
+   "M7", "VDD", "vertical", "local", "8", "0.544", "0.28 to 8.64", "75.33 to 126.33", "71.8 to 73.477", "2.156"
+   "M7", "VSS", "vertical", "local", "18", "0.544", "0.28 to 5.4", "72.63 to 129.03", "72.768 to 81.288", "2.156 to 7.818"
 
-Its sign-off run fed the same bumps at 108 points on VDD and 144 on VSS and read 1.73% (12.1 mV) on VDD
-and 1.31% (9.2 mV) on VSS at TT, at the same two wclk drivers as below.
+For comparison, release 1.0 had 17 VDD and 17 VSS straps of 1.6 um on M9, one pair in every 10 um, with
+the same M7 straps and the same M8 strap positions.
 
-The IR analysis in the sign-off run of the release database fed each rail from bumps on a 50 um pitch,
+The IR analysis in the sign-off run of the trial database fed each rail from bumps on a 50 um pitch,
 with the VSS grid shifted by half a pitch both ways from the VDD grid. Each bump is modelled by the points
 of the M9 straps under a 16 um pad. The grid was chosen so that a VDD and a VSS bump land on each port's
 SRAM block.
 
-.. csv-table:: Bumps assumed by the IR analysis
+.. csv-table:: Bumps assumed by the IR analysis of the trial database of release 1.2
    :header: "Rail", "Bumps", "Centres x (um)", "Centres y (um)", "Feed points on M9"
    :widths: 10 10 25 25 30
 
-   "VDD", "12", "9, 59, 109, 159", "34, 84, 134", "63"
-   "VSS", "12", "34, 84, 134", "9, 59, 109, 159", "72"
+   "VDD", "12", "9, 59, 109, 159", "34, 84, 134", "108"
+   "VSS", "12", "34, 84, 134", "9, 59, 109, 159", "144"
 
 A top with other bump positions must repeat the analysis. The drop below was measured with ideal
 supplies at these points, so the top's own drop from the bumps to them adds to it.
 
-.. csv-table:: Static IR drop at TT, sign-off of the release database
+.. csv-table:: Static IR drop at TT, sign-off of the trial database of release 1.2
    :header: "Rail", "Drop", "Worst point"
    :widths: 10 25 65
 
-   "VDD", "1.82% (12.7 mV)", "wclk driver of the SRAM u_tx_fifo0 bank 1, at (86.562, 169.29) um"
-   "VSS", "1.44% (10.1 mV)", "wclk driver of the SRAM u_tx_fifo1 bank 4, at (89.964, 80.46) um"
+   "VDD", "0.74% (5.2 mV)", "clkbuf_leaf_16_core_clock, at (132.462, 59.13) um"
+   "VSS", "0.71% (5.0 mV)", "clkload5, at (111.78, 115.02) um"
 
-The specification's limit is 2% per rail, and the supply at TT is 0.7 V. In the same run the block drew
-the power below at TT on the testbench's workload, with 1.2 mW for each SRAM counted on top of its
-Liberty. Leakage accounts for 2.46 mW of the total. Power and drop are estimates, since the SRAM's power
-is a stated figure.
+The specification's limit is 2% per rail, and the supply at TT is 0.7 V. Release 1.0, with M9 pairs every
+10 um (63 feed points on VDD and 72 on VSS at the same bumps) and ungated SRAM clocks, read 1.82% (12.7 mV)
+on VDD and 1.44% (10.1 mV) on VSS, both at wclk drivers of transmit FIFO SRAMs.
 
-.. csv-table:: Power at TT on the workload, sign-off of the release database (mW)
-   :header: "Group", "Power"
-   :widths: 50 20
+The same run measured the power below at TT on the testbench's workload, with 1.2 mW for each SRAM
+counted on top of its Liberty, and the table gives release 1.0's sign-off run beside it. Leakage accounts
+for 2.46 mW of the trial's total. Power and drop are estimates, since the SRAM's power is a stated figure.
 
-   "SRAMs (16)", "91.10"
-   "Sequential cells", "13.20"
-   "Clock network", "11.69"
-   "Combinational cells", "2.59"
-   "Total", "118.58"
+.. csv-table:: Power at TT on the workload, sign-off of release 1.0 and of the trial database of release 1.2 (mW)
+   :header: "Group", "Release 1.0", "Trial of release 1.2"
+   :widths: 40 20 20
 
-On the trial database of release 1.2 the same run read 50.09 mW at TT on the workload, with the SRAMs at
-23.18 mW (their stated 19.2 mW included), sequential cells at 13.19 mW, the clock network at 11.09 mW and
-combinational cells at 2.64 mW. The 32 SRAM clock pins then see 2.71% of their clocks' edges. Its IR drop
-at TT was 0.74% (5.2 mV) on VDD and 0.71% (5.0 mV) on VSS, fed at the same bump points as the release 1.1
-trial.
+   "SRAMs (16)", "91.10", "23.18"
+   "Sequential cells", "13.20", "13.19"
+   "Clock network", "11.69", "11.09"
+   "Combinational cells", "2.59", "2.64"
+   "Total", "118.58", "50.09"
+
+The SRAM clock gates of release 1.2 take the SRAMs from 91.10 to 23.18 mW, of which 19.2 mW is their
+stated power. On the workload the 32 SRAM clock pins see 704.1 rising edges per us against 25,953 on
+their ungated clocks, 2.71% (``scripts/sram_clock_activity.py`` on the activity of the same run).
 
 Clocks
 ------
@@ -249,72 +248,72 @@ SRAM clock pins are sinks of their domain's register tree. From release 1.2 each
 by its own clock gate (an ICGx5 at the macro's pin edge, enabled by the bank's write or read enable), and
 the gate is fed from a register leaf.
 
-The table comes from our clock-tree report on the release database after the ECO, one timer run for each
-corner and mode, with parasitics extracted from the routing. Times are late arrivals of the rising edge
-with the mode's derates, counted from the arrival at the block's clock pin behind the assumed BUFx4
-driver. The pin is the domain's own clock pin in func and scan_clk in shift. Insertion runs from the pin
-to the earliest and to the latest sink. Skew is the latest less the earliest sink of the domain. The
-trees below the muxes are the same in both modes, so skew and sinks do not change with the mode. The
-ECO moves no cell and changes no wire, but it gives 9 clock gates of the register file a faster threshold
-flavour (see Hold closure), and the report reads the database after it.
+The table comes from our clock-tree report on the trial database of release 1.2 after the ECO, one timer
+run for each corner and mode, with parasitics extracted from the routing. Times are late arrivals of the
+rising edge with the mode's derates, counted from the arrival at the block's clock pin behind the assumed
+BUFx4 driver. The pin is the domain's own clock pin in func and scan_clk in shift. Insertion runs from the
+pin to the earliest and to the latest sink. Skew is the latest less the earliest sink of the domain. The
+trees below the muxes are the same in both modes, so skew and sinks do not change with the mode. The ECO
+moves no cell and changes no wire, and on this database it swapped no clock cell (see Hold closure).
 
-.. csv-table:: Clock trees per domain, our clock-tree report on the release database (ps)
+.. csv-table:: Clock trees per domain, our clock-tree report on the trial database of release 1.2 (ps)
    :header: "Domain", "Corner", "Sinks", "Pin to mux, func / shift", "Insertion, func", "Insertion, shift", "Skew"
    :widths: 11 8 8 19 19 19 8
 
-   "core_clk", "SS", "5,781", "55.8 / 95.0", "245.5 to 288.6", "284.7 to 327.8", "43.1"
-   "core_clk", "TT", "5,781", "40.4 / 69.9", "194.6 to 232.5", "224.1 to 262.0", "37.9"
-   "core_clk", "FF", "5,781", "32.6 / 57.2", "167.7 to 206.6", "192.3 to 231.2", "38.9"
-   "rx_clk0", "SS", "3,877", "61.5 / 95.1", "200.1 to 252.1", "233.7 to 285.7", "52.0"
-   "rx_clk0", "TT", "3,877", "44.5 / 70.4", "153.4 to 200.6", "179.3 to 226.5", "47.2"
-   "rx_clk0", "FF", "3,877", "35.9 / 57.8", "129.8 to 177.1", "151.7 to 199.0", "47.4"
-   "rx_clk1", "SS", "3,877", "74.5 / 95.1", "236.1 to 285.9", "256.7 to 306.5", "49.9"
-   "rx_clk1", "TT", "3,877", "53.9 / 70.0", "183.2 to 230.8", "199.3 to 246.9", "47.6"
-   "rx_clk1", "FF", "3,877", "43.8 / 57.3", "157.0 to 204.9", "170.5 to 218.4", "47.8"
-   "tx_clk", "SS", "7,563", "64.5 / 95.0", "250.4 to 298.9", "280.9 to 329.4", "48.5"
-   "tx_clk", "TT", "7,563", "46.4 / 70.0", "194.8 to 235.8", "218.4 to 259.4", "41.0"
-   "tx_clk", "FF", "7,563", "37.1 / 57.2", "165.1 to 204.1", "185.2 to 224.3", "39.0"
-   "hclk", "SS", "1,657", "53.9 / 95.2", "203.5 to 240.3", "244.8 to 281.6", "36.8"
-   "hclk", "TT", "1,657", "39.1 / 70.2", "156.2 to 187.9", "187.3 to 218.9", "31.6"
-   "hclk", "FF", "1,657", "31.6 / 57.4", "131.0 to 162.5", "156.8 to 188.4", "31.5"
+   "core_clk", "SS", "5,781", "56.8 / 95.0", "231.2 to 285.1", "269.5 to 323.4", "53.9"
+   "core_clk", "TT", "5,781", "41.1 / 69.9", "183.7 to 225.9", "212.5 to 254.7", "42.2"
+   "core_clk", "FF", "5,781", "33.1 / 57.2", "159.3 to 197.9", "183.5 to 222.1", "38.6"
+   "rx_clk0", "SS", "3,877", "61.9 / 94.9", "220.0 to 263.7", "252.9 to 296.6", "43.7"
+   "rx_clk0", "TT", "3,877", "44.8 / 70.1", "169.4 to 207.9", "194.7 to 233.2", "38.5"
+   "rx_clk0", "FF", "3,877", "36.1 / 57.4", "143.9 to 181.9", "165.3 to 203.3", "38.0"
+   "rx_clk1", "SS", "3,877", "74.3 / 95.0", "221.2 to 279.6", "241.9 to 300.3", "58.4"
+   "rx_clk1", "TT", "3,877", "53.9 / 69.8", "172.5 to 219.5", "188.5 to 235.5", "47.0"
+   "rx_clk1", "FF", "3,877", "43.8 / 57.1", "148.5 to 191.0", "161.8 to 204.3", "42.5"
+   "tx_clk", "SS", "7,563", "65.6 / 94.8", "234.7 to 288.1", "263.9 to 317.3", "53.4"
+   "tx_clk", "TT", "7,563", "47.1 / 69.7", "182.3 to 225.3", "204.9 to 247.9", "43.0"
+   "tx_clk", "FF", "7,563", "37.7 / 57.0", "155.9 to 193.9", "175.2 to 213.2", "38.0"
+   "hclk", "SS", "1,657", "53.7 / 95.5", "205.2 to 247.0", "247.1 to 288.9", "41.8"
+   "hclk", "TT", "1,657", "39.0 / 70.4", "158.5 to 194.8", "189.9 to 226.2", "36.3"
+   "hclk", "FF", "1,657", "31.5 / 57.6", "134.3 to 168.7", "160.4 to 194.8", "34.4"
 
-- Every domain meets the specification's 350 ps of insertion at SS in both modes (at most 298.9 ps in
-  func and 329.4 ps in shift, both tx_clk) and 80 ps of skew at every corner (at most 52.0 ps, rx_clk0 at
-  SS).
-- The scan_clk legs to the muxes take 95.0 to 95.2 ps at SS, within the 100 ps allocation. They differ
-  by at most 0.2 ps at SS, 0.5 ps at TT and 0.6 ps at FF. Every tree takes at most 234.4 ps below its mux
-  (tx_clk) against 250.
+- Every domain meets the specification's 350 ps of insertion at SS in both modes (at most 288.1 ps in
+  func, tx_clk, and 323.4 ps in shift, core_clk) and 80 ps of skew at every corner (at most 58.4 ps,
+  rx_clk1 at SS).
+- The scan_clk legs to the muxes take 94.8 to 95.5 ps at SS, within the 100 ps allocation. They differ
+  by at most 0.7 ps at SS, 0.7 ps at TT and 0.6 ps at FF. Every tree takes at most 228.4 ps below its mux
+  (core_clk) against 250.
 - In shift the five trees hang on one pin, so the top sees their spread as one tree. At SS the sinks of
-  scan_clk arrive between 233.7 ps (rx_clk0) and 329.4 ps (tx_clk).
-- The worst slew at any pin of the trees is 117.0 ps at SS, 114.0 ps at TT and 118.8 ps at FF, each at
-  the input of a leaf buffer, and the SDC sets no slew limit on clock paths. Sign-off holds the register
-  clock pins to 60 ps at TT, where the worst of them reads 58.72 ps.
+  scan_clk arrive between 241.9 ps (rx_clk1) and 323.4 ps (core_clk).
+- The worst slew at any pin of the trees is 104.8 ps at SS, 101.8 ps at TT and 104.8 ps at FF, each at
+  the input of the leaf buffer clkbuf_leaf_56_rx1_clock_regs, and the SDC sets no slew limit on clock
+  paths. Sign-off holds the register clock pins to 60 ps at TT, where the worst of them reads 51.88 ps
+  (an hclk register of the register file, ``u_regs/counter[1][415]``).
 
 A top timer that reads the models sees the clock trees through their clock-tree-path arcs instead. These
 carry no derate and were written without a driver on the clock pin, so they read lower than the table.
 
-.. csv-table:: Clock-tree-path arcs of the timing models of the release database, rising edge, min to max (ps)
+.. csv-table:: Clock-tree-path arcs of the timing models of the trial database of release 1.2, rising edge, min to max (ps)
    :header: "Clock", "SS", "TT", "FF"
    :widths: 19 27 27 27
 
-   "core_clk", "210.4 to 263.6", "167.8 to 214.6", "145.2 to 192.1"
-   "rx_clk0", "164.2 to 224.6", "129.4 to 181.9", "111.4 to 162.5"
-   "rx_clk1", "192.5 to 251.9", "154.4 to 208.6", "134.9 to 187.8"
-   "tx_clk", "209.1 to 267.5", "165.3 to 214.6", "141.9 to 187.8"
-   "hclk", "169.3 to 219.0", "133.0 to 173.0", "113.0 to 150.7"
-   "scan_clk (shift)", "192.3 to 296.4", "151.2 to 239.2", "130.0 to 213.2"
+   "core_clk", "196.1 to 259.4", "158.6 to 207.5", "139.5 to 181.8"
+   "rx_clk0", "181.3 to 232.4", "143.2 to 188.4", "123.8 to 166.6"
+   "rx_clk1", "178.6 to 246.1", "144.2 to 194.0", "126.9 to 173.9"
+   "tx_clk", "193.3 to 256.2", "154.2 to 203.9", "134.2 to 177.6"
+   "hclk", "173.0 to 225.6", "135.7 to 179.7", "116.3 to 156.7"
+   "scan_clk (shift)", "198.8 to 290.6", "158.5 to 231.8", "136.6 to 202.5"
 
 The same models give the clock pins the loads below.
 
-.. csv-table:: Clock pin capacitance at SS in the timing models of the release database (fF)
+.. csv-table:: Clock pin capacitance at SS in the timing models of the trial database of release 1.2 (fF)
    :header: "Clock", "Capacitance"
    :widths: 30 20
 
-   "core_clk", "4.3"
-   "rx_clk0", "6.3"
-   "rx_clk1", "10.1"
-   "tx_clk", "7.3"
-   "hclk", "3.7"
+   "core_clk", "4.8"
+   "rx_clk0", "6.6"
+   "rx_clk1", "10.0"
+   "tx_clk", "7.9"
+   "hclk", "3.6"
    "scan_clk (shift)", "5.8"
 
 Port budgets
@@ -350,13 +349,13 @@ path should therefore add the mean arrival below to the clock's arrival at the b
 check must read the SDC again on the final database, because sign-off can pick another reference register
 on the routed tree than the flow fixed at the tree stage (run record *Hold gap and the hold ECO*).
 
-.. csv-table:: Mean clock arrival at the registers, sign-off of the release database (ps)
+.. csv-table:: Mean clock arrival at the registers, sign-off of the trial database of release 1.2 (ps)
    :header: "Clock", "SS", "TT", "FF", "Farthest port register from the mean, SS"
    :widths: 14 12 12 12 50
 
-   "core_clk", "240.8", "190.3", "164.6", "9.7 (272 port registers, limit 50)"
-   "hclk", "203.3", "157.6", "134.2", "17.4 (1,269 port registers, limit 125)"
-   "scan_clk", "265.1", "206.8", "177.2", "49.0 (80 port registers, limit 500)"
+   "core_clk", "238.1", "188.9", "163.9", "21.8 (272 port registers, limit 50)"
+   "hclk", "208.2", "162.0", "138.6", "18.9 (1,269 port registers, limit 125)"
+   "scan_clk", "260.7", "203.4", "174.4", "33.0 (80 port registers, limit 500)"
 
 The block's own SDC calls ``at_mean_arrival`` from the SDC library of the sign-off command. The hand-off
 SDC is plain SDC, with one file per mode and corner like the timing models, and a top must read the SDC
@@ -368,20 +367,20 @@ scan budget of that mode and corner as ``-clock CLOCK -reference_pin [get_pins {
 a call of the library is left. The header of each file names the script and the database and lists the
 mean arrival and the register of each clock.
 
-On the release database sign-off picked another register at SS, TT and FF for every one of the three
-clocks, so no single file can serve all corners:
+On the trial database of release 1.2 sign-off picked another register at SS, TT and FF for every one of
+the three clocks, so no single file can serve all corners:
 
-.. csv-table:: Reference registers of the hand-off SDC, release database (clock pin CLK of each)
+.. csv-table:: Reference registers of the hand-off SDC, trial database of release 1.2 (clock pin CLK of each)
    :header: "Clock", "SS", "TT", "FF"
    :widths: 10 30 30 30
 
-   "core_clk", "``u_rx_engine1/u_staging/entry[0][20]$_DFFE_PP_``", "``u_tx_engine0/u_descrambler/out_block[30]$_DFFE_PP_``", "``u_rx_fifo0/gen_bank[0].u_sram/read_data[20]$_DFFE_PP_``"
-   "hclk", "``u_regs/counter[1][427]$_DFFE_PP_``", "``u_regs/counter[0][329]$_DFFE_PP_``", "``u_regs/counter[0][321]$_DFFE_PP_``"
-   "scan_clk", "``u_rx_term1/u_b2_check/ring[1][248]$_DFF_P_``", "``u_tx_build1/u_b2_ring/bank[216]$_DFF_P_``", "``u_tx_build1/u_b2_ring/bank[1337]$_DFF_P_``"
+   "core_clk", "``u_tx_engine0/select_block[51]$_SDFFCE_PN0P_``", "``u_rx_engine0/u_scrambler/out_block[33]$_DFFE_PP_``", "``u_tx_engine0/u_packer/coarse[60]$_DFFE_PP_``"
+   "hclk", "``u_regs/counter[1][121]$_DFFE_PP_``", "``u_regs/counter[1][360]$_DFFE_PP_``", "``u_regs/counter[0][412]$_DFFE_PP_``"
+   "scan_clk", "``u_tx_build0/u_b2_ring/ring[1384]$_DFF_P_``", "``u_tx_engine0/u_packer/held[40]$_SDFFE_PP0P_``", "``u_tx_fifo0/read_bank_valid[2]$_DFF_P_``"
 
 Registers with the same mean arrival differ in their early and late arrival, and a budget's hold check
-counts from the early one, its setup check from the late one. The scan_clk register of SS sits in the
-rx_clk1 tree and those of TT and FF in the tx_clk tree, whose early-to-late spreads differ. A file of one
+counts from the early one, its setup check from the late one. The scan_clk registers of SS and FF sit in
+the tx_clk tree and that of TT in the core_clk tree, whose early-to-late spreads differ. A file of one
 corner read at another can therefore be off by several picoseconds. A top that loads several corners in
 one timer session holds one reference pin per budget, so it should check the block's port budgets in one
 session per corner.
@@ -390,36 +389,36 @@ session per corner.
 the views' netlist and SPEF in OpenSTA without the sign-off library, one mode and one corner per session
 with the SDC of that mode and corner, the libraries as the timing models were written and the drivers
 and loads in the table below. It fails if any worst slack is more than 1 ps from sign-off's. We ran it
-on the release database (``make signoff`` of commit f1112e7 to GDS, 1a5ee81 from the ECO on, sign-off
-report of that release) with the views rebuilt from it by ``make views`` of commit 7901ba2. Every figure
-came within 0.05 ps:
+on the trial database of release 1.2, with the report of its full sign-off run and the views that ``make
+views`` of commit 083733c wrote from it. Every figure came within 0.05 ps:
 
-.. csv-table:: Worst slack at registers, sign-off against the plain hand-off SDC, release database (ps)
+.. csv-table:: Worst slack at registers, sign-off against the plain hand-off SDC, trial database of release 1.2 (ps)
    :header: "Mode", "Corner", "Setup, sign-off", "Setup, plain SDC", "Difference", "Hold, sign-off", "Hold, plain SDC", "Difference"
    :widths: 8 8 14 14 12 14 14 12
 
-   "func", "SS", "37.44", "37.44", "+0.00", "22.53", "22.53", "+0.00"
-   "func", "TT", "251.18", "251.18", "+0.00", "12.87", "12.87", "+0.00"
-   "func", "FF", "370.52", "370.52", "+0.00", "5.00", "5.00", "+0.00"
-   "shift", "SS", "6,925.10", "6,925.08", "-0.02", "14.47", "14.47", "+0.00"
-   "shift", "TT", "7,019.30", "7,019.31", "+0.01", "11.65", "11.65", "+0.00"
-   "shift", "FF", "7,053.00", "7,052.96", "-0.04", "5.00", "5.00", "+0.00"
+   "func", "SS", "258.95", "258.95", "+0.00", "23.91", "23.91", "+0.00"
+   "func", "TT", "376.53", "376.53", "+0.00", "14.80", "14.80", "+0.00"
+   "func", "FF", "422.57", "422.57", "+0.00", "3.41", "3.41", "+0.00"
+   "shift", "SS", "6,907.30", "6,907.35", "+0.05", "13.80", "13.80", "+0.00"
+   "shift", "TT", "7,010.40", "7,010.43", "+0.03", "11.92", "11.92", "+0.00"
+   "shift", "FF", "7,064.20", "7,064.17", "-0.03", "3.41", "3.41", "+0.00"
 
-.. csv-table:: Worst slack at output ports, sign-off against the plain hand-off SDC, release database (ps)
+.. csv-table:: Worst slack at output ports, sign-off against the plain hand-off SDC, trial database of release 1.2 (ps)
    :header: "Mode", "Corner", "Setup, sign-off", "Setup, plain SDC", "Difference", "Hold, sign-off", "Hold, plain SDC", "Difference"
    :widths: 8 8 14 14 12 14 14 12
 
-   "func", "SS", "320.34", "320.34", "+0.00", "81.32", "81.32", "+0.00"
-   "func", "TT", "385.67", "385.67", "+0.00", "51.96", "51.96", "+0.00"
-   "func", "FF", "420.86", "420.86", "+0.00", "34.01", "34.01", "+0.00"
-   "shift", "SS", "6,853.90", "6,853.85", "-0.05", "140.49", "140.49", "+0.00"
-   "shift", "TT", "6,939.90", "6,939.92", "+0.02", "98.51", "98.51", "+0.00"
-   "shift", "FF", "6,990.60", "6,990.57", "-0.03", "71.34", "71.34", "+0.00"
+   "func", "SS", "286.39", "286.39", "+0.00", "88.05", "88.05", "+0.00"
+   "func", "TT", "351.95", "351.94", "-0.01", "57.71", "57.71", "+0.00"
+   "func", "FF", "391.79", "391.79", "+0.00", "39.93", "39.93", "+0.00"
+   "shift", "SS", "6,796.60", "6,796.58", "-0.02", "138.64", "138.64", "+0.00"
+   "shift", "TT", "6,897.40", "6,897.36", "-0.04", "94.66", "94.66", "+0.00"
+   "shift", "FF", "6,958.90", "6,958.93", "+0.03", "69.73", "69.73", "+0.00"
 
 The sign-off report gives five significant figures, so a shift setup slack of about 7 ns only to 0.1 ps,
-which covers the shift differences. Note that the worst func figures come from internal paths and mapper outputs, so the comparison does not reach the
-AHB-Lite budgets. The check was seen to fail with the FF shift SDC counting from the SS register
-(setup -5.31 ps, output setup +5.24 ps and output hold -4.79 ps off at FF).
+which covers the shift differences. Note that the worst func figures come from internal paths and
+mapper outputs, so the comparison does not reach the AHB-Lite budgets. On the release 1.0 database the
+check was seen to fail with the FF shift SDC counting from the SS register (setup -5.31 ps, output
+setup +5.24 ps and output hold -4.79 ps off at FF).
 
 The block was timed with the drivers and loads below. A top that drives a port with a weaker cell or
 loads an output more must time the block again.
@@ -484,12 +483,12 @@ Scan is full mux-D scan, and every clock gate has its SE driven by scan_en.
   simulation follows this sequence (implementation checks, section Mode change simulation).
 
 The 40 chains run from scan_in[i] to scan_out[i]. A chain never leaves its domain. The chains were
-reordered by clock-tree leaf after the tree was built. The table is taken from the chain list that the
-tree stage of the release database wrote. A full load takes 581 scan_clk cycles, 5.81 us at 100 MHz. The
-chain list is not among the views, but the chains can be traced in the netlist from each scan_in through
-the SI and QN pins.
+reordered by clock-tree leaf after the tree was built. The table is taken from the chain list that the tree
+stage of the trial database of release 1.2 wrote. A full load takes 581 scan_clk cycles, 5.81 us at
+100 MHz. The chain list is not among the views, but the chains can be traced in the netlist from each scan_in
+through the SI and QN pins.
 
-.. csv-table:: Scan chains of the release database
+.. csv-table:: Scan chains of the trial database of release 1.2
    :header: "Figure", "Value"
    :widths: 20 80
 
@@ -504,8 +503,8 @@ In every chain the tracer counts exactly as many inversions as flops. A bit shif
 length therefore appears at scan_out complemented, one chain length later, and a bit shifted into a
 chain of even length appears true.
 
-Our scan shift simulation of the final netlist of the release database ran the chains for 837 cycles of
-scan_clk with the functional clocks running, and compared 10,797 bits with 0 wrong.
+Our scan shift simulation of the final netlist of the trial database of release 1.2 ran the chains for
+837 cycles of scan_clk with the functional clocks running, and compared 10,797 bits with 0 wrong.
 
 Our mode change simulation of the same netlist ran traffic on both ports in both directions, entered
 shift with every clock stopped low, shifted 837 cycles through every chain (10,797 bits, 0 wrong),
@@ -539,51 +538,40 @@ cell moves and no wire changes. It mends slew before hold:
 - The cells on the worst path of each register pin under 5 ps of hold get the flavour that raises the
   pin most.
 
-On the release database the ECO made the 35 swaps below. Before it, the register clock pins behind the
-split clock gates of the register file read up to 62.2 ps at TT, and register pins under 5 ps of hold
-were found only at FF.
+On the trial database of release 1.2 the ECO made the 16 swaps below, the same 16 cells in both modes.
+Its slew steps found no clock pin within 2% of the clock-pin limit at TT and no pin within 2% of its limit
+at SS. Register pins under 5 ps of hold were found only at FF, 13 in each mode, the worst at -5.0 ps.
 
-.. csv-table:: ECO swaps on the release database
+.. csv-table:: ECO swaps on the trial database of release 1.2
    :header: "Step", "Swaps", "Cells", "Flavour"
    :widths: 14 8 58 20
 
-   "Data slew", "4", "u_rx_fifo0/_0870_, u_rx_fifo0/_0840_, u_rx_term0/u_pointer/_477_ and the scan_en buffer wire3065", "RVT to LVT"
-   "Clock slew", "9", "Split counter clock gates of the register file (ICGx2)", "LVT to SLVT"
-   "Hold", "22", "Mostly scan flops (SDFHx1)", "LVT to RVT"
-   "Total", "35", "", ""
+   "Data slew", "0", "", ""
+   "Clock slew", "0", "", ""
+   "Hold", "16", "Scan flops (SDFHx1): 9 in the B2 parity rings, 4 driving SRAM inputs, 3 others", "LVT to RVT"
+   "Total", "16", "", ""
 
-After the ECO, sign-off of the release database reads the worst slacks below.
+For comparison, the ECO of release 1.0 made 35 swaps: 4 for data slew, 9 for clock slew on the register
+file's split clock gates, whose register clock pins read up to 62.2 ps at TT before it, and 22 for hold.
 
-.. csv-table:: Worst slack in sign-off of the release database (ps)
+After the ECO, sign-off of the trial database reads the worst slacks below.
+
+.. csv-table:: Worst slack in sign-off of the trial database of release 1.2 (ps)
    :header: "Mode", "Setup, SS", "Hold, SS", "Hold, TT", "Hold, FF"
    :widths: 12 16 16 16 16
 
-   "func", "+37.4", "+22.5", "+12.9", "+5.0"
-   "shift", "+6,853.9", "+14.5", "+11.7", "+5.0"
+   "func", "+258.9", "+23.9", "+14.8", "+3.4"
+   "shift", "+6,796.6", "+13.8", "+11.9", "+3.4"
+
+Hold at FF is +3.4 ps in both modes at the SRAM data pin wdata_in[51] of u_rx_fifo0 bank 0, launched by
+u_rx_fifo0/sram_write_data[51]. The ECO raised it from -5.0 ps and could not take it to its 8 ps target,
+because no cell was left to swap on its worst path. Bank 1's wdata_in[51] stayed at 7.1 ps, also under
+the target, for the same reason. Sign-off requires 0 ps.
 
 A top that sees the block through its Liberty models times it as described under Hand-off views.
 
-The hold buffers of the release database take 3.24% of its 13,192.5 um2 of standard cells, against the
-specification's limit of 10%.
-
-.. csv-table:: Hold buffers by cause, ``scripts/hold_buffers.tcl`` on the release database
-   :header: "Cause", "Buffers", "Area (um2)", "Share of cell area (%)"
-   :widths: 34 14 18 24
-
-   "Domain crossing", "396", "28.87", "0.22"
-   "Macro pin", "1,158", "84.42", "0.64"
-   "Scan stitch", "1,869", "136.25", "1.03"
-   "B2 parity ring", "912", "66.48", "0.50"
-   "XSBI input port", "524", "38.20", "0.29"
-   "Other input port", "659", "48.11", "0.36"
-   "Other", "345", "25.15", "0.19"
-   "Total", "5,863", "427.49", "3.24"
-
-On the trial database of release 1.2, where each SRAM clock pin sits behind its own gate, the hold
-buffers take 3.55% of 13,245.2 um2, and those at the SRAM inputs 0.65%, against 0.64% above. The ECO
-swapped 16 cells in each mode at FF, no slew swap was needed, and hold at FF was +3.4 ps in both modes,
-at an SRAM data pin (u_rx_fifo0 bank 0, wdata_in[51]) that the ECO raised from -5.0 ps and could not take
-to its 8 ps target.
+The hold buffers of the trial database of release 1.2 take 3.55% of its 13,245.2 um2 of standard cells,
+against the specification's limit of 10%.
 
 .. csv-table:: Hold buffers by cause, ``scripts/hold_buffers.tcl`` on the trial database of release 1.2
    :header: "Cause", "Buffers", "Area (um2)", "Share of cell area (%)"
@@ -598,17 +586,33 @@ to its 8 ps target.
    "Other", "729", "53.14", "0.40"
    "Total", "6,445", "469.84", "3.55"
 
+Release 1.0, where each SRAM clock pin was a plain sink of its tree, had 3.24% of 13,192.5 um2. The
+buffers at the SRAM inputs rose from 0.64% to 0.65% with the gated clock pins. The table of release 1.0
+is kept for comparison.
+
+.. csv-table:: Hold buffers by cause, ``scripts/hold_buffers.tcl`` on the release 1.0 database
+   :header: "Cause", "Buffers", "Area (um2)", "Share of cell area (%)"
+   :widths: 34 14 18 24
+
+   "Domain crossing", "396", "28.87", "0.22"
+   "Macro pin", "1,158", "84.42", "0.64"
+   "Scan stitch", "1,869", "136.25", "1.03"
+   "B2 parity ring", "912", "66.48", "0.50"
+   "XSBI input port", "524", "38.20", "0.29"
+   "Other input port", "659", "48.11", "0.36"
+   "Other", "345", "25.15", "0.19"
+   "Total", "5,863", "427.49", "3.24"
+
 Open items
 ----------
 
 - The timing models' arcs of the bounded inputs and their clock-tree-path arcs carry no derate, and a
   top must put the mode's cell derate on the block instance (see Hand-off views).
-- The straps and IR figures under Power hookup are release 1.0's, with M9 pairs every 10 um. The trial
-  databases of releases 1.1 and 1.2 have M9 pairs (1.5 um straps) every 5 um over the whole core. The
-  committed LEF comes from the release 1.2 trial, which read 0.74% on VDD and 0.71% on VSS at TT.
+- These notes come from the trial database of release 1.2, whose sign-off run failed rebuilt and record
+  only. The release run of 1.2 rebuilds the database, and the notes must be renewed from it.
 - Against release 1.0's LEF, 129 of the 516 signal pins of the committed LEF lie up to 0.24 um away, most
   of them among port 0's mapper pins. The release run will place the pins as release 1.0 did.
-- The routed count is 69,884 cells against the planned 50,000, with the staging depth at 4, its minimum.
+- The routed count is 70,550 cells against the planned 50,000, with the staging depth at 4, its minimum.
   No function was cut, and the planned size is corrected to the measured one.
 - The floorplan's proportions moved from the plan. The SRAM blocks sit near the centre, the SONET logic
   takes about 40% of the width, and the engines and register file take a 46 um east strip.
