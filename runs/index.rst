@@ -249,8 +249,19 @@ Records of the runs that decided something are beside this table.
      - 0
      - 17,740 (70,550 cells)
      - release-1.2-trial
+   * - release 1.2 trial with frozen pins, clean checkout
+     - f53a71f, views bc26592
+     - routed, ECO, sign-off timing at SS, TT and FF, both modes
+     - +225.6
+     - 0
+     - +5.1 (FF, both modes)
+     - 0 (global route)
+     - 0
+     - 17,726 (70,312 cells)
+     - release-1.2-pin-trial
 
-The landing script ``.ci/run`` passed on a clean clone of commit e80589a with an empty HOME in 36 min 27 s,
+The landing script ``.ci/run`` passed on a clean clone of commit 9eb8356 with an empty HOME in 38 min 14 s,
+beside the trial with frozen pins. The landing script ``.ci/run`` passed on a clean clone of commit e80589a with an empty HOME in 36 min 27 s,
 after the release 1.2 trial. It passed on a clean clone of commit ffdc79a with an empty HOME in 29 min 38 s,
 and on a clean clone of commit 1a34359 in 28 min 16 s beside the trial run of release 1.1. Before that it
 was last run on a clean clone of commit 263ca50 with an empty HOME and a

@@ -44,11 +44,13 @@ Release 1.2 is prepared but not yet made. It gates each of the 32 SRAM clock pin
 macro samples (`wis_sram_2clk`), and holds the mapper handshake outputs at 0 by the raw core_rst_n from
 power-up, the fix for R31. The tree stage feeds each SRAM gate, an ICGx5 SLVT at the macro's pin edge,
 from a register leaf, and a new own check fails unless each macro clock pin has its own gate on the
-bank's enable. Its trial run is described under *Release 1.2 trial* below and in the run record *Trial
-run of release 1.2*. Release 1.2 itself is one unbroken `make signoff SIGNOFF_ARGS=--record` from a
-clean checkout of its commit followed by `signoff run --release`, and that run has not been made. The
-views under `views/` are written from the trial database of release 1.2; release 1.0's own views are those
-of commit 34a598d.
+bank's enable. The floorplan places every pin at its rectangle in release 1.0's abstract (`flow/pins.txt`),
+since the first trial had moved 129 pins. Two trial runs are described under *Release 1.2 trial* below and
+in the run records *Trial run of release 1.2* and *Trial run of release 1.2 with frozen pins*. The second
+was one unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f53a71f, the
+release's command. Release 1.2 itself is that command on a clean checkout of the release commit, followed
+by `signoff run --release`, and that run has not been made. The views under `views/` are written from the
+database of the frozen-pin trial (commit bc26592); release 1.0's own views are those of commit 34a598d.
 
 Figures below come from the runs named in the last column. "Release" is the release database: flow of
 commit f1112e7 to GDS, ECO and views of commit 1a5ee81, views as committed in 34a598d. `runs/` has the
@@ -106,29 +108,32 @@ Release 1.0 against the trial runs of release 1.1 (clean checkout of 8921f42, `m
 SIGNOFF_JOBS=6`; hand-off SDC, model and mode change rows on its database from commit 1a34359) and of
 release 1.2 (main working tree: flow of 95feec7 to placement and of 37f3633 from the tree stage, the ECO
 by `make signoff`, views by `make views` of 083733c, then the full `signoff run` and
-`scripts/own_checks.sh` started by hand side by side; run record *Trial run of release 1.2*):
+`scripts/own_checks.sh` started by hand side by side; run record *Trial run of release 1.2*) and of
+release 1.2 with frozen pins (clean checkout of f53a71f, one unbroken `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_JOBS=10` with an empty HOME; own checks of aa70df6 on its database beside
+the sign-off run; run record *Trial run of release 1.2 with frozen pins*):
 
-| Figure | Release 1.0 | Trial of release 1.1 | Trial of release 1.2 |
-|---|---|---|---|
-| Power on the workload at TT (limit 60 mW for 1.2) | 118.58 mW | 118.58 mW | 50.09 mW |
-| SRAMs, sequential, clock network, combinational | 91.10, 13.20, 11.69, 2.59 mW | same within 0.01 mW | 23.18, 13.19, 11.09, 2.64 mW |
-| SRAM clock edges on the 32 pins | every clock edge | every clock edge | 704.1 per us, 2.71% of 25,953 |
-| ECO slew swaps, clock pins and data | 9 and 4 | 0 and 0 | 0 and 0 |
-| Worst clock-pin slew at TT (sign-off) | 58.7 ps | 53.2 ps | 51.9 ps |
-| Insertion at SS, func and shift (own check) | 298.9, 329.4 ps | 299.0, 329.0 ps | 288.1, 323.4 ps |
-| Skew, worst domain and corner | 52.0 ps | 51.9 ps | 58.4 ps |
-| SLVT share | 22.20% | 22.18% | 21.49% of 70,550 |
-| Setup at SS (func), hold at FF (both modes) | +37.4 ps, +5.0 ps | +27.6 ps, +5.0 ps | +258.9 ps, +3.4 ps |
-| Static IR drop at TT, VDD and VSS | 1.82%, 1.44% | 1.73%, 1.31% | 0.74%, 0.71% |
-| Hold buffers, all and at SRAM inputs | 3.24%, 0.64% | 3.24% | 3.55%, 0.65% |
-| Detailed route step | 1 h 13 min | 1 h 12 min | 1 h 20 min |
-| Gate-level simulation, both netlists, 4 starts | pass | final netlist fails from seed1 | pass, 18 of 18 |
-| Mutants caught, all and control | 30 of 30, 19 of 20 | same | 29 of 30, 20 of 20; the survivor is proved to change no output |
-| SRAM clock gate check (own) | not built | not built | 32 of 32 pins on their own gate |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rebuilt, gatesim | SIGNOFF FAIL: rebuilt, record (see below) |
-| Hand-off SDC in OpenSTA against sign-off | needs the SDC library | 24 of 24 within 0.04 ps | 24 of 24 within 0.05 ps |
-| Timing models at a test top, 18 port groups | 14 fail (no derate) | 18 pass | 18 pass |
-| Change of mode with traffic | not run | pass | pass: 0 of 10,797 scan bits wrong, 63 frames after |
+| Figure | Release 1.0 | Trial of release 1.1 | Trial of release 1.2 | Trial of release 1.2, frozen pins |
+|---|---|---|---|---|
+| Power on the workload at TT (limit 60 mW for 1.2) | 118.58 mW | 118.58 mW | 50.09 mW | 50.10 mW |
+| SRAMs, sequential, clock network, combinational | 91.10, 13.20, 11.69, 2.59 mW | same within 0.01 mW | 23.18, 13.19, 11.09, 2.64 mW | 23.18, 13.19, 11.13, 2.61 mW |
+| SRAM clock edges on the 32 pins | every clock edge | every clock edge | 704.1 per us, 2.71% of 25,953 | 704.1 per us, 2.71% |
+| ECO slew swaps, clock pins and data | 9 and 4 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Worst clock-pin slew at TT (sign-off) | 58.7 ps | 53.2 ps | 51.9 ps | 52.6 ps |
+| Insertion at SS, func and shift (own check) | 298.9, 329.4 ps | 299.0, 329.0 ps | 288.1, 323.4 ps | 295.4, 335.7 ps |
+| Skew, worst domain and corner | 52.0 ps | 51.9 ps | 58.4 ps | 59.2 ps |
+| SLVT share | 22.20% | 22.18% | 21.49% of 70,550 | 21.64% of 70,312 |
+| Setup at SS (func), hold at FF (both modes) | +37.4 ps, +5.0 ps | +27.6 ps, +5.0 ps | +258.9 ps, +3.4 ps | +225.6 ps, +5.1 ps |
+| Static IR drop at TT, VDD and VSS | 1.82%, 1.44% | 1.73%, 1.31% | 0.74%, 0.71% | 0.79%, 0.71% |
+| Hold buffers, all and at SRAM inputs | 3.24%, 0.64% | 3.24% | 3.55%, 0.65% | 3.42%, 0.78% |
+| Detailed route step | 1 h 13 min | 1 h 12 min | 1 h 20 min | 1 h 32 min |
+| Gate-level simulation, both netlists, 4 starts | pass | final netlist fails from seed1 | pass, 18 of 18 | pass, 18 of 18 |
+| Mutants caught, all and control | 30 of 30, 19 of 20 | same | 29 of 30, 20 of 20; the survivor is proved to change no output | 29 of 30, 19 of 20; both survivors are proved to change no output |
+| SRAM clock gate check (own) | not built | not built | 32 of 32 pins on their own gate | 32 of 32 pins on their own gate |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rebuilt, gatesim | SIGNOFF FAIL: rebuilt, record (see below) | SIGNOFF FAIL: rebuilt only (see below) |
+| Hand-off SDC in OpenSTA against sign-off | needs the SDC library | 24 of 24 within 0.04 ps | 24 of 24 within 0.05 ps | 24 of 24 within 0.05 ps |
+| Timing models at a test top, 18 port groups | 14 fail (no derate) | 18 pass | 18 pass | 18 pass |
+| Change of mode with traffic | not run | pass | pass: 0 of 10,797 scan bits wrong, 63 frames after | pass: 0 of 10,797 scan bits wrong, 63 frames after |
 
 The release 1.2 trial's sign-off run failed two checks, both by construction. Rebuilt ran before `make
 views` had finished and found no rebuilt LEF. With the views committed (2336e7c), `signoff run --only
@@ -137,7 +142,14 @@ rebuilt` on the same database passed 7 of 7. Record compares the figures with re
 excepted endpoints (4,516 against 4,500) moved as the change intends. The release run renews the record
 with `--record`.
 
-The landing script `.ci/run` passed on a clean clone of commit e80589a with an empty HOME and a new build
+The frozen-pin trial's sign-off run failed rebuilt alone, with 28 checks passed. It compared the views
+then committed, from the first trial, with its own. With its views committed (bc26592), `signoff run
+--only rebuilt` on the same database passed 7 of 7. Its record step wrote the new figures in the trial's
+checkout only, since the release run records its own.
+
+The landing script `.ci/run` passed on a clean clone of commit 9eb8356 (the pin table and its checks) with
+an empty HOME and a new build folder in 38 min 14 s, beside the frozen-pin trial; the later commits change
+views and documents only. Before that it passed on a clean clone of commit e80589a with an empty HOME and a new build
 folder in 36 min 27 s, with the SRAM clock gate proofs in `make test`; the later commits change documents
 only. Before that it passed on a clean clone of commit ffdc79a in 29 min 38 s. It also passed on a clean clone of
 commit 1a34359 in 28 min 16 s beside the trial run, and before that on a clean clone of commit 263ca50 with an empty HOME and a new build
@@ -190,6 +202,10 @@ folder in 27 min 23 s.
   proved to change no output (`tests/proofs/gate_latch.sh`, run by `make test`); the gate enables had
   +406.2 ps of setup at SS when placed; the scan reorder follows repair buffers between a QN and the next
   SI; the timing models keep the core reset's bounded arcs beside its new combinational arcs.
+- Pins frozen to release 1.0: the floorplan places each of the 516 signal pins at its rectangle in
+  release 1.0's abstract (`flow/pins.txt`, `make pin-table`). The floorplan check and the own check
+  `view_pins` passed on the frozen-pin trial and failed on the first trial's database and abstract (129
+  pins off).
 
 ### Open
 
@@ -198,13 +214,12 @@ folder in 27 min 23 s.
   rebuilt (run before the views existed; it passes 7 of 7 with the views now committed) and record (the
   intended change in power and setup against release 1.0's record). Release 1.1 was not made, since the
   RTL defect of review row R31 needed an RTL change (run record *Trial run of release 1.1*).
-- Pins moved between releases: against release 1.0's LEF, 129 of 516 pins of the release 1.2 trial are up
-  to 0.24 um away, 121 of them among port 0's mapper pins, because the floorplan spreads the mapper pins
-  over the engines' region, whose size follows synthesis. The plan keeps the pins of release 1.0, so the
-  floorplan must place them from release 1.0's positions before the release run.
-- The integration notes' measured tables are still release 1.0's, with the release 1.2 changes (SRAM
-  gates, the core reset's arcs to the handshake outputs) described in words. They are renewed from the
-  release database by `scripts/integration_tables.sh`.
+- The integration notes' measured tables come from the first trial of release 1.2 (flow of 95feec7 and
+  37f3633), not from the frozen-pin trial or the release. The frozen-pin trial's own figures are in its run
+  record. The notes are renewed from the release database by `scripts/integration_tables.sh` and the
+  sign-off and own-check reports.
+- On the frozen-pin trial, hold buffers at the SRAM inputs take 0.78% of cell area (1,421 buffers),
+  against 0.64% at release 1.0 and 0.65% on the first trial. Their cause was not analysed.
 - The release 1.0 database was not built in one unbroken `make signoff`: the flow to GDS came from a clean
   checkout of f1112e7, and the ECO, views and sign-off of 1a5ee81 ran in the same working tree, its
   sign-off started by hand because a stopped run had left its output folder behind (run record *Release
@@ -235,6 +250,7 @@ Icarus Verilog 13, KLayout (pictures) and Python 3.11.
 | `make picture` | Renders the placed database to `doc/images/placed.png`. |
 | `make cts`, `make route`, `make finish` | Clock trees with repair, routing, and GDS. |
 | `make eco` | The slew and hold ECO on the routed database (`flow/eco_session.tcl`, `flow/eco_slew.tcl`, `flow/eco_timing.tcl`, `flow/eco_pick.tcl`, `flow/eco_setup.tcl`, `flow/eco_apply.tcl`): each mode timed alone at each corner as sign-off does; the driver of every net within 2% of its slew limit at SS, and of every clock net whose register clock pins come within 2% of the 60 ps clock-pin limit at TT, swapped to a faster flavour of the same size; on the worst path of each register pin under 5 ps, cells swapped to another flavour (same size, pins and wires) until the pin reaches 8 ps, unless setup at SS would fall under 30 ps; then the flow's final report and GDS, as the variant `eco`, and a check that no pin is over its slew limit and no register clock pin over 60 ps at TT. |
+| `make pin-table` | Writes `flow/pins.txt`, the pin rectangles of release 1.0's abstract (`scripts/pin_table.py` on the LEF of commit 34a598d). The floorplan places every pin from it, and the floorplan check and the own check `view_pins` fail on any pin off its rectangle. |
 | `make sram-gates-test` | The SRAM clock gate check (`scripts/check_sram_gates.tcl`, also an own check) on the ECO's database, or on `SRAM_GATES_ODB`, and on two broken copies of it, a bypassed gate and two swapped enables, which must fail. |
 | `make paths` | The worst setup path of each clock at SS and the worst hold path of each clock at FF, in both modes, on the ECO's database (or `PATHS_RESULTS`), into `build/paths` (`scripts/worst_paths.tcl`); the final ones are committed in `runs/paths/`. |
 | `make views` | Hand-off views of the ECO's database (or of `VIEWS_RESULTS`) into `build/views`: GDS, netlists, LEF, SPEF, and Liberty and plain SDC per mode and corner. A top reads the SDC of the mode and corner that it times, because sign-off picks the reference register of the port budgets again at each corner. |
