@@ -11,11 +11,12 @@ Unless a table says otherwise, the measured tables and figures in these notes co
 database of release 1.2 (run record *Trial run of release 1.2*: flow of commit 95feec7 to placement and of
 commit 37f3633 from the tree stage on), its views, its full sign-off run and our own checks on it. That
 database has the gated SRAM clock pins, the M9 grid with a strap pair in every 5 um and the clock drivers
-sized against the clock-pin slew limit. The views committed under ``views/`` (LEF, Liberty and SDC) were
-written from it by ``make views`` of commit 083733c. Its sign-off run ended in SIGNOFF FAIL on two checks
-only. Rebuilt ran before the views existed, and record compares with release 1.0's recorded figures.
-Release 1.2 itself is not made yet. Its run rebuilds the database, and these notes will be renewed from
-it. Figures of release 1.0 (``make signoff`` of commit f1112e7 to GDS and of commit 1a5ee81 from the ECO
+sized against the clock-pin slew limit. Its views were written by ``make views`` of commit 083733c. Its
+sign-off run ended in SIGNOFF FAIL on two checks only. Rebuilt ran before the views existed, and record compares with release 1.0's recorded figures.
+The views committed under ``views/`` (LEF, Liberty and SDC) are newer. They come from the second trial,
+whose floorplan places every pin at its release 1.0 rectangle (run record *Trial run of release 1.2 with
+frozen pins*). Release 1.2 itself is not made yet. Its run rebuilds that second database, and these notes
+will be renewed from it. Figures of release 1.0 (``make signoff`` of commit f1112e7 to GDS and of commit 1a5ee81 from the ECO
 on, run record *Release 1.0*, SIGNOFF PASS) are kept only where they are compared, and are marked as such.
 
 Hand-off views
@@ -94,7 +95,7 @@ counts from the clock at the block's pin. The same SDC is read on the block's fi
 the block being the top, for flat timing. Each port group is timed for setup at SS and hold at FF, one mode
 and one corner per session. The check fails on a missing figure and on any port whose model slack is above
 flat timing or more than 2 ps below it. The table below was measured on the trial database of release 1.2
-with the committed views, which ``make views`` wrote from it with this recipe. Slacks are the worst of the
+with the views that ``make views`` wrote from it with this recipe. Slacks are the worst of the
 group, and every port's model slack lies within 0.002 ps of its flat slack. Ports without a path in either
 timing (the three ahb_hsize inputs, ahb_htrans[0], 21 ahb_hwdata and 2 ahb_haddr inputs, ahb_hreadyout and
 ahb_hresp) are left out of the count. The hold slacks of the mapper, AHB-Lite and scan inputs are negative
@@ -137,16 +138,16 @@ timed at a top.
 Outline and pins
 ----------------
 
-The die is 178.578 x 178.740 um, fixed at RTL freeze (commit fd57e14). The pin table is not renewed from
-the trial database of release 1.2. It gives the abstract (``ondangwa_wis.lef``) that ``make views`` wrote
-from the release 1.0 database, whose pin positions are frozen. The floorplan now places every pin at its
-release 1.0 rectangle (``flow/pins.txt``), so the release run keeps them. The pins of each edge were
+The die is 178.578 x 178.740 um, fixed at RTL freeze (commit fd57e14). The pins are frozen to the
+abstract (``ondangwa_wis.lef``) that ``make views`` wrote from the release 1.0 database. The floorplan
+places every pin at its release 1.0 rectangle (``flow/pins.txt``), and the abstract committed under
+``views/`` has exactly these pins. The pins of each edge were
 counted by a short script. Every pin has one rectangle on the die edge, 0.084 x 0.024 um on M4 and 0.024 x
 0.084 um on M5, and neighbouring pins stand at least 0.192 um apart.
 
-The committed abstract, written from the trial database, has the same pins on the same edges and layers,
-and the same ranges except that port 0's mapper pins end at 142.860 um instead of 143.100 um. 129 of its
-516 signal pins lie up to 0.240 um from their release 1.0 positions (see Open items).
+The abstract of the first trial of release 1.2, before the pins were frozen, had 129 of its 516 signal
+pins up to 0.240 um from their release 1.0 positions, and port 0's mapper pins ended at 142.860 um instead
+of 143.100 um.
 
 .. csv-table:: Pins by edge in the abstract of release 1.0 (pin centres along the edge, um)
    :header: "Edge", "Layer", "Pins", "Interface", "Position"
@@ -608,10 +609,10 @@ Open items
 
 - The timing models' arcs of the bounded inputs and their clock-tree-path arcs carry no derate, and a
   top must put the mode's cell derate on the block instance (see Hand-off views).
-- These notes come from the trial database of release 1.2, whose sign-off run failed rebuilt and record
-  only. The release run of 1.2 rebuilds the database, and the notes must be renewed from it.
-- Against release 1.0's LEF, 129 of the 516 signal pins of the committed LEF lie up to 0.24 um away, most
-  of them among port 0's mapper pins. The release run will place the pins as release 1.0 did.
+- These notes come from the first trial database of release 1.2, whose sign-off run failed rebuilt and
+  record only. The committed views come from the second trial, with frozen pins, whose figures differ by a
+  few picoseconds and tenths of a percent (run record *Trial run of release 1.2 with frozen pins*). The
+  release run of 1.2 rebuilds the second database, and the notes must be renewed from it.
 - The routed count is 70,550 cells against the planned 50,000, with the staging depth at 4, its minimum.
   No function was cut, and the planned size is corrected to the measured one.
 - The floorplan's proportions moved from the plan. The SRAM blocks sit near the centre, the SONET logic
