@@ -610,8 +610,9 @@ Open items
 - The timing models' arcs of the bounded inputs and their clock-tree-path arcs carry no derate, and a
   top must put the mode's cell derate on the block instance (see Hand-off views).
 - These notes come from the first trial database of release 1.2, whose sign-off run failed rebuilt and
-  record only. The committed views come from the second trial, with frozen pins, whose figures differ by a
-  few picoseconds and tenths of a percent (run record *Trial run of release 1.2 with frozen pins*). The
+  record only. The committed views come from the second trial, with frozen pins, whose figures differ (for
+  example setup at SS +225.6 against +258.9 ps, hold at FF +5.1 against +3.4 ps, shift insertion 335.7
+  against 323.4 ps; run record *Trial run of release 1.2 with frozen pins*). The
   release run of 1.2 rebuilds the second database, and the notes must be renewed from it.
 - The routed count is 70,550 cells against the planned 50,000, with the staging depth at 4, its minimum.
   No function was cut, and the planned size is corrected to the measured one.
