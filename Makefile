@@ -379,13 +379,19 @@ early: place
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 .PHONY: signoff own-checks
+# The own checks run beside the sign-off run, and the hand-off SDC check, which reads its report, after it.
 signoff: eco
 	$(MAKE) --no-print-directory views
-	rm -rf build/signoff/full build/checks/final
+	rm -rf build/signoff/full build/signoff/run.log build/checks/final
+	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/ondangwa_wis.toml --out build/signoff/full -j $(SIGNOFF_JOBS) \
-	  -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) $(SIGNOFF_ARGS) || status=1; \
-	RESULTS=$(ECO_RESULTS) bash scripts/own_checks.sh || status=1; \
+	  -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) $(SIGNOFF_ARGS) > build/signoff/run.log 2>&1 & \
+	signoff_job=$$!; \
+	OWN_CHECKS_PART=before RESULTS=$(ECO_RESULTS) bash scripts/own_checks.sh || status=1; \
+	wait $$signoff_job || status=1; \
+	cat build/signoff/run.log; \
+	OWN_CHECKS_PART=after RESULTS=$(ECO_RESULTS) bash scripts/own_checks.sh || status=1; \
 	exit $$status
 
 own-checks: eco

@@ -24,6 +24,34 @@ if [ ! -f "$odb" ]; then
   exit 1
 fi
 
+finish() {
+  if [ ${#failed[@]} -ne 0 ]; then
+    echo "own_checks: FAIL, ${failed[*]}"
+    exit 1
+  fi
+  echo "own_checks: all passed"
+  exit 0
+}
+
+# HAND-OFF SDC
+# The views' plain SDC of each mode and corner timed without the sign-off SDC library, against the sign-off
+# run's worst slacks. A run on its own can name another sign-off report and views by SIGNOFF_REPORT and VIEWS.
+# OWN_CHECKS_PART=before leaves this check out and OWN_CHECKS_PART=after runs only this one, so that make
+# signoff can run the others beside the sign-off run, whose report this check reads.
+part=${OWN_CHECKS_PART:-all}
+case "$part" in
+  all|before|after) ;;
+  *) echo "own_checks: FAIL, OWN_CHECKS_PART is '$part', not all, before or after"; exit 1 ;;
+esac
+handoff_sdc() {
+  check handoff_sdc env VIEWS="${VIEWS:-build/views}" REPORT="${SIGNOFF_REPORT:-build/signoff/full/report.json}" \
+    OUT=$out/handoff_sdc bash tests/handoff_sdc/run.sh
+}
+if [ "$part" = after ]; then
+  handoff_sdc
+  finish
+fi
+
 # CLOCK TREES
 # One session per corner and mode, six in parallel, each on one thread.
 pids=()
@@ -87,18 +115,12 @@ else
   failed+=(four_state_final mode_change)
 fi
 
-# HAND-OFF SDC
-# The views' plain SDC of each mode and corner timed without the sign-off SDC library, against the sign-off
-# run's worst slacks. A run on its own can name another sign-off report and views by SIGNOFF_REPORT and VIEWS.
-check handoff_sdc env VIEWS="${VIEWS:-build/views}" REPORT="${SIGNOFF_REPORT:-build/signoff/full/report.json}" \
-  OUT=$out/handoff_sdc bash tests/handoff_sdc/run.sh
+if [ "$part" = all ]; then
+  handoff_sdc
+fi
 
 # TIMING MODELS AT A TOP
 # The views must be written from the same database first (make views), as make signoff does.
 check model_top bash tests/model_top/run.sh --views "${VIEWS:-build/views}" --out "$out/model_top"
 
-if [ ${#failed[@]} -ne 0 ]; then
-  echo "own_checks: FAIL, ${failed[*]}"
-  exit 1
-fi
-echo "own_checks: all passed"
+finish

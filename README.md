@@ -256,7 +256,7 @@ Icarus Verilog 13, KLayout (pictures) and Python 3.11.
 | `make views` | Hand-off views of the ECO's database (or of `VIEWS_RESULTS`) into `build/views`: GDS, netlists, LEF, SPEF, and Liberty and plain SDC per mode and corner. A top reads the SDC of the mode and corner that it times, because sign-off picks the reference register of the port budgets again at each corner. |
 | `make handoff-sdc` | Times each mode and corner from the views' netlist, SPEF and SDC in OpenSTA without the sign-off SDC library, and fails if a worst slack is more than 1 ps from the sign-off report in `HANDOFF_REPORT`. On the release database all 24 figures came within 0.05 ps. |
 | `make model-top` | Times every clocked port group through the timing models in `build/views` (or `MODEL_TOP_VIEWS`) under a test top and flat on the block's netlist and SPEF, setup at SS and hold at FF in both modes (`tests/model_top`); fails unless every model slack lies between flat and 2 ps under it. Also one of the own checks. |
-| `make signoff` | From a clean checkout: the flow to GDS, the hold ECO, the views, the full `signoff run` in both modes at every corner, and `scripts/own_checks.sh`, which runs the project's own checks on the final database. It fails if either fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
+| `make signoff` | From a clean checkout: the flow to GDS, the hold ECO, the views, the full `signoff run` in both modes at every corner, and `scripts/own_checks.sh`, which runs the project's own checks on the final database beside the sign-off run (whose output goes to `build/signoff/run.log` and is printed when it ends) and the hand-off SDC check after it. It fails if either fails; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. |
 | `scripts/integration_tables.sh` | The tables of the integration notes that come from the final database, its views and its sign-off report: hold needed at the pin through the models and flat, the models' clock-tree arcs, mean clock arrival, supply straps and scan chains. |
 | `.ci/run` | What CI runs on every landing. |
 
