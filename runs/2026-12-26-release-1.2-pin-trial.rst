@@ -14,7 +14,7 @@ views' abstract with the table (``view_pins``). Both fail on the first trial's d
 
 The run was one unbroken ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from a clean clone of
 commit f53a71f with a new build folder, run by ``env -i`` with an empty HOME, at 8 flow threads. It
-started at 19:10 and the views were written at 22:56.
+started at 19:10, the views were written at 22:56, and the sign-off run ended at 23:54.
 
 Flow
 ----
@@ -165,7 +165,9 @@ Not done in this run
 --------------------
 
 - The own checks above come from the run of commit aa70df6 beside the sign-off run, on the same database
-  and views. The own-checks step of ``make signoff`` itself (commit f53a71f, without the pin checks) was
-  still running when this record was written.
+  and views. The own-checks step of ``make signoff`` itself (commit f53a71f, without the pin checks)
+  started after the sign-off run, passed every check and ended at 00:36, 5 h 26 min after the start.
+  ``make signoff`` exited with 1 because of rebuilt. Commit 85f4114 runs the own checks beside the
+  sign-off run, which would have ended this run about 40 minutes earlier.
 - The integration notes were not renewed from this database.
 - The cause of the higher share of hold buffers at the SRAM inputs (0.78% against 0.65%) was not analysed.
