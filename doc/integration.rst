@@ -2,22 +2,26 @@ Ondangwa-WIS integration notes
 ==============================
 
 Ondangwa-WIS goes to the top as one flat hard block, ``ondangwa_wis``, of 178.578 x 178.740 um in ASAP7.
-It holds 16 two-clock SRAMs and 70,550 cells after routing. It takes five mutually asynchronous functional
+It holds 16 two-clock SRAMs and 70,312 cells after routing. It takes five mutually asynchronous functional
 clocks and one scan clock, routes its signals on M1 to M7 and joins the top's supply on M8 and M9. The
 ports, registers and handshakes are specified in the interface note and the design behind them in the
 specification. These notes give what the top needs to place, power, clock and time the block.
 
-Unless a table says otherwise, the measured tables and figures in these notes come from the trial
-database of release 1.2 (run record *Trial run of release 1.2*: flow of commit 95feec7 to placement and of
-commit 37f3633 from the tree stage on), its views, its full sign-off run and our own checks on it. That
-database has the gated SRAM clock pins, the M9 grid with a strap pair in every 5 um and the clock drivers
-sized against the clock-pin slew limit. Its views were written by ``make views`` of commit 083733c. Its
-sign-off run ended in SIGNOFF FAIL on two checks only. Rebuilt ran before the views existed, and record compares with release 1.0's recorded figures.
-The views committed under ``views/`` (LEF, Liberty and SDC) are newer. They come from the second trial,
-whose floorplan places every pin at its release 1.0 rectangle (run record *Trial run of release 1.2 with
-frozen pins*). Release 1.2 itself is not made yet. Its run rebuilds that second database, and these notes
-will be renewed from it. Figures of release 1.0 (``make signoff`` of commit f1112e7 to GDS and of commit 1a5ee81 from the ECO
-on, run record *Release 1.0*, SIGNOFF PASS) are kept only where they are compared, and are marked as such.
+Unless a table says otherwise, the measured tables and figures in these notes come from
+the frozen-pin trial database, its views, its full sign-off run and our own checks on it. This is the
+second trial of release 1.2 (run record *Trial run of release 1.2 with frozen pins*), built by one
+unbroken ``make signoff`` from a clean checkout of commit f53a71f at 8 flow threads. Its floorplan places
+every pin at its release 1.0 rectangle. The views committed under ``views/`` (LEF, Liberty and SDC) were
+written by the same run, so the tables and the views describe one database. It has the gated SRAM clock
+pins, the M9 grid with a strap pair in every 5 um and the clock drivers sized against the clock-pin slew
+limit. Its sign-off run ended in SIGNOFF FAIL on rebuilt alone, which compared the views committed before
+the run with the run's own. With the run's views committed, rebuilt passes 7 of 7 on the same database.
+
+Release 1.2 itself is not made yet. Its run rebuilds the frozen-pin trial database, and these notes
+will be renewed from it. The first trial of release 1.2 (run record *Trial run of release 1.2*) placed
+the pins itself and is cited only for comparison. Figures of release 1.0 (``make signoff`` of
+commit f1112e7 to GDS and of commit 1a5ee81 from the ECO on, run record *Release 1.0*, SIGNOFF PASS) are
+kept only where they are compared, and are marked as such.
 
 Hand-off views
 --------------
@@ -94,36 +98,36 @@ without its reference pins, which lie inside the block, and before any clock is 
 counts from the clock at the block's pin. The same SDC is read on the block's final netlist with its SPEF,
 the block being the top, for flat timing. Each port group is timed for setup at SS and hold at FF, one mode
 and one corner per session. The check fails on a missing figure and on any port whose model slack is above
-flat timing or more than 2 ps below it. The table below was measured on the trial database of release 1.2
-with the views that ``make views`` wrote from it with this recipe. Slacks are the worst of the
-group, and every port's model slack lies within 0.002 ps of its flat slack. Ports without a path in either
-timing (the three ahb_hsize inputs, ahb_htrans[0], 21 ahb_hwdata and 2 ahb_haddr inputs, ahb_hreadyout and
+flat timing or more than 2 ps below it. The table below was measured on the frozen-pin trial database
+with the views that its run wrote, and every row passed. Slacks are the worst of the group, and every
+port's model slack lies within 0.001 ps of its flat slack. Ports without a path in either timing (the
+three ahb_hsize inputs, ahb_htrans[0], 21 ahb_hwdata and 2 ahb_haddr inputs, ahb_hreadyout and
 ahb_hresp) are left out of the count. The hold slacks of the mapper, AHB-Lite and scan inputs are negative
 because their 0 ps minimum budget counts here from the clock at the pin, not from the mean arrival at the
 registers. They compare the two timings and are no hold figure of the block.
 
-.. csv-table:: Worst slack per port group through the models and flat, trial database of release 1.2 (ps)
+.. csv-table:: Worst slack per port group through the models and flat on the frozen-pin trial database (ps)
    :header: "Mode", "Check", "Port group", "Ports", "Model", "Flat", "Model less flat"
    :widths: 8 14 20 8 12 12 14
 
-   "func", "setup, SS", "XSBI rx0 inputs", "16", "551.76", "551.76", "0.00"
-   "func", "setup, SS", "XSBI rx1 inputs", "16", "423.99", "423.99", "0.00"
-   "func", "setup, SS", "XSBI tx outputs", "32", "451.26", "451.26", "0.00"
-   "func", "setup, SS", "Mapper inputs", "136", "539.92", "539.92", "0.00"
-   "func", "setup, SS", "Mapper outputs", "136", "57.32", "57.32", "0.00"
-   "func", "setup, SS", "AHB-Lite inputs", "26", "490.77", "490.77", "0.00"
-   "func", "setup, SS", "AHB-Lite outputs", "33", "815.99", "815.99", "0.00"
-   "func", "hold, FF", "XSBI rx0 inputs", "16", "24.82", "24.82", "0.00"
-   "func", "hold, FF", "XSBI rx1 inputs", "16", "37.98", "37.98", "0.00"
-   "func", "hold, FF", "XSBI tx outputs", "32", "178.98", "178.98", "0.00"
-   "func", "hold, FF", "Mapper inputs", "136", "-127.16", "-127.16", "0.00"
-   "func", "hold, FF", "Mapper outputs", "136", "180.07", "180.07", "0.00"
-   "func", "hold, FF", "AHB-Lite inputs", "26", "-108.02", "-108.02", "0.00"
-   "func", "hold, FF", "AHB-Lite outputs", "33", "164.33", "164.33", "0.00"
-   "shift", "setup, SS", "scan_in", "40", "7,180.89", "7,180.89", "0.00"
-   "shift", "setup, SS", "scan_out", "40", "6,542.63", "6,542.63", "0.00"
-   "shift", "hold, FF", "scan_in", "40", "-147.33", "-147.33", "0.00"
-   "shift", "hold, FF", "scan_out", "40", "218.66", "218.66", "0.00"
+   "func", "setup, SS", "XSBI rx0 inputs", "16", "542.83", "542.83", "0.00"
+   "func", "setup, SS", "XSBI rx1 inputs", "16", "437.82", "437.82", "0.00"
+   "func", "setup, SS", "XSBI tx outputs", "32", "493.88", "493.88", "0.00"
+   "func", "setup, SS", "Mapper inputs", "136", "594.42", "594.42", "0.00"
+   "func", "setup, SS", "Mapper outputs", "136", "24.37", "24.37", "0.00"
+   "func", "setup, SS", "AHB-Lite inputs", "26", "450.57", "450.57", "0.00"
+   "func", "setup, SS", "AHB-Lite outputs", "33", "822.72", "822.72", "0.00"
+   "func", "hold, FF", "XSBI rx0 inputs", "16", "25.11", "25.11", "0.00"
+   "func", "hold, FF", "XSBI rx1 inputs", "16", "37.62", "37.62", "0.00"
+   "func", "hold, FF", "XSBI tx outputs", "32", "179.68", "179.68", "0.00"
+   "func", "hold, FF", "Mapper inputs", "136", "-141.16", "-141.16", "0.00"
+   "func", "hold, FF", "Mapper outputs", "136", "188.79", "188.79", "0.00"
+   "func", "hold, FF", "AHB-Lite inputs", "26", "-115.95", "-115.95", "0.00"
+   "func", "hold, FF", "AHB-Lite outputs", "33", "163.75", "163.75", "0.00"
+   "shift", "setup, SS", "scan_in", "40", "7,206.45", "7,206.45", "0.00"
+   "shift", "setup, SS", "scan_out", "40", "6,589.78", "6,589.78", "0.00"
+   "shift", "hold, FF", "scan_in", "40", "-149.39", "-149.39", "0.00"
+   "shift", "hold, FF", "scan_out", "40", "218.83", "218.83", "0.00"
 
 On the release 1.0 database, the models of release 1.0 as first committed, without the derates, failed
 14 of the 18 rows. Their inputs read 9.3 to 47.6 ps optimistic (xsbi_rx1 setup at SS by 41.7 ps, ahb
@@ -140,16 +144,14 @@ Outline and pins
 
 The die is 178.578 x 178.740 um, fixed at RTL freeze (commit fd57e14). The pins are frozen to the
 abstract (``ondangwa_wis.lef``) that ``make views`` wrote from the release 1.0 database. The floorplan
-places every pin at its release 1.0 rectangle (``flow/pins.txt``), and the abstract committed under
-``views/`` has exactly these pins. The pins of each edge were
-counted by a short script. Every pin has one rectangle on the die edge, 0.084 x 0.024 um on M4 and 0.024 x
-0.084 um on M5, and neighbouring pins stand at least 0.192 um apart.
+places every pin at the centre of its release 1.0 rectangle, which it reads from the pin table
+``flow/pins.txt``. The abstract of the frozen-pin trial database has all 516 signal pins at exactly these
+positions, with none moved against release 1.0's abstract, so the table below holds for both. The pins
+of each edge were counted by a short script. Every pin has one rectangle on the die edge, 0.084 x 0.024
+um on M4 and 0.024 x 0.084 um on M5, and neighbouring pins stand at least 0.192 um apart. The first trial
+of release 1.2, whose floorplan still placed the pins itself, had moved 129 of them by up to 0.240 um.
 
-The abstract of the first trial of release 1.2, before the pins were frozen, had 129 of its 516 signal
-pins up to 0.240 um from their release 1.0 positions, and port 0's mapper pins ended at 142.860 um instead
-of 143.100 um.
-
-.. csv-table:: Pins by edge in the abstract of release 1.0 (pin centres along the edge, um)
+.. csv-table:: Pins by edge in the abstract of release 1.0, equal to that of the frozen-pin trial database (pin centres along the edge, um)
    :header: "Edge", "Layer", "Pins", "Interface", "Position"
    :widths: 8 8 7 47 30
 
@@ -174,13 +176,13 @@ of 143.100 um.
 Power hookup
 ------------
 
-The abstract gives VDD and VSS on M8 and M9 only. The straps of the trial database of release 1.2 are
+The abstract gives VDD and VSS on M8 and M9 only. The straps of the frozen-pin trial database are
 listed below. M9 carries a VDD and a VSS strap in every 5 um over the whole core, which is ten pairs in
 each 50 um bump pitch. Below M8, sparse M7 straps carry the via stacks down to the M5 and M6 straps and the
 M1 and M2 rails. Each SRAM has denser M5 to M7 straps of its own that join its M4 supply stripes. A strap
 that spans less than three quarters of the core is listed as local.
 
-.. csv-table:: Supply straps on M9, M8 and M7 of the trial database of release 1.2 (um)
+.. csv-table:: Supply straps on M9, M8 and M7 of the frozen-pin trial database (um)
    :header: "Layer", "Rail", "Direction", "Reach", "Straps", "Width", "Pitch", "Centres", "Span", "Gap to the other rail"
    :widths: 7 7 10 12 7 7 9 14 14 13
 
@@ -196,12 +198,12 @@ that spans less than three quarters of the core is listed as local.
 For comparison, release 1.0 had 17 VDD and 17 VSS straps of 1.6 um on M9, one pair in every 10 um, with
 the same M7 straps and the same M8 strap positions.
 
-The IR analysis in the sign-off run of the trial database fed each rail from bumps on a 50 um pitch,
-with the VSS grid shifted by half a pitch both ways from the VDD grid. Each bump is modelled by the points
-of the M9 straps under a 16 um pad. The grid was chosen so that a VDD and a VSS bump land on each port's
-SRAM block.
+The IR analysis in the sign-off run of the frozen-pin trial database fed each rail from bumps on a
+50 um pitch, with the VSS grid shifted by half a pitch both ways from the VDD grid. Each bump is modelled
+by the points of the M9 straps under a 16 um pad. The grid was chosen so that a VDD and a VSS bump land
+on each port's SRAM block.
 
-.. csv-table:: Bumps assumed by the IR analysis of the trial database of release 1.2
+.. csv-table:: Bumps assumed by the IR analysis of the frozen-pin trial database
    :header: "Rail", "Bumps", "Centres x (um)", "Centres y (um)", "Feed points on M9"
    :widths: 10 10 25 25 30
 
@@ -211,12 +213,12 @@ SRAM block.
 A top with other bump positions must repeat the analysis. The drop below was measured with ideal
 supplies at these points, so the top's own drop from the bumps to them adds to it.
 
-.. csv-table:: Static IR drop at TT, sign-off of the trial database of release 1.2
+.. csv-table:: Static IR drop at TT, sign-off of the frozen-pin trial database
    :header: "Rail", "Drop", "Worst point"
    :widths: 10 25 65
 
-   "VDD", "0.74% (5.2 mV)", "clkbuf_leaf_16_core_clock, at (132.462, 59.13) um"
-   "VSS", "0.71% (5.0 mV)", "clkload5, at (111.78, 115.02) um"
+   "VDD", "0.79% (5.6 mV)", "clkbuf_4_8__f_core_clock_regs, at (106.812, 123.39) um"
+   "VSS", "0.71% (5.0 mV)", "clkbuf_4_8__f_core_clock_regs, at (106.812, 123.12) um"
 
 The specification's limit is 2% per rail, and the supply at TT is 0.7 V. Release 1.0, with M9 pairs every
 10 um (63 feed points on VDD and 72 on VSS at the same bumps) and ungated SRAM clocks, read 1.82% (12.7 mV)
@@ -224,21 +226,23 @@ on VDD and 1.44% (10.1 mV) on VSS, both at wclk drivers of transmit FIFO SRAMs.
 
 The same run measured the power below at TT on the testbench's workload, with 1.2 mW for each SRAM
 counted on top of its Liberty, and the table gives release 1.0's sign-off run beside it. Leakage accounts
-for 2.46 mW of the trial's total. Power and drop are estimates, since the SRAM's power is a stated figure.
+for 2.46 mW of the total on the frozen-pin trial database. Power and drop are estimates, since the
+SRAM's power is a stated figure.
 
-.. csv-table:: Power at TT on the workload, sign-off of release 1.0 and of the trial database of release 1.2 (mW)
-   :header: "Group", "Release 1.0", "Trial of release 1.2"
+.. csv-table:: Power at TT on the workload (mW)
+   :header: "Group", "Sign-off of release 1.0", "Sign-off of the frozen-pin trial database"
    :widths: 40 20 20
 
    "SRAMs (16)", "91.10", "23.18"
    "Sequential cells", "13.20", "13.19"
-   "Clock network", "11.69", "11.09"
-   "Combinational cells", "2.59", "2.64"
-   "Total", "118.58", "50.09"
+   "Clock network", "11.69", "11.13"
+   "Combinational cells", "2.59", "2.61"
+   "Total", "118.58", "50.10"
 
 The SRAM clock gates of release 1.2 take the SRAMs from 91.10 to 23.18 mW, of which 19.2 mW is their
 stated power. On the workload the 32 SRAM clock pins see 704.1 rising edges per us against 25,953 on
-their ungated clocks, 2.71% (``scripts/sram_clock_activity.py`` on the activity of the same run).
+their ungated clocks, 2.71% (``scripts/sram_clock_activity.py`` on the activity of the sign-off run of
+the frozen-pin trial database).
 
 Clocks
 ------
@@ -249,7 +253,7 @@ SRAM clock pins are sinks of their domain's register tree. From release 1.2 each
 by its own clock gate (an ICGx5 at the macro's pin edge, enabled by the bank's write or read enable), and
 the gate is fed from a register leaf.
 
-The table comes from our clock-tree report on the trial database of release 1.2 after the ECO, one timer
+The table comes from our clock-tree report on the frozen-pin trial database after the ECO, one timer
 run for each corner and mode, with parasitics extracted from the routing. Times are late arrivals of the
 rising edge with the mode's derates, counted from the arrival at the block's clock pin behind the assumed
 BUFx4 driver. The pin is the domain's own clock pin in func and scan_clk in shift. Insertion runs from the
@@ -257,65 +261,65 @@ pin to the earliest and to the latest sink. Skew is the latest less the earliest
 trees below the muxes are the same in both modes, so skew and sinks do not change with the mode. The ECO
 moves no cell and changes no wire, and on this database it swapped no clock cell (see Hold closure).
 
-.. csv-table:: Clock trees per domain, our clock-tree report on the trial database of release 1.2 (ps)
+.. csv-table:: Clock trees per domain, our clock-tree report on the frozen-pin trial database (ps)
    :header: "Domain", "Corner", "Sinks", "Pin to mux, func / shift", "Insertion, func", "Insertion, shift", "Skew"
    :widths: 11 8 8 19 19 19 8
 
-   "core_clk", "SS", "5,781", "56.8 / 95.0", "231.2 to 285.1", "269.5 to 323.4", "53.9"
-   "core_clk", "TT", "5,781", "41.1 / 69.9", "183.7 to 225.9", "212.5 to 254.7", "42.2"
-   "core_clk", "FF", "5,781", "33.1 / 57.2", "159.3 to 197.9", "183.5 to 222.1", "38.6"
-   "rx_clk0", "SS", "3,877", "61.9 / 94.9", "220.0 to 263.7", "252.9 to 296.6", "43.7"
-   "rx_clk0", "TT", "3,877", "44.8 / 70.1", "169.4 to 207.9", "194.7 to 233.2", "38.5"
-   "rx_clk0", "FF", "3,877", "36.1 / 57.4", "143.9 to 181.9", "165.3 to 203.3", "38.0"
-   "rx_clk1", "SS", "3,877", "74.3 / 95.0", "221.2 to 279.6", "241.9 to 300.3", "58.4"
-   "rx_clk1", "TT", "3,877", "53.9 / 69.8", "172.5 to 219.5", "188.5 to 235.5", "47.0"
-   "rx_clk1", "FF", "3,877", "43.8 / 57.1", "148.5 to 191.0", "161.8 to 204.3", "42.5"
-   "tx_clk", "SS", "7,563", "65.6 / 94.8", "234.7 to 288.1", "263.9 to 317.3", "53.4"
-   "tx_clk", "TT", "7,563", "47.1 / 69.7", "182.3 to 225.3", "204.9 to 247.9", "43.0"
-   "tx_clk", "FF", "7,563", "37.7 / 57.0", "155.9 to 193.9", "175.2 to 213.2", "38.0"
-   "hclk", "SS", "1,657", "53.7 / 95.5", "205.2 to 247.0", "247.1 to 288.9", "41.8"
-   "hclk", "TT", "1,657", "39.0 / 70.4", "158.5 to 194.8", "189.9 to 226.2", "36.3"
-   "hclk", "FF", "1,657", "31.5 / 57.6", "134.3 to 168.7", "160.4 to 194.8", "34.4"
+   "core_clk", "SS", "5,781", "54.8 / 95.1", "246.8 to 295.4", "287.1 to 335.7", "48.6"
+   "core_clk", "TT", "5,781", "39.8 / 69.9", "195.5 to 235.4", "225.7 to 265.6", "39.9"
+   "core_clk", "FF", "5,781", "32.1 / 57.1", "169.1 to 205.0", "194.2 to 230.1", "35.9"
+   "rx_clk0", "SS", "3,877", "63.6 / 95.4", "216.4 to 275.4", "248.2 to 307.2", "59.0"
+   "rx_clk0", "TT", "3,877", "45.9 / 70.5", "165.5 to 215.7", "190.1 to 240.3", "50.2"
+   "rx_clk0", "FF", "3,877", "36.9 / 57.7", "140.0 to 185.9", "160.8 to 206.7", "45.9"
+   "rx_clk1", "SS", "3,877", "73.5 / 95.5", "224.1 to 283.3", "246.0 to 305.2", "59.2"
+   "rx_clk1", "TT", "3,877", "53.3 / 70.2", "175.0 to 226.9", "191.8 to 243.7", "51.9"
+   "rx_clk1", "FF", "3,877", "43.3 / 57.4", "150.2 to 199.7", "164.2 to 213.7", "49.5"
+   "tx_clk", "SS", "7,563", "66.2 / 95.2", "235.5 to 286.8", "264.4 to 315.7", "51.3"
+   "tx_clk", "TT", "7,563", "47.5 / 69.9", "182.9 to 223.2", "205.3 to 245.6", "40.3"
+   "tx_clk", "FF", "7,563", "38.0 / 57.1", "156.3 to 191.2", "175.5 to 210.4", "34.9"
+   "hclk", "SS", "1,657", "53.8 / 95.8", "203.7 to 238.9", "245.7 to 280.9", "35.2"
+   "hclk", "TT", "1,657", "39.1 / 70.5", "159.0 to 187.0", "190.4 to 218.4", "28.0"
+   "hclk", "FF", "1,657", "31.6 / 57.7", "136.0 to 160.8", "162.1 to 186.9", "24.8"
 
-- Every domain meets the specification's 350 ps of insertion at SS in both modes (at most 288.1 ps in
-  func, tx_clk, and 323.4 ps in shift, core_clk) and 80 ps of skew at every corner (at most 58.4 ps,
+- Every domain meets the specification's 350 ps of insertion at SS in both modes (at most 295.4 ps in
+  func and 335.7 ps in shift, both core_clk) and 80 ps of skew at every corner (at most 59.2 ps,
   rx_clk1 at SS).
-- The scan_clk legs to the muxes take 94.8 to 95.5 ps at SS, within the 100 ps allocation. They differ
-  by at most 0.7 ps at SS, 0.7 ps at TT and 0.6 ps at FF. Every tree takes at most 228.4 ps below its mux
+- The scan_clk legs to the muxes take 95.1 to 95.8 ps at SS, within the 100 ps allocation. They differ
+  by at most 0.7 ps at SS, 0.6 ps at TT and 0.6 ps at FF. Every tree takes at most 240.6 ps below its mux
   (core_clk) against 250.
 - In shift the five trees hang on one pin, so the top sees their spread as one tree. At SS the sinks of
-  scan_clk arrive between 241.9 ps (rx_clk1) and 323.4 ps (core_clk).
-- The worst slew at any pin of the trees is 104.8 ps at SS, 101.8 ps at TT and 104.8 ps at FF, each at
-  the input of the leaf buffer clkbuf_leaf_56_rx1_clock_regs, and the SDC sets no slew limit on clock
-  paths. Sign-off holds the register clock pins to 60 ps at TT, where the worst of them reads 51.88 ps
-  (an hclk register of the register file, ``u_regs/counter[1][415]``).
+  scan_clk arrive between 245.7 ps (hclk) and 335.7 ps (core_clk).
+- The worst slew at any pin of the trees is 113.3 ps at SS, 109.4 ps at TT and 110.5 ps at FF, each at
+  the input of the leaf buffer clkbuf_leaf_73_rx0_clock_regs, and the SDC sets no slew limit on clock
+  paths. Sign-off holds the register clock pins to 60 ps at TT, where the worst of them reads 52.59 ps
+  (an hclk register of the register file, ``u_regs/counter[0][457]``).
 
 A top timer that reads the models sees the clock trees through their clock-tree-path arcs instead. These
 carry no derate and were written without a driver on the clock pin, so they read lower than the table.
 
-.. csv-table:: Clock-tree-path arcs of the timing models of the trial database of release 1.2, rising edge, min to max (ps)
+.. csv-table:: Clock-tree-path arcs of the timing models of the frozen-pin trial database, rising edge, min to max (ps)
    :header: "Clock", "SS", "TT", "FF"
    :widths: 19 27 27 27
 
-   "core_clk", "196.1 to 259.4", "158.6 to 207.5", "139.5 to 181.8"
-   "rx_clk0", "181.3 to 232.4", "143.2 to 188.4", "123.8 to 166.6"
-   "rx_clk1", "178.6 to 246.1", "144.2 to 194.0", "126.9 to 173.9"
-   "tx_clk", "193.3 to 256.2", "154.2 to 203.9", "134.2 to 177.6"
-   "hclk", "173.0 to 225.6", "135.7 to 179.7", "116.3 to 156.7"
-   "scan_clk (shift)", "198.8 to 290.6", "158.5 to 231.8", "136.6 to 202.5"
+   "core_clk", "212.1 to 270.4", "170.7 to 214.9", "149.4 to 186.5"
+   "rx_clk0", "178.1 to 241.9", "140.1 to 191.0", "120.6 to 169.6"
+   "rx_clk1", "180.9 to 243.4", "146.3 to 200.7", "128.3 to 181.5"
+   "tx_clk", "193.6 to 254.4", "154.4 to 201.6", "134.4 to 174.8"
+   "hclk", "170.8 to 217.7", "135.1 to 172.2", "116.9 to 149.1"
+   "scan_clk (shift)", "200.9 to 302.2", "158.8 to 239.7", "137.3 to 207.8"
 
 The same models give the clock pins the loads below.
 
-.. csv-table:: Clock pin capacitance at SS in the timing models of the trial database of release 1.2 (fF)
+.. csv-table:: Clock pin capacitance at SS in the timing models of the frozen-pin trial database (fF)
    :header: "Clock", "Capacitance"
    :widths: 30 20
 
-   "core_clk", "4.8"
-   "rx_clk0", "6.6"
-   "rx_clk1", "10.0"
-   "tx_clk", "7.9"
-   "hclk", "3.6"
-   "scan_clk (shift)", "5.8"
+   "core_clk", "4.2"
+   "rx_clk0", "7.1"
+   "rx_clk1", "9.8"
+   "tx_clk", "8.1"
+   "hclk", "3.7"
+   "scan_clk (shift)", "6.0"
 
 Port budgets
 ------------
@@ -350,13 +354,13 @@ path should therefore add the mean arrival below to the clock's arrival at the b
 check must read the SDC again on the final database, because sign-off can pick another reference register
 on the routed tree than the flow fixed at the tree stage (run record *Hold gap and the hold ECO*).
 
-.. csv-table:: Mean clock arrival at the registers, sign-off of the trial database of release 1.2 (ps)
+.. csv-table:: Mean clock arrival at the registers, sign-off of the frozen-pin trial database (ps)
    :header: "Clock", "SS", "TT", "FF", "Farthest port register from the mean, SS"
    :widths: 14 12 12 12 50
 
-   "core_clk", "238.1", "188.9", "163.9", "21.8 (272 port registers, limit 50)"
-   "hclk", "208.2", "162.0", "138.6", "18.9 (1,269 port registers, limit 125)"
-   "scan_clk", "260.7", "203.4", "174.4", "33.0 (80 port registers, limit 500)"
+   "core_clk", "249.9", "197.8", "171.2", "20.7 (272 port registers, limit 50)"
+   "hclk", "206.3", "160.1", "136.5", "18.7 (1,269 port registers, limit 125)"
+   "scan_clk", "264.7", "206.3", "176.8", "40.7 (80 port registers, limit 500)"
 
 The block's own SDC calls ``at_mean_arrival`` from the SDC library of the sign-off command. The hand-off
 SDC is plain SDC, with one file per mode and corner like the timing models, and a top must read the SDC
@@ -368,56 +372,57 @@ scan budget of that mode and corner as ``-clock CLOCK -reference_pin [get_pins {
 a call of the library is left. The header of each file names the script and the database and lists the
 mean arrival and the register of each clock.
 
-On the trial database of release 1.2 sign-off picked another register at SS, TT and FF for every one of
+On the frozen-pin trial database sign-off picked another register at SS, TT and FF for every one of
 the three clocks, so no single file can serve all corners:
 
-.. csv-table:: Reference registers of the hand-off SDC, trial database of release 1.2 (clock pin CLK of each)
+.. csv-table:: Reference registers of the hand-off SDC of the frozen-pin trial database (clock pin CLK of each)
    :header: "Clock", "SS", "TT", "FF"
    :widths: 10 30 30 30
 
-   "core_clk", "``u_tx_engine0/select_block[51]$_SDFFCE_PN0P_``", "``u_rx_engine0/u_scrambler/out_block[33]$_DFFE_PP_``", "``u_tx_engine0/u_packer/coarse[60]$_DFFE_PP_``"
-   "hclk", "``u_regs/counter[1][121]$_DFFE_PP_``", "``u_regs/counter[1][360]$_DFFE_PP_``", "``u_regs/counter[0][412]$_DFFE_PP_``"
-   "scan_clk", "``u_tx_build0/u_b2_ring/ring[1384]$_DFF_P_``", "``u_tx_engine0/u_packer/held[40]$_SDFFE_PP0P_``", "``u_tx_fifo0/read_bank_valid[2]$_DFF_P_``"
+   "core_clk", "``u_tx_engine1/u_packer/coarse[55]$_DFFE_PP_``", "``u_tx_engine1/select_block[21]$_SDFFCE_PN0P_``", "``u_tx_engine0/u_staging/entry[3][45]$_DFFE_PP_``"
+   "hclk", "``u_regs/counter[0][163]$_DFFE_PP_``", "``u_regs/counter[0][166]$_DFFE_PP_``", "``u_regs/counter[1][197]$_DFFE_PP_``"
+   "scan_clk", "``u_rx_term1/u_b2_check/bank[1][1]$_DFF_P_``", "``u_rx_term1/u_b2_check/bank[2][501]$_DFF_P_``", "``u_rx_term0/fifo_data[33]$_DFFE_PP_``"
 
 Registers with the same mean arrival differ in their early and late arrival, and a budget's hold check
-counts from the early one, its setup check from the late one. The scan_clk registers of SS and FF sit in
-the tx_clk tree and that of TT in the core_clk tree, whose early-to-late spreads differ. A file of one
-corner read at another can therefore be off by several picoseconds. A top that loads several corners in
-one timer session holds one reference pin per budget, so it should check the block's port budgets in one
-session per corner.
+counts from the early one, its setup check from the late one. The scan_clk registers of SS and TT sit in
+the rx_clk1 tree and that of FF in the rx_clk0 tree. A file of one corner read at another can therefore
+be off by several picoseconds. A top that loads several corners in one timer session holds one reference
+pin per budget, so it should check the block's port budgets in one session per corner.
 
 ``make handoff-sdc`` (``tests/handoff_sdc``, also run by ``scripts/own_checks.sh`` after sign-off) reads
 the views' netlist and SPEF in OpenSTA without the sign-off library, one mode and one corner per session
 with the SDC of that mode and corner, the libraries as the timing models were written and the drivers
-and loads in the table below. It fails if any worst slack is more than 1 ps from sign-off's. We ran it
-on the trial database of release 1.2, with the report of its full sign-off run and the views that ``make
-views`` of commit 083733c wrote from it. Every figure came within 0.05 ps:
+and loads in the table below. It fails if any worst slack is more than 1 ps from sign-off's. In the run
+of the frozen-pin trial database the check started before the sign-off report existed and failed. We ran
+it again alone on the same database, with the finished report of its full sign-off run and the views of
+the same run. Every figure came within 0.04 ps:
 
-.. csv-table:: Worst slack at registers, sign-off against the plain hand-off SDC, trial database of release 1.2 (ps)
+.. csv-table:: Worst slack at registers, sign-off against the plain hand-off SDC on the frozen-pin trial database (ps)
    :header: "Mode", "Corner", "Setup, sign-off", "Setup, plain SDC", "Difference", "Hold, sign-off", "Hold, plain SDC", "Difference"
    :widths: 8 8 14 14 12 14 14 12
 
-   "func", "SS", "258.95", "258.95", "+0.00", "23.91", "23.91", "+0.00"
-   "func", "TT", "376.53", "376.53", "+0.00", "14.80", "14.80", "+0.00"
-   "func", "FF", "422.57", "422.57", "+0.00", "3.41", "3.41", "+0.00"
-   "shift", "SS", "6,907.30", "6,907.35", "+0.05", "13.80", "13.80", "+0.00"
-   "shift", "TT", "7,010.40", "7,010.43", "+0.03", "11.92", "11.92", "+0.00"
-   "shift", "FF", "7,064.20", "7,064.17", "-0.03", "3.41", "3.41", "+0.00"
+   "func", "SS", "225.63", "225.63", "+0.00", "23.19", "23.19", "+0.00"
+   "func", "TT", "389.54", "389.54", "+0.00", "13.27", "13.27", "+0.00"
+   "func", "FF", "424.64", "424.64", "+0.00", "5.11", "5.11", "+0.00"
+   "shift", "SS", "6,926.60", "6,926.57", "-0.03", "23.19", "23.19", "+0.00"
+   "shift", "TT", "7,021.60", "7,021.59", "-0.01", "13.27", "13.27", "+0.00"
+   "shift", "FF", "7,073.70", "7,073.69", "-0.01", "5.11", "5.11", "+0.00"
 
-.. csv-table:: Worst slack at output ports, sign-off against the plain hand-off SDC, trial database of release 1.2 (ps)
+.. csv-table:: Worst slack at output ports, sign-off against the plain hand-off SDC on the frozen-pin trial database (ps)
    :header: "Mode", "Corner", "Setup, sign-off", "Setup, plain SDC", "Difference", "Hold, sign-off", "Hold, plain SDC", "Difference"
    :widths: 8 8 14 14 12 14 14 12
 
-   "func", "SS", "286.39", "286.39", "+0.00", "88.05", "88.05", "+0.00"
-   "func", "TT", "351.95", "351.94", "-0.01", "57.71", "57.71", "+0.00"
-   "func", "FF", "391.79", "391.79", "+0.00", "39.93", "39.93", "+0.00"
-   "shift", "SS", "6,796.60", "6,796.58", "-0.02", "138.64", "138.64", "+0.00"
-   "shift", "TT", "6,897.40", "6,897.36", "-0.04", "94.66", "94.66", "+0.00"
-   "shift", "FF", "6,958.90", "6,958.93", "+0.03", "69.73", "69.73", "+0.00"
+   "func", "SS", "264.39", "264.40", "+0.01", "90.74", "90.74", "+0.00"
+   "func", "TT", "333.07", "333.07", "+0.00", "59.61", "59.61", "+0.00"
+   "func", "FF", "375.67", "375.67", "+0.00", "41.24", "41.24", "+0.00"
+   "shift", "SS", "6,850.00", "6,849.97", "-0.03", "138.10", "138.10", "+0.00"
+   "shift", "TT", "6,931.90", "6,931.86", "-0.04", "95.31", "95.31", "+0.00"
+   "shift", "FF", "6,979.60", "6,979.56", "-0.04", "68.09", "68.09", "+0.00"
 
 The sign-off report gives five significant figures, so a shift setup slack of about 7 ns only to 0.1 ps,
-which covers the shift differences. Note that the worst func figures come from internal paths and
-mapper outputs, so the comparison does not reach the AHB-Lite budgets. On the release 1.0 database the
+which covers the shift differences. Note that the worst func setup at registers at SS is an AHB-Lite
+input path (ahb_haddr[3] to ``u_regs/counter[1][468]``), so at that corner the comparison reaches an
+AHB-Lite budget. The paths of the other worst figures were not traced. On the release 1.0 database the
 check was seen to fail with the FF shift SDC counting from the SS register (setup -5.31 ps, output
 setup +5.24 ps and output hold -4.79 ps off at FF).
 
@@ -485,26 +490,26 @@ Scan is full mux-D scan, and every clock gate has its SE driven by scan_en.
 
 The 40 chains run from scan_in[i] to scan_out[i]. A chain never leaves its domain. The chains were
 reordered by clock-tree leaf after the tree was built. The table is taken from the chain list that the tree
-stage of the trial database of release 1.2 wrote. A full load takes 581 scan_clk cycles, 5.81 us at
+stage of the frozen-pin trial database wrote. A full load takes 581 scan_clk cycles, 5.81 us at
 100 MHz. The chain list is not among the views, but the chains can be traced in the netlist from each scan_in
 through the SI and QN pins.
 
-.. csv-table:: Scan chains of the trial database of release 1.2
+.. csv-table:: Scan chains of the frozen-pin trial database
    :header: "Figure", "Value"
    :widths: 20 80
 
    "Chains", "40"
    "Flops", "22,723"
    "Shortest", "552 flops, 2 chains (2, 11)"
-   "Longest", "581 flops, 11 chains (13, 15, 17, 20, 23, 24, 25, 28, 32, 35, 38)"
-   "Odd length", "23 chains (0, 3, 5, 7, 8, 10, 13, 15, 17, 18, 20, 21, 23, 24, 25, 27, 28, 30, 32, 34, 35, 36, 38)"
+   "Longest", "581 flops, 11 chains (13, 15, 17, 20, 22, 24, 25, 28, 32, 35, 38)"
+   "Odd length", "23 chains (0, 3, 5, 7, 8, 10, 13, 15, 17, 18, 20, 21, 22, 24, 25, 27, 28, 30, 32, 34, 35, 36, 38)"
 
 The scan flop (SDFHx1) has only a QN output, so every stage inverts, and the stitching adds no inverter.
 In every chain the tracer counts exactly as many inversions as flops. A bit shifted into a chain of odd
 length therefore appears at scan_out complemented, one chain length later, and a bit shifted into a
 chain of even length appears true.
 
-Our scan shift simulation of the final netlist of the trial database of release 1.2 ran the chains for
+Our scan shift simulation of the final netlist of the frozen-pin trial database ran the chains for
 837 cycles of scan_clk with the functional clocks running, and compared 10,797 bits with 0 wrong.
 
 Our mode change simulation of the same netlist ran traffic on both ports in both directions, entered
@@ -539,57 +544,77 @@ cell moves and no wire changes. It mends slew before hold:
 - The cells on the worst path of each register pin under 5 ps of hold get the flavour that raises the
   pin most.
 
-On the trial database of release 1.2 the ECO made the 16 swaps below, the same 16 cells in both modes.
-Its slew steps found no clock pin within 2% of the clock-pin limit at TT and no pin within 2% of its limit
-at SS. Register pins under 5 ps of hold were found only at FF, 13 in each mode, the worst at -5.0 ps.
+On the frozen-pin trial database the ECO made the 8 swaps below, the same 8 cells in both modes. Its
+slew steps found no clock pin within 2% of the clock-pin limit at TT and no pin within 2% of its limit at
+SS. Register pins under 5 ps of hold were found only at FF, 8 in each mode, the worst at +1.0 ps, and
+after the swaps none of them was under the ECO's 8 ps target.
 
-.. csv-table:: ECO swaps on the trial database of release 1.2
+.. csv-table:: ECO swaps on the frozen-pin trial database
    :header: "Step", "Swaps", "Cells", "Flavour"
    :widths: 14 8 58 20
 
    "Data slew", "0", "", ""
    "Clock slew", "0", "", ""
-   "Hold", "16", "Scan flops (SDFHx1): 9 in the B2 parity rings, 4 driving SRAM inputs, 3 others", "LVT to RVT"
-   "Total", "16", "", ""
+   "Hold", "8", "Scan flops (SDFHx1): 5 driving SRAM inputs, 3 in the B2 parity rings", "LVT to RVT"
+   "Total", "8", "", ""
+
+The worst pin before the ECO was wdata_in[27] of u_tx_fifo0 bank 5 at +0.97 ps, launched by
+``u_tx_fifo0/sram_write_data[27]``. Swapping that register to RVT raised the pin to +11.79 ps in the
+ECO's timing. Bank 4's wdata_in[27] (+1.89 ps), launched by the same register, passed the target with it
+and needed no swap of its own.
 
 For comparison, the ECO of release 1.0 made 35 swaps: 4 for data slew, 9 for clock slew on the register
 file's split clock gates, whose register clock pins read up to 62.2 ps at TT before it, and 22 for hold.
 
-After the ECO, sign-off of the trial database reads the worst slacks below.
+After the ECO, sign-off of the frozen-pin trial database reads the worst slacks below.
 
-.. csv-table:: Worst slack in sign-off of the trial database of release 1.2 (ps)
+.. csv-table:: Worst slack in sign-off of the frozen-pin trial database (ps)
    :header: "Mode", "Setup, SS", "Hold, SS", "Hold, TT", "Hold, FF"
    :widths: 12 16 16 16 16
 
-   "func", "+258.9", "+23.9", "+14.8", "+3.4"
-   "shift", "+6,796.6", "+13.8", "+11.9", "+3.4"
+   "func", "+225.6", "+23.2", "+13.3", "+5.1"
+   "shift", "+6,850.0", "+23.2", "+13.3", "+5.1"
 
-Hold at FF is +3.4 ps in both modes at the SRAM data pin wdata_in[51] of u_rx_fifo0 bank 0, launched by
-u_rx_fifo0/sram_write_data[51]. The ECO raised it from -5.0 ps and could not take it to its 8 ps target,
-because no cell was left to swap on its worst path. Bank 1's wdata_in[51] stayed at 7.1 ps, also under
-the target, for the same reason. Sign-off requires 0 ps.
+Hold at FF is +5.1 ps in both modes in the B2 parity ring of u_tx_build0, from ``ring[1038]`` to
+``ring[1022]``. That pin was not under 5 ps before the ECO, so the ECO did not pick it, and it stays
+under the 8 ps target. Sign-off requires 0 ps.
 
 A top that sees the block through its Liberty models times it as described under Hand-off views.
 
-The hold buffers of the trial database of release 1.2 take 3.55% of its 13,245.2 um2 of standard cells,
+The hold buffers of the frozen-pin trial database take 3.42% of its 13,231.6 um2 of standard cells,
 against the specification's limit of 10%.
 
-.. csv-table:: Hold buffers by cause, ``scripts/hold_buffers.tcl`` on the trial database of release 1.2
+.. csv-table:: Hold buffers by cause, ``scripts/hold_buffers.tcl`` on the frozen-pin trial database
    :header: "Cause", "Buffers", "Area (um2)", "Share of cell area (%)"
    :widths: 34 14 18 24
 
-   "Domain crossing", "279", "20.34", "0.15"
-   "Macro pin", "1,188", "86.61", "0.65"
-   "Scan stitch", "1,875", "136.69", "1.03"
-   "B2 parity ring", "1,053", "76.76", "0.58"
-   "XSBI input port", "512", "37.32", "0.28"
-   "Other input port", "809", "58.98", "0.45"
-   "Other", "729", "53.14", "0.40"
-   "Total", "6,445", "469.84", "3.55"
+   "Domain crossing", "362", "26.39", "0.20"
+   "Macro pin", "1,421", "103.59", "0.78"
+   "Scan stitch", "1,838", "133.99", "1.01"
+   "B2 parity ring", "939", "68.45", "0.52"
+   "XSBI input port", "522", "38.05", "0.29"
+   "Other input port", "661", "48.19", "0.36"
+   "Other", "471", "34.34", "0.26"
+   "Total", "6,214", "453.00", "3.42"
 
-Release 1.0, where each SRAM clock pin was a plain sink of its tree, had 3.24% of 13,192.5 um2. The
-buffers at the SRAM inputs rose from 0.64% to 0.65% with the gated clock pins. The table of release 1.0
-is kept for comparison.
+The buffers at the SRAM inputs (macro pin) take 0.78% (1,421 buffers) on the frozen-pin trial database,
+against 0.64% at release 1.0 and 0.65% on the first trial of release 1.2.
+
+We traced this rise in OpenSTA at FF in func, on the final database of each trial with its SPEF and one
+corner loaded. Counted back from the pins, the buffers on wdata_in rose from 354 on the first trial to
+530 on the frozen-pin trial database and those on waddr_in from 52 to 78, at six banks: u_tx_fifo1
+banks 2 and 3 (+47 and +46 on wdata_in), u_tx_fifo0 banks 2 and 3 (+28 and +30) and u_rx_fifo1 banks 0
+and 1 (+13 and +18), with +3 to +7 on waddr_in of each. The data must outlast the macro's 50 ps hold
+time after its gated write clock, which lags the clock of the write-data register
+(``sram_write_data[0]``) by 29.6 to 35.0 ps in u_tx_fifo1 on the first trial and by 41.1 to 46.5 ps on
+the frozen-pin trial database, and at u_rx_fifo1 bank 1 by 56.9 ps against 40.1 ps. There the share
+follows where the tree stage placed the SRAM gates' register leaves, which moves from run to run. At
+u_tx_fifo0 banks 2 and 3 the lag fell slightly (42.8 and 40.9 ps against 45.2 and 43.5 ps), and their
+extra buffers are not explained. A useful-skew delay on the write-data registers' clock or an earlier
+leaf for the gates would shorten the lag, and neither is built.
+
+Release 1.0, where each SRAM clock pin was a plain sink of its tree, had 3.24% of 13,192.5 um2. Its
+table is kept for comparison.
 
 .. csv-table:: Hold buffers by cause, ``scripts/hold_buffers.tcl`` on the release 1.0 database
    :header: "Cause", "Buffers", "Area (um2)", "Share of cell area (%)"
@@ -609,12 +634,11 @@ Open items
 
 - The timing models' arcs of the bounded inputs and their clock-tree-path arcs carry no derate, and a
   top must put the mode's cell derate on the block instance (see Hand-off views).
-- These notes come from the first trial database of release 1.2, whose sign-off run failed rebuilt and
-  record only. The committed views come from the second trial, with frozen pins, whose figures differ (for
-  example setup at SS +225.6 against +258.9 ps, hold at FF +5.1 against +3.4 ps, shift insertion 335.7
-  against 323.4 ps; run record *Trial run of release 1.2 with frozen pins*). The
-  release run of 1.2 rebuilds the second database, and the notes must be renewed from it.
-- The routed count is 70,550 cells against the planned 50,000, with the staging depth at 4, its minimum.
+- Release 1.2 is not made. Its run must rebuild the frozen-pin trial database and pass sign-off, and
+  these notes must then be renewed from it.
+- The hold buffers at the SRAM inputs change from run to run with the placement of the SRAM gates'
+  register leaves, and the rise at u_tx_fifo0 is not explained (see Hold closure). No remedy is built.
+- The routed count is 70,312 cells against the planned 50,000, with the staging depth at 4, its minimum.
   No function was cut, and the planned size is corrected to the measured one.
 - The floorplan's proportions moved from the plan. The SRAM blocks sit near the centre, the SONET logic
   takes about 40% of the width, and the engines and register file take a 46 um east strip.
