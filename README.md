@@ -214,12 +214,15 @@ folder in 27 min 23 s.
   rebuilt (run before the views existed; it passes 7 of 7 with the views now committed) and record (the
   intended change in power and setup against release 1.0's record). Release 1.1 was not made, since the
   RTL defect of review row R31 needed an RTL change (run record *Trial run of release 1.1*).
-- The integration notes' measured tables come from the first trial of release 1.2 (flow of 95feec7 and
-  37f3633), not from the frozen-pin trial or the release. The frozen-pin trial's own figures are in its run
-  record. The notes are renewed from the release database by `scripts/integration_tables.sh` and the
-  sign-off and own-check reports.
+- The integration notes' measured tables come from the frozen-pin trial database, the run that also
+  wrote the committed views. They are to be renewed from the release database by
+  `scripts/integration_tables.sh` and the sign-off and own-check reports.
 - On the frozen-pin trial, hold buffers at the SRAM inputs take 0.78% of cell area (1,421 buffers),
-  against 0.64% at release 1.0 and 0.65% on the first trial. Their cause was not analysed.
+  against 0.64% at release 1.0 and 0.65% on the first trial. The rise sits on the write data and write
+  address of six banks. In u_tx_fifo1 and u_rx_fifo1 the gated write clock reaches the macro 41 to 57 ps
+  after the clock of the FIFO's write-data register at FF, against 30 to 40 ps on the first trial, so it
+  follows where the tree stage placed the SRAM gates' leaves. The rise at u_tx_fifo0 is not explained
+  (integration notes, section *Hold closure*). No remedy is built.
 - The release 1.0 database was not built in one unbroken `make signoff`: the flow to GDS came from a clean
   checkout of f1112e7, and the ECO, views and sign-off of 1a5ee81 ran in the same working tree, its
   sign-off started by hand because a stopped run had left its output folder behind (run record *Release
