@@ -259,6 +259,16 @@ Records of the runs that decided something are beside this table.
      - 0
      - 17,726 (70,312 cells)
      - release-1.2-pin-trial
+   * - release 1.2, clean checkout, make signoff --record
+     - bd4f378, views bc26592
+     - routed, ECO, sign-off at SS, TT and FF, both modes (SIGNOFF PASS)
+     - +225.6
+     - 0
+     - +5.1 (FF, both modes)
+     - 0 (global route)
+     - 0
+     - 17,726 (70,312 cells)
+     - release-1.2
 
 The landing script ``.ci/run`` passed on a clean clone of commit 9eb8356 with an empty HOME in 38 min 14 s,
 beside the trial with frozen pins. The landing script ``.ci/run`` passed on a clean clone of commit e80589a with an empty HOME in 36 min 27 s,
