@@ -255,7 +255,8 @@ the architecture is reviewed in the same way and adds rows here.
      - Built for release 1.2 and passed on its trial database (run record Trial run of release 1.2): the
        SRAM gate check finds each of the 32 pins on its own gate, and power at TT fell from 118.58 to
        50.09 mW. The trial with frozen pins (run record Trial run of release 1.2 with frozen pins) gave
-       the same 32 of 32 and 50.10 mW. Closes with the release run.
+       the same 32 of 32 and 50.10 mW. Closed by release 1.2's ``make signoff`` (run record Release 1.2):
+       32 of 32, 50.10 mW, SIGNOFF PASS.
    * - R28
      - Synthesis maps the wrapper's gate to ICGx1 and the tree stage sizes gates as ICGx2. On a 23 fF
        macro pin they give 173 and 88 ps of transition at TT against sign-off's 60 ps clock-pin limit, and
@@ -267,7 +268,8 @@ the architecture is reviewed in the same way and adds rows here.
      - Built for release 1.2 (ICGx5 SLVT at the pin edge, no size change needed at the tree stage) and
        passed on its trial database: clock-pin slew 51.9 ps at TT, insertion at SS 288.1 ps in func and
        323.4 ps in shift, skew at most 58.4 ps. The trial with frozen pins gave 52.6 ps, 295.4 and 335.7
-       ps, and 59.2 ps. Closes with the release run.
+       ps, and 59.2 ps. Closed by release 1.2's ``make signoff`` (run record Release 1.2) with the
+       same figures and SIGNOFF PASS.
    * - R29
      - The hand-off SDC gives each port budget against the mean clock arrival as one clock. The mean
        arrival of core_clk is about 267 ps at SS and 187 ps at FF, so one number per clock would
@@ -303,4 +305,5 @@ the architecture is reviewed in the same way and adds rows here.
        raw core_rst_n, so they are 0 from the moment that it is asserted. The path is combinational and is
        bounded like the reset's path into its synchronizer.
      - Fixed in the RTL of release 1.2. Gatesim passed 18 of 18 on both netlists of its trial database
-       from all four starts, and again on the trial with frozen pins. Closes with the release run.
+       from all four starts, and again on the trial with frozen pins. Closed by release 1.2's ``make
+       signoff`` (run record Release 1.2): gatesim 18 of 18, SIGNOFF PASS.

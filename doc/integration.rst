@@ -17,8 +17,10 @@ pins, the M9 grid with a strap pair in every 5 um and the clock drivers sized ag
 limit. Its sign-off run ended in SIGNOFF FAIL on rebuilt alone, which compared the views committed before
 the run with the run's own. With the run's views committed, rebuilt passes 7 of 7 on the same database.
 
-Release 1.2 itself is not made yet. Its run rebuilds the frozen-pin trial database, and these notes
-will be renewed from it. The first trial of release 1.2 (run record *Trial run of release 1.2*) placed
+Release 1.2's own run (run record *Release 1.2*, ``make signoff`` from a clean checkout of commit
+bd4f378, SIGNOFF PASS) rebuilt the frozen-pin trial database exactly: the same DEF, a SPEF that differs
+only in its date line, the same LEF and Liberty views (its SDC differ only in comment lines), and the same clock-tree, hold-buffer and sign-off figures. The
+notes therefore describe the release database. The first trial of release 1.2 (run record *Trial run of release 1.2*) placed
 the pins itself and is cited only for comparison. Figures of release 1.0 (``make signoff`` of
 commit f1112e7 to GDS and of commit 1a5ee81 from the ECO on, run record *Release 1.0*, SIGNOFF PASS) are
 kept only where they are compared, and are marked as such.
@@ -634,8 +636,6 @@ Open items
 
 - The timing models' arcs of the bounded inputs and their clock-tree-path arcs carry no derate, and a
   top must put the mode's cell derate on the block instance (see Hand-off views).
-- Release 1.2 is not made. Its run must rebuild the frozen-pin trial database and pass sign-off, and
-  these notes must then be renewed from it.
 - The hold buffers at the SRAM inputs change from run to run with the placement of the SRAM gates'
   register leaves, and the rise at u_tx_fifo0 is not explained (see Hold closure). No remedy is built.
 - The routed count is 70,312 cells against the planned 50,000, with the staging depth at 4, its minimum.

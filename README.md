@@ -40,22 +40,23 @@ and ended in SIGNOFF FAIL on rebuilt (it compared release 1.0's views) and gates
 defect of the frozen RTL (review row R31), so it cannot pass without an RTL change. Its run record is
 *Trial run of release 1.1*. Release 1.2 carries all of these changes with it.
 
-Release 1.2 is prepared but not yet made. It gates each of the 32 SRAM clock pins by the enable that the
-macro samples (`wis_sram_2clk`), and holds the mapper handshake outputs at 0 by the raw core_rst_n from
-power-up, the fix for R31. The tree stage feeds each SRAM gate, an ICGx5 SLVT at the macro's pin edge,
-from a register leaf, and a new own check fails unless each macro clock pin has its own gate on the
-bank's enable. The floorplan places every pin at its rectangle in release 1.0's abstract (`flow/pins.txt`),
-since the first trial had moved 129 pins. Two trial runs are described under *Release 1.2 trial* below and
-in the run records *Trial run of release 1.2* and *Trial run of release 1.2 with frozen pins*. The second
-was one unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit f53a71f, the
-release's command. Release 1.2 itself is that command on a clean checkout of the release commit, followed
-by `signoff run --release`, and that run has not been made. The views under `views/` are written from the
-database of the frozen-pin trial (commit bc26592); release 1.0's own views are those of commit 34a598d.
+Release 1.2 gates each of the 32 SRAM clock pins by the enable that the macro samples (`wis_sram_2clk`),
+and holds the mapper handshake outputs at 0 by the raw core_rst_n from power-up, the fix for R31. The tree
+stage feeds each SRAM gate, an ICGx5 SLVT at the macro's pin edge, from a register leaf, and a new own
+check fails unless each macro clock pin has its own gate on the bank's enable. The floorplan places every
+pin at its rectangle in release 1.0's abstract (`flow/pins.txt`). Its release run was one unbroken `make
+signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10` from a clean checkout of commit bd4f378, with an empty
+HOME and 8 flow threads, in 5 h 19 min. Its full sign-off run ended in **SIGNOFF PASS** with 29 checks
+passed in both modes at SS, TT and FF (rebuilt among them, with the views of bc26592), every own check
+passed, and power at TT on the workload was 50.10 mW against the target of 60 mW (118.58 mW at release
+1.0). The run rebuilt the frozen-pin trial's database exactly (the same DEF), and `runs/signoff.csv`
+holds its record. `signoff run --release` has not yet been run on it. The run record is *Release 1.2*,
+and its figures are in the last column of the table under *Release 1.2* below.
 
 Figures below come from the runs named in the last column. "Release" is the release database: flow of
 commit f1112e7 to GDS, ECO and views of commit 1a5ee81, views as committed in 34a598d. `runs/` has the
-records, and `runs/signoff.csv` holds the main figures of the release's sign-off run, written by
-`signoff run --record`.
+records. `runs/signoff.csv` holds the main figures of release 1.2's sign-off run, written by `signoff
+run --record`; the table below keeps release 1.0's figures, and release 1.2's are under *Release 1.2*.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -102,7 +103,7 @@ Hold buffers by cause on the release database, from `scripts/hold_buffers.tcl` (
 | Other | 345 | 25.15 | 0.19% |
 | Total | 5,863 | 427.49 | 3.24% (limit 10%) |
 
-### Release 1.2 trial
+### Release 1.2
 
 Release 1.0 against the trial runs of release 1.1 (clean checkout of 8921f42, `make signoff
 SIGNOFF_JOBS=6`; hand-off SDC, model and mode change rows on its database from commit 1a34359) and of
@@ -111,29 +112,30 @@ by `make signoff`, views by `make views` of 083733c, then the full `signoff run`
 `scripts/own_checks.sh` started by hand side by side; run record *Trial run of release 1.2*) and of
 release 1.2 with frozen pins (clean checkout of f53a71f, one unbroken `make signoff
 SIGNOFF_ARGS=--record SIGNOFF_JOBS=10` with an empty HOME; own checks of aa70df6 on its database beside
-the sign-off run; run record *Trial run of release 1.2 with frozen pins*):
+the sign-off run; run record *Trial run of release 1.2 with frozen pins*) and of the release 1.2 run
+(clean checkout of bd4f378, the same command; own checks inside it; run record *Release 1.2*):
 
-| Figure | Release 1.0 | Trial of release 1.1 | Trial of release 1.2 | Trial of release 1.2, frozen pins |
-|---|---|---|---|---|
-| Power on the workload at TT (limit 60 mW for 1.2) | 118.58 mW | 118.58 mW | 50.09 mW | 50.10 mW |
-| SRAMs, sequential, clock network, combinational | 91.10, 13.20, 11.69, 2.59 mW | same within 0.01 mW | 23.18, 13.19, 11.09, 2.64 mW | 23.18, 13.19, 11.13, 2.61 mW |
-| SRAM clock edges on the 32 pins | every clock edge | every clock edge | 704.1 per us, 2.71% of 25,953 | 704.1 per us, 2.71% |
-| ECO slew swaps, clock pins and data | 9 and 4 | 0 and 0 | 0 and 0 | 0 and 0 |
-| Worst clock-pin slew at TT (sign-off) | 58.7 ps | 53.2 ps | 51.9 ps | 52.6 ps |
-| Insertion at SS, func and shift (own check) | 298.9, 329.4 ps | 299.0, 329.0 ps | 288.1, 323.4 ps | 295.4, 335.7 ps |
-| Skew, worst domain and corner | 52.0 ps | 51.9 ps | 58.4 ps | 59.2 ps |
-| SLVT share | 22.20% | 22.18% | 21.49% of 70,550 | 21.64% of 70,312 |
-| Setup at SS (func), hold at FF (both modes) | +37.4 ps, +5.0 ps | +27.6 ps, +5.0 ps | +258.9 ps, +3.4 ps | +225.6 ps, +5.1 ps |
-| Static IR drop at TT, VDD and VSS | 1.82%, 1.44% | 1.73%, 1.31% | 0.74%, 0.71% | 0.79%, 0.71% |
-| Hold buffers, all and at SRAM inputs | 3.24%, 0.64% | 3.24% | 3.55%, 0.65% | 3.42%, 0.78% |
-| Detailed route step | 1 h 13 min | 1 h 12 min | 1 h 20 min | 1 h 32 min |
-| Gate-level simulation, both netlists, 4 starts | pass | final netlist fails from seed1 | pass, 18 of 18 | pass, 18 of 18 |
-| Mutants caught, all and control | 30 of 30, 19 of 20 | same | 29 of 30, 20 of 20; the survivor is proved to change no output | 29 of 30, 19 of 20; both survivors are proved to change no output |
-| SRAM clock gate check (own) | not built | not built | 32 of 32 pins on their own gate | 32 of 32 pins on their own gate |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rebuilt, gatesim | SIGNOFF FAIL: rebuilt, record (see below) | SIGNOFF FAIL: rebuilt only (see below) |
-| Hand-off SDC in OpenSTA against sign-off | needs the SDC library | 24 of 24 within 0.04 ps | 24 of 24 within 0.05 ps | 24 of 24 within 0.05 ps |
-| Timing models at a test top, 18 port groups | 14 fail (no derate) | 18 pass | 18 pass | 18 pass |
-| Change of mode with traffic | not run | pass | pass: 0 of 10,797 scan bits wrong, 63 frames after | pass: 0 of 10,797 scan bits wrong, 63 frames after |
+| Figure | Release 1.0 | Trial of release 1.1 | Trial of release 1.2 | Trial of release 1.2, frozen pins | Release 1.2 (bd4f378) |
+|---|---|---|---|---|---|
+| Power on the workload at TT (limit 60 mW for 1.2) | 118.58 mW | 118.58 mW | 50.09 mW | 50.10 mW | 50.10 mW |
+| SRAMs, sequential, clock network, combinational | 91.10, 13.20, 11.69, 2.59 mW | same within 0.01 mW | 23.18, 13.19, 11.09, 2.64 mW | 23.18, 13.19, 11.13, 2.61 mW | 23.18, 13.19, 11.13, 2.61 mW |
+| SRAM clock edges on the 32 pins | every clock edge | every clock edge | 704.1 per us, 2.71% of 25,953 | 704.1 per us, 2.71% | 704.1 per us, 2.71% |
+| ECO slew swaps, clock pins and data | 9 and 4 | 0 and 0 | 0 and 0 | 0 and 0 | 0 and 0 |
+| Worst clock-pin slew at TT (sign-off) | 58.7 ps | 53.2 ps | 51.9 ps | 52.6 ps | 52.6 ps |
+| Insertion at SS, func and shift (own check) | 298.9, 329.4 ps | 299.0, 329.0 ps | 288.1, 323.4 ps | 295.4, 335.7 ps | 295.4, 335.7 ps |
+| Skew, worst domain and corner | 52.0 ps | 51.9 ps | 58.4 ps | 59.2 ps | 59.2 ps |
+| SLVT share | 22.20% | 22.18% | 21.49% of 70,550 | 21.64% of 70,312 | 21.64% of 70,312 |
+| Setup at SS (func), hold at FF (both modes) | +37.4 ps, +5.0 ps | +27.6 ps, +5.0 ps | +258.9 ps, +3.4 ps | +225.6 ps, +5.1 ps | +225.6 ps, +5.1 ps |
+| Static IR drop at TT, VDD and VSS | 1.82%, 1.44% | 1.73%, 1.31% | 0.74%, 0.71% | 0.79%, 0.71% | 0.79%, 0.71% |
+| Hold buffers, all and at SRAM inputs | 3.24%, 0.64% | 3.24% | 3.55%, 0.65% | 3.42%, 0.78% | 3.42%, 0.78% |
+| Detailed route step | 1 h 13 min | 1 h 12 min | 1 h 20 min | 1 h 32 min | 1 h 49 min (slower host, same result) |
+| Gate-level simulation, both netlists, 4 starts | pass | final netlist fails from seed1 | pass, 18 of 18 | pass, 18 of 18 | pass, 18 of 18 |
+| Mutants caught, all and control | 30 of 30, 19 of 20 | same | 29 of 30, 20 of 20; the survivor is proved to change no output | 29 of 30, 19 of 20; both survivors are proved to change no output | 29 of 30, 19 of 20; both survivors are proved to change no output |
+| SRAM clock gate check (own) | not built | not built | 32 of 32 pins on their own gate | 32 of 32 pins on their own gate | 32 of 32 pins on their own gate |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rebuilt, gatesim | SIGNOFF FAIL: rebuilt, record (see below) | SIGNOFF FAIL: rebuilt only (see below) | **SIGNOFF PASS**, 29 checks |
+| Hand-off SDC in OpenSTA against sign-off | needs the SDC library | 24 of 24 within 0.04 ps | 24 of 24 within 0.05 ps | 24 of 24 within 0.05 ps | 24 of 24 within 1 ps |
+| Timing models at a test top, 18 port groups | 14 fail (no derate) | 18 pass | 18 pass | 18 pass | 18 pass |
+| Change of mode with traffic | not run | pass | pass: 0 of 10,797 scan bits wrong, 63 frames after | pass: 0 of 10,797 scan bits wrong, 63 frames after | pass: 0 of 10,797 scan bits wrong, 63 frames after |
 
 The release 1.2 trial's sign-off run failed two checks, both by construction. Rebuilt ran before `make
 views` had finished and found no rebuilt LEF. With the views committed (2336e7c), `signoff run --only
@@ -158,7 +160,7 @@ folder in 27 min 23 s.
 ### Closed
 
 - Specification, interface and review table (`doc/`), with rows R1 to R31 (R30 closed at placement of
-  the release 1.2 trial; R27, R28 and R31 built and passed on that trial, and closed by the release run).
+  the release 1.2 trial; R27, R28 and R31 built on that trial and closed by release 1.2's `make signoff`).
 - Reference model with its tests (`model/`, `tests/test_model.py`).
 - Full RTL of every unit at full size, both ports, 16 SRAMs, every clock, reset, scan and test port.
 - Self-checking testbench: every run passes on the RTL, throughput 100%, 30 of 30 and 19 of 20 mutants
@@ -206,17 +208,18 @@ folder in 27 min 23 s.
   release 1.0's abstract (`flow/pins.txt`, `make pin-table`). The floorplan check and the own check
   `view_pins` passed on the frozen-pin trial and failed on the first trial's database and abstract (129
   pins off).
+- Release 1.2's `make signoff SIGNOFF_ARGS=--record` from a clean checkout of bd4f378: SIGNOFF PASS
+  with 29 checks passed, every own check passed, power 50.10 mW at TT on the workload against the 60 mW
+  target (SRAMs 23.18 mW, against 91.10 mW at release 1.0), and `runs/signoff.csv` renewed. It rebuilt
+  the frozen-pin trial's database exactly, so the integration notes, renewed from that database, and the
+  committed views describe the release.
 
 ### Open
 
-- Release 1.2 is not made. Its one unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout of
-  the release commit, followed by `signoff run --release`, is still to run. The trial's sign-off failed
-  rebuilt (run before the views existed; it passes 7 of 7 with the views now committed) and record (the
-  intended change in power and setup against release 1.0's record). Release 1.1 was not made, since the
-  RTL defect of review row R31 needed an RTL change (run record *Trial run of release 1.1*).
-- The integration notes' measured tables come from the frozen-pin trial database, the run that also
-  wrote the committed views. They are to be renewed from the release database by
-  `scripts/integration_tables.sh` and the sign-off and own-check reports.
+- `signoff run --release` on the release 1.2 database (with its own output folder) has not been run, so
+  release 1.2's release bars are not yet shown. Its `make signoff --record` passed (see *Status*).
+  Release 1.1 was not made, since the RTL defect of review row R31 needed an RTL change (run record
+  *Trial run of release 1.1*).
 - On the frozen-pin trial, hold buffers at the SRAM inputs take 0.78% of cell area (1,421 buffers),
   against 0.64% at release 1.0 and 0.65% on the first trial. The rise sits on the write data and write
   address of six banks. In u_tx_fifo1 and u_rx_fifo1 the gated write clock reaches the macro 41 to 57 ps
