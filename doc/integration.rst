@@ -18,7 +18,8 @@ limit. Its sign-off run ended in SIGNOFF FAIL on rebuilt alone, which compared t
 the run with the run's own. With the run's views committed, rebuilt passes 7 of 7 on the same database.
 
 Release 1.2's own run (run record *Release 1.2*, ``make signoff`` from a clean checkout of commit
-bd4f378, SIGNOFF PASS) rebuilt the frozen-pin trial database exactly: the same DEF, a SPEF that differs
+bd4f378, SIGNOFF PASS, and ``signoff run --release`` on its database, SIGNOFF PASS) rebuilt the
+frozen-pin trial database exactly: the same DEF, a SPEF that differs
 only in its date line, the same LEF and Liberty views (its SDC differ only in comment lines), and the same clock-tree, hold-buffer and sign-off figures. The
 notes therefore describe the release database. The first trial of release 1.2 (run record *Trial run of release 1.2*) placed
 the pins itself and is cited only for comparison. Figures of release 1.0 (``make signoff`` of

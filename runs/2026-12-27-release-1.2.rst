@@ -9,7 +9,8 @@ from that trial (bc26592).
 The run was one unbroken ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from a clean clone of
 commit bd4f378 with a new build folder, run by ``env -i`` with an empty HOME, at 8 flow threads. It
 started at 01:25, the views were complete at 05:42, and the command ended at 06:44 with exit status 0,
-5 h 19 min in all. ``signoff run --release`` has not been run on this database yet.
+5 h 19 min in all. ``signoff run --release`` then ran on the same database in the same checkout, with
+the record of this run and an output folder of its own, and ended in SIGNOFF PASS (section *Release bars*).
 
 Flow
 ----
@@ -143,9 +144,41 @@ after it. Every check passed.
 The clock-tree tables and the hold-buffer table are identical to those of the frozen-pin trial, so the
 integration notes, renewed from that trial's database, hold for this one.
 
+Release bars
+------------
+
+``signoff run signoff/ondangwa_wis.toml --release -j 14 --out build/signoff/release -D
+results=build/flow/results/asap7/ondangwa_wis/eco`` ran in the release checkout of bd4f378, with
+``runs/signoff.csv`` as this run wrote it (committed in 649b332), from 08:06 to 08:47 the same day
+(41 min). It read the same final database, and found nothing open. The tool's own lines, in part:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      7 of 7 items passed, 3 s
+    PASS  slack        36 of 36 items passed, 227 s
+    PASS  lvs          7 of 7 items passed, 417 s
+    PASS  routing      6 of 6 items passed, 1408 s
+    PASS  power        7 of 7 items passed, 1914 s
+    PASS  drc          3 of 3 items passed, 1927 s
+    PASS  ir           2 of 2 items passed, 2117 s
+    PASS  mutants      2 of 2 items passed, 2197 s
+    PASS  gatesim      18 of 18 items passed, 2510 s
+    PASS  rtl          6 of 6 items passed, 2539 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_line_rate_pct=100 synth_cells=57839 die_area_um2=31919 core_area_um2=31152 cell_area_um2=13232 wire_length_um=3.6701e+05 power_mw=50.098 period_ns=1 setup_slack_ns=0.22563 hold_slack_ns=0.005113 timed_endpoints=94547 exceptions=20 excepted_endpoints=4516 max_delays_ns=16.715
+    SIGNOFF PASS ondangwa_wis: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report lists no check as not run. Record compared every one of the 14 figures with the record of
+this run and found each equal. The mutant survivors were the two named above.
+
+A first ``--release`` run, started at 06:45 right after ``make signoff``, had passed every check up to drc
+when the machine stopped it, before ir, mutants, gatesim, rtl and the release bars. It left no verdict and
+is not counted.
+
 Not done in this run
 --------------------
 
-- ``signoff run --release`` on this database is still to run, with its own output folder.
 - The hold buffers at the SRAM inputs stay at 0.78% of cell area against 0.64% at release 1.0. The cause
   is traced in the integration notes (section *Hold closure*), and no remedy is built.

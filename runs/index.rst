@@ -270,7 +270,8 @@ Records of the runs that decided something are beside this table.
      - 17,726 (70,312 cells)
      - release-1.2
 
-The landing script ``.ci/run`` passed on a clean clone of commit 9eb8356 with an empty HOME in 38 min 14 s,
+The landing script ``.ci/run`` passed in CI on a clean checkout of commit cfc82e3 in 40 min 42 s, after
+release 1.2's ``make signoff``. It passed on a clean clone of commit 9eb8356 with an empty HOME in 38 min 14 s,
 beside the trial with frozen pins. The landing script ``.ci/run`` passed on a clean clone of commit e80589a with an empty HOME in 36 min 27 s,
 after the release 1.2 trial. It passed on a clean clone of commit ffdc79a with an empty HOME in 29 min 38 s,
 and on a clean clone of commit 1a34359 in 28 min 16 s beside the trial run of release 1.1. Before that it

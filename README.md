@@ -50,8 +50,10 @@ HOME and 8 flow threads, in 5 h 19 min. Its full sign-off run ended in **SIGNOFF
 passed in both modes at SS, TT and FF (rebuilt among them, with the views of bc26592), every own check
 passed, and power at TT on the workload was 50.10 mW against the target of 60 mW (118.58 mW at release
 1.0). The run rebuilt the frozen-pin trial's database exactly (the same DEF), and `runs/signoff.csv`
-holds its record. `signoff run --release` has not yet been run on it. The run record is *Release 1.2*,
-and its figures are in the last column of the table under *Release 1.2* below.
+holds its record. `signoff run --release` on the same database, in the same checkout with that record,
+then found nothing open and ended in **SIGNOFF PASS** with 30 checks passed (record 16 of 16). Release
+1.2 is signed off. The run record is *Release 1.2*, and its figures are in the last column of the table
+under *Release 1.2* below.
 
 Figures below come from the runs named in the last column. "Release" is the release database: flow of
 commit f1112e7 to GDS, ECO and views of commit 1a5ee81, views as committed in 34a598d. `runs/` has the
@@ -133,6 +135,7 @@ the sign-off run; run record *Trial run of release 1.2 with frozen pins*) and of
 | Mutants caught, all and control | 30 of 30, 19 of 20 | same | 29 of 30, 20 of 20; the survivor is proved to change no output | 29 of 30, 19 of 20; both survivors are proved to change no output | 29 of 30, 19 of 20; both survivors are proved to change no output |
 | SRAM clock gate check (own) | not built | not built | 32 of 32 pins on their own gate | 32 of 32 pins on their own gate | 32 of 32 pins on their own gate |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: rebuilt, gatesim | SIGNOFF FAIL: rebuilt, record (see below) | SIGNOFF FAIL: rebuilt only (see below) | **SIGNOFF PASS**, 29 checks |
+| Release bars, `signoff run --release` | SIGNOFF PASS, 30 checks | not run | not run | not run | **SIGNOFF PASS**, 30 checks, record 16 of 16 |
 | Hand-off SDC in OpenSTA against sign-off | needs the SDC library | 24 of 24 within 0.04 ps | 24 of 24 within 0.05 ps | 24 of 24 within 0.05 ps | 24 of 24 within 1 ps |
 | Timing models at a test top, 18 port groups | 14 fail (no derate) | 18 pass | 18 pass | 18 pass | 18 pass |
 | Change of mode with traffic | not run | pass | pass: 0 of 10,797 scan bits wrong, 63 frames after | pass: 0 of 10,797 scan bits wrong, 63 frames after | pass: 0 of 10,797 scan bits wrong, 63 frames after |
@@ -149,7 +152,8 @@ then committed, from the first trial, with its own. With its views committed (bc
 --only rebuilt` on the same database passed 7 of 7. Its record step wrote the new figures in the trial's
 checkout only, since the release run records its own.
 
-The landing script `.ci/run` passed on a clean clone of commit 9eb8356 (the pin table and its checks) with
+The landing script `.ci/run` passed in CI on a clean checkout of commit cfc82e3 (release 1.2's record and
+documents) in 40 min 42 s. Before that it passed on a clean clone of commit 9eb8356 (the pin table and its checks) with
 an empty HOME and a new build folder in 38 min 14 s, beside the frozen-pin trial; the later commits change
 views and documents only. Before that it passed on a clean clone of commit e80589a with an empty HOME and a new build
 folder in 36 min 27 s, with the SRAM clock gate proofs in `make test`; the later commits change documents
@@ -213,12 +217,13 @@ folder in 27 min 23 s.
   target (SRAMs 23.18 mW, against 91.10 mW at release 1.0), and `runs/signoff.csv` renewed. It rebuilt
   the frozen-pin trial's database exactly, so the integration notes, renewed from that database, and the
   committed views describe the release.
+- Release 1.2's `signoff run --release` on that database, with the record of that run: SIGNOFF PASS
+  with 30 checks passed, nothing open, record 16 of 16 (run record *Release 1.2*, section *Release
+  bars*).
 
 ### Open
 
-- `signoff run --release` on the release 1.2 database (with its own output folder) has not been run, so
-  release 1.2's release bars are not yet shown. Its `make signoff --record` passed (see *Status*).
-  Release 1.1 was not made, since the RTL defect of review row R31 needed an RTL change (run record
+- Release 1.1 was not made, since the RTL defect of review row R31 needed an RTL change (run record
   *Trial run of release 1.1*).
 - On the frozen-pin trial, hold buffers at the SRAM inputs take 0.78% of cell area (1,421 buffers),
   against 0.64% at release 1.0 and 0.65% on the first trial. The rise sits on the write data and write
