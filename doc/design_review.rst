@@ -307,3 +307,17 @@ the architecture is reviewed in the same way and adds rows here.
      - Fixed in the RTL of release 1.2. Gatesim passed 18 of 18 on both netlists of its trial database
        from all four starts, and again on the trial with frozen pins. Closed by release 1.2's ``make
        signoff`` (run record Release 1.2): gatesim 18 of 18, SIGNOFF PASS.
+   * - R32
+     - R28 puts each SRAM gate where release 1.0's BUFx12f stood, on the input net of the nearest register
+       leaf. That net has 9 to 11 other loads, and on the release 1.2 database the ICGx5 takes 33 to 53 ps
+       at FF behind it, so the gated write clock reaches the macro 43 to 45 ps after the clock of the
+       write-data register on the pins read. With the macro's 50 ps hold time each write-data bit needs
+       about 60 ps of buffers, and each bit feeds every bank of its FIFO through one tree sized for the
+       latest bank: 1,421 hold buffers at the SRAM inputs (0.78% of cell area), against 0.64% at release
+       1.0.
+     - Low
+     - Feed each gate one tree level higher, the gate unchanged and at the pin edge. Not built: it changes
+       R28's tree position and needs a release of its own.
+     - Open. Judged at global route on the release 1.2 placement (run record SRAM gate feed study): 583
+       macro-pin hold buffers (0.32%), 2.86% of hold buffers in all against 3.42%, skew at SS no worse in
+       any domain, setup +207.5 ps. Not routed or signed off.

@@ -396,8 +396,8 @@ pin per budget, so it should check the block's port budgets in one session per c
 the views' netlist and SPEF in OpenSTA without the sign-off library, one mode and one corner per session
 with the SDC of that mode and corner, the libraries as the timing models were written and the drivers
 and loads in the table below. It fails if any worst slack is more than 1 ps from sign-off's. In the run
-of the frozen-pin trial database the check started before the sign-off report existed and failed. We ran
-it again alone on the same database, with the finished report of its full sign-off run and the views of
+of the frozen-pin trial database the check started before the sign-off report existed and failed. It ran
+again alone on the same database, with the finished report of its full sign-off run and the views of
 the same run. Every figure came within 0.04 ps:
 
 .. csv-table:: Worst slack at registers, sign-off against the plain hand-off SDC on the frozen-pin trial database (ps)
@@ -603,18 +603,33 @@ against the specification's limit of 10%.
 The buffers at the SRAM inputs (macro pin) take 0.78% (1,421 buffers) on the frozen-pin trial database,
 against 0.64% at release 1.0 and 0.65% on the first trial of release 1.2.
 
-We traced this rise in OpenSTA at FF in func, on the final database of each trial with its SPEF and one
+This rise was traced in OpenSTA at FF in func, on the final database of each trial with its SPEF and one
 corner loaded. Counted back from the pins, the buffers on wdata_in rose from 354 on the first trial to
 530 on the frozen-pin trial database and those on waddr_in from 52 to 78, at six banks: u_tx_fifo1
 banks 2 and 3 (+47 and +46 on wdata_in), u_tx_fifo0 banks 2 and 3 (+28 and +30) and u_rx_fifo1 banks 0
 and 1 (+13 and +18), with +3 to +7 on waddr_in of each. The data must outlast the macro's 50 ps hold
 time after its gated write clock, which lags the clock of the write-data register
 (``sram_write_data[0]``) by 29.6 to 35.0 ps in u_tx_fifo1 on the first trial and by 41.1 to 46.5 ps on
-the frozen-pin trial database, and at u_rx_fifo1 bank 1 by 56.9 ps against 40.1 ps. There the share
-follows where the tree stage placed the SRAM gates' register leaves, which moves from run to run. At
-u_tx_fifo0 banks 2 and 3 the lag fell slightly (42.8 and 40.9 ps against 45.2 and 43.5 ps), and their
-extra buffers are not explained. A useful-skew delay on the write-data registers' clock or an earlier
-leaf for the gates would shorten the lag, and neither is built.
+the frozen-pin trial database, and at u_rx_fifo1 bank 1 by 56.9 ps against 40.1 ps. At u_tx_fifo0 banks
+2 and 3 the lag fell slightly (42.8 and 40.9 ps against 45.2 and 43.5 ps).
+
+Two causes were measured on the release database (run record *SRAM gate feed study*):
+
+- Each SRAM gate is fed from the input net of the register leaf nearest its macro, which has 9 to 11
+  other loads. Its slew sets the ICGx5's delay at FF, 33 to 53 ps on the pins read, against 14 to 22
+  ps for the leaf buffers on the registers' clock paths, so the lag follows where the tree stage put
+  that leaf and how loaded its net is.
+- Each write-data bit reaches all six banks of a transmit FIFO (two of a receive FIFO) through one
+  buffer tree. The latest-clocked bank sets the delay of the shared part, and an earlier bank keeps the
+  surplus (+35.8 ps at FF on wdata_in[0] of u_tx_fifo0 bank 2). A count back from one bank's pins also
+  counts buffers that another bank needs, which is a likely reason for the rise at u_tx_fifo0; it was
+  not traced buffer by buffer.
+
+Fed one tree level higher, with the same gate at the same place, the study's tree and global route on
+the release placement had 583 macro-pin hold buffers (0.32%) against 1,421 (0.78%), and 2.86% of hold
+buffers in all against 3.42%, with skew at SS no worse in any domain and setup at +207.5 ps at global
+route. It was not routed or signed off, and it moves the gate from the tree position that review row
+R28 gives it, so it is not built into the flow.
 
 Release 1.0, where each SRAM clock pin was a plain sink of its tree, had 3.24% of 13,192.5 um2. Its
 table is kept for comparison.
@@ -637,8 +652,10 @@ Open items
 
 - The timing models' arcs of the bounded inputs and their clock-tree-path arcs carry no derate, and a
   top must put the mode's cell derate on the block instance (see Hand-off views).
-- The hold buffers at the SRAM inputs change from run to run with the placement of the SRAM gates'
-  register leaves, and the rise at u_tx_fifo0 is not explained (see Hold closure). No remedy is built.
+- The hold buffers at the SRAM inputs (0.78%, against 0.64% at release 1.0) follow the delay of the SRAM
+  gates on their loaded leaf nets, and the latest bank of each FIFO sets the shared write-data buffers
+  (see Hold closure). Feeding the gates one level higher took the share to 0.32% at global route in a study,
+  and is not built.
 - The routed count is 70,312 cells against the planned 50,000, with the staging depth at 4, its minimum.
   No function was cut, and the planned size is corrected to the measured one.
 - The floorplan's proportions moved from the plan. The SRAM blocks sit near the centre, the SONET logic

@@ -269,6 +269,16 @@ Records of the runs that decided something are beside this table.
      - 0
      - 17,726 (70,312 cells)
      - release-1.2
+   * - SRAM gates fed one tree level higher, study on the release 1.2 placement
+     - bd4f378 with the record's change to the tree stage
+     - global route (flow's estimate, both corners)
+     - +207.5
+     - 0
+     - +9.1
+     - 0
+     - n/a
+     - 17,829 (75,255 cells in the flow's count)
+     - sram-gate-feed-study
 
 The landing script ``.ci/run`` passed in CI on a clean checkout of commit cfc82e3 in 40 min 42 s, after
 release 1.2's ``make signoff``. It passed on a clean clone of commit 9eb8356 with an empty HOME in 38 min 14 s,

@@ -1,0 +1,137 @@
+SRAM gate feed study
+====================
+
+Release 1.2 has 1,421 hold buffers at the SRAM inputs (0.78% of cell area), against 0.64% at release
+1.0 (run record *Release 1.2*). This record measures why, on the release database, and judges one
+remedy at global route. The remedy is not part of any release: the committed flow is release 1.2's.
+
+Cause, measured on the release database
+---------------------------------------
+
+OpenSTA read the final database of release 1.2 with its SPEF, one corner at a time, in func, set up as
+the ECO's sessions are (``flow/eco_session.tcl``), and reported the hold path to ``wdata_in[0]`` of three
+banks with the clock paths expanded::
+
+    source flow/eco_session.tcl
+    report_checks -path_delay min -to [get_pins $macro/wdata_in[0]] \
+      -format full_clock_expanded -digits 1 -fields {fanout cap}
+
+.. list-table:: Hold at wdata_in[0], FF, func (ps)
+   :header-rows: 1
+
+   * - Bank
+     - Write-data register clock
+     - Gate's feed net, fanout and load
+     - ICGx5 delay
+     - Macro clock
+     - Buffers on the path
+     - Slack
+   * - u_tx_fifo1 bank 2
+     - 148.8
+     - 10, 38.8 fF
+     - 33.1
+     - 192.0
+     - 5
+     - +19.6
+   * - u_tx_fifo0 bank 2
+     - 155.5
+     - 12, 41.5 fF
+     - 39.9
+     - 198.3
+     - 5
+     - +35.8
+   * - u_rx_fifo1 bank 0
+     - 142.8
+     - 11, 60.9 fF
+     - 52.7
+     - 187.6
+     - 7
+     - +39.6
+
+Each SRAM gate is fed from the input net of the register leaf nearest its macro, the place of release
+1.0's BUFx12f. That net has 9 to 11 other loads, and its slew sets the gate's delay, 33 to 53 ps
+at FF, against 14 to 22 ps for the leaf buffers on the registers' clock paths. The write-data registers sit behind their own synthesized
+clock gate, on another branch of the tree, and their clock arrives 43 to 45 ps before the macro's. With
+the macro's 50 ps hold time, 8 ps of uncertainty and about 31 ps of clock-to-output, each write-data bit
+needs about 60 ps of delay between the register and the macro. At SS and TT the same pins had 117 to
+165 ps and 55 to 86 ps of slack, so FF sets the buffers.
+
+A walk of the final database forward from ``sram_write_data[0]`` and ``[27]`` through buffers and
+inverters found that each bit reaches ``wdata_in`` of all six banks of a transmit FIFO (two of a receive
+FIFO) through one tree of 5 to 11 buffers and inverters. The shared part of that tree is set by the bank
+whose clock comes latest, and a bank whose clock comes earlier keeps the surplus: u_tx_fifo0 bank 2 has
++35.8 ps at FF. Counting buffers back from one bank's pins therefore also counts buffers that another
+bank needs. That is a likely reason for the rise at u_tx_fifo0 banks 2 and 3, whose own lag fell
+slightly between the two trials; it was not traced buffer by buffer.
+
+Remedy judged at global route
+-----------------------------
+
+The study fed each SRAM gate one tree level higher, from the input net of the buffer that drives the
+leaf's input net. The gate stays an ICGx5 SLVT at the macro's pin edge and still drives its pin alone;
+only its clock input moves up the tree. The one change, in a scratch working tree of e107ea7 (whose flow
+is that of bd4f378), was this, after the line that sets ``feed`` in the SRAM gate loop of
+``flow/cts_post.tcl``::
+
+    set parent_driver [$feed getFirstOutput]
+    if { $parent_driver ne "NULL" && [string match BUF* [[[$parent_driver getInst] getMaster] getName]] } {
+      set feed [[[$parent_driver getInst] findITerm A] getNet]
+    }
+
+The results up to placement were copied from the release build, whose stage inputs have the same
+content, and ``make grt`` ran the tree and global route stages at 8 threads (17 min 40 s and 26 min 1 s,
+against 22 min 55 s and 32 min 7 s in the release run). The 32 gates hang on 9 nets, from one to six
+gates a net. ``scripts/hold_buffers.tcl`` counted hold buffers on both databases, and
+``scripts/clock_tree_report.tcl`` read both trees in func at SS and FF with its placement estimate.
+
+.. list-table:: Release 1.2 against the study, same placement
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Study
+   * - Hold buffers inserted, tree stage and global route
+     - 4,134 and 1,568
+     - 3,357 and 1,287
+   * - Macro-pin hold buffers after the tree stage
+     - 1,103 (0.61%)
+     - 499 (0.28%)
+   * - Macro-pin hold buffers after global route
+     - 1,421 (0.78%)
+     - 583 (0.32%)
+   * - All hold buffers after global route
+     - 6,214 (3.42%)
+     - 5,172 (2.86%)
+   * - Domain-crossing hold buffers after global route
+     - 362 (0.20%)
+     - 494 (0.27%)
+   * - Standard cells and area after global route (the flow's count)
+     - 76,189, 13,398.7 um2
+     - 75,255, 13,334.5 um2
+   * - Worst setup and hold after global route (flow's estimate)
+     - +214.8 ps, +3.1 ps
+     - +207.5 ps, +9.1 ps
+   * - Global route overflow, wirelength
+     - 0, 490,779 um
+     - 0, 488,087 um
+   * - Skew at SS, core_clk, rx_clk0, rx_clk1, tx_clk, hclk
+     - 43.1, 52.1, 50.2, 44.0, 38.8 ps
+     - 32.4, 30.7, 48.8, 25.7, 38.8 ps
+   * - Insertion at SS, core_clk, rx_clk0, rx_clk1, tx_clk
+     - 296.8, 278.9, 299.7, 292.4 ps
+     - 292.4, 278.6, 299.7, 292.2 ps
+   * - Skew at FF, worst domain
+     - 32.3 ps (rx_clk0)
+     - 31.8 ps (rx_clk1)
+
+The macro-pin share fell to half of release 1.0's, and the whole hold-buffer share by 0.56 points. Hold
+buffers at domain crossings rose by 132, which was not traced.
+
+Not done
+--------
+
+- The study stopped at global route. Detailed routing, the ECO, the views and sign-off were not run on
+  it, and clock-pin slew, shift insertion, IR and power were not measured.
+- Feeding the gate above the register leaf departs from the tree position that review row R28 gives the
+  gate (where release 1.0's BUFx12f stood). Building it needs that row and the specification changed,
+  and a release of its own with a full ``make signoff``.

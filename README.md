@@ -163,8 +163,9 @@ folder in 27 min 23 s.
 
 ### Closed
 
-- Specification, interface and review table (`doc/`), with rows R1 to R31 (R30 closed at placement of
-  the release 1.2 trial; R27, R28 and R31 built on that trial and closed by release 1.2's `make signoff`).
+- Specification, interface and review table (`doc/`), with rows R1 to R32 (R30 closed at placement of
+  the release 1.2 trial; R27, R28 and R31 built on that trial and closed by release 1.2's `make signoff`;
+  R32 open, see *Open*).
 - Reference model with its tests (`model/`, `tests/test_model.py`).
 - Full RTL of every unit at full size, both ports, 16 SRAMs, every clock, reset, scan and test port.
 - Self-checking testbench: every run passes on the RTL, throughput 100%, 30 of 30 and 19 of 20 mutants
@@ -225,12 +226,16 @@ folder in 27 min 23 s.
 
 - Release 1.1 was not made, since the RTL defect of review row R31 needed an RTL change (run record
   *Trial run of release 1.1*).
-- On the frozen-pin trial, hold buffers at the SRAM inputs take 0.78% of cell area (1,421 buffers),
-  against 0.64% at release 1.0 and 0.65% on the first trial. The rise sits on the write data and write
-  address of six banks. In u_tx_fifo1 and u_rx_fifo1 the gated write clock reaches the macro 41 to 57 ps
-  after the clock of the FIFO's write-data register at FF, against 30 to 40 ps on the first trial, so it
-  follows where the tree stage placed the SRAM gates' leaves. The rise at u_tx_fifo0 is not explained
-  (integration notes, section *Hold closure*). No remedy is built.
+- Hold buffers at the SRAM inputs take 0.78% of cell area on release 1.2 (1,421 buffers), against
+  0.64% at release 1.0; the issue of release 1.2 asked that they stay near that figure. Two causes were
+  measured on the release database (run record *SRAM gate feed study*): each SRAM gate sits on the
+  loaded input net of a register leaf, where its delay at FF is 33 to 53 ps, so the gated write clock
+  lags the write-data register's clock by 43 to 45 ps on the pins read; and each write-data bit feeds all
+  banks of its FIFO through one buffer tree, sized for the latest bank. Feeding each gate one tree level
+  higher, the gate unchanged and at the same place, gave 583 buffers (0.32%) and 2.86% of hold buffers
+  in all at global route on the release placement, against 0.78% and 3.42%. It was not routed or signed
+  off, and it moves the gate's clock input from the tree position that review row R28 gives it; review
+  row R32 records the finding for a later release.
 - The release 1.0 database was not built in one unbroken `make signoff`: the flow to GDS came from a clean
   checkout of f1112e7, and the ECO, views and sign-off of 1a5ee81 ran in the same working tree, its
   sign-off started by hand because a stopped run had left its output folder behind (run record *Release
