@@ -123,6 +123,13 @@ gates a net. ``scripts/hold_buffers.tcl`` counted hold buffers on both databases
    * - Skew at FF, worst domain
      - 32.3 ps (rx_clk0)
      - 31.8 ps (rx_clk1)
+   * - Shift insertion at SS, worst domain; scan_clk legs
+     - 337.4 ps (core_clk); 104.5 to 105.9 ps
+     - 333.0 ps (core_clk); 104.4 to 105.9 ps
+
+The scan_clk legs read 104 to 106 ps on both databases with the placement estimate, over the 100 ps
+limit, so the report failed on both; the release's routed and extracted database read 95.1 to 95.8 ps and
+passed (run record *Release 1.2*). The estimate is compared here between the two, not judged.
 
 The macro-pin share fell to half of release 1.0's, and the whole hold-buffer share by 0.56 points. Hold
 buffers at domain crossings rose by 132, which was not traced.
