@@ -320,4 +320,5 @@ the architecture is reviewed in the same way and adds rows here.
        R28's tree position and needs a release of its own.
      - Open. Judged at global route on the release 1.2 placement (run record SRAM gate feed study): 583
        macro-pin hold buffers (0.32%), 2.86% of hold buffers in all against 3.42%, skew at SS no worse in
-       any domain, setup +207.5 ps. Not routed or signed off.
+       any domain, setup +207.5 ps. Routed: hold +3.7 ps at FF after the ECO, six SRAM data pins under
+       its 8 ps target, own checks all pass; sign-off failed only rebuilt, against release 1.2's views.

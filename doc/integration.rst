@@ -628,8 +628,10 @@ Two causes were measured on the release database (run record *SRAM gate feed stu
 Fed one tree level higher, with the same gate at the same place, the study's tree and global route on
 the release placement had 583 macro-pin hold buffers (0.32%) against 1,421 (0.78%), and 2.86% of hold
 buffers in all against 3.42%, with skew at SS no worse in any domain and setup at +207.5 ps at global
-route. It was not routed or signed off, and it moves the gate from the tree position that review row
-R28 gives it, so it is not built into the flow.
+route. Routed in a scratch tree, its ECO left hold at FF at +3.7 ps, with six SRAM data pins under the
+ECO's 8 ps target where the release had none. Every own check passed, and its sign-off run failed only
+rebuilt, which compares with release 1.2's views. It moves the gate from the tree position that review
+row R28 gives it, so it is not built into the flow.
 
 Release 1.0, where each SRAM clock pin was a plain sink of its tree, had 3.24% of 13,192.5 um2. Its
 table is kept for comparison.

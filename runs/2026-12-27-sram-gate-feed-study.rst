@@ -3,7 +3,7 @@ SRAM gate feed study
 
 Release 1.2 has 1,421 hold buffers at the SRAM inputs (0.78% of cell area), against 0.64% at release
 1.0 (run record *Release 1.2*). This record measures why, on the release database, and judges one
-remedy at global route. The remedy is not part of any release: the committed flow is release 1.2's.
+remedy at global route and then through sign-off. The remedy is not part of any release: the committed flow is release 1.2's.
 
 Cause, measured on the release database
 ---------------------------------------
@@ -134,11 +134,102 @@ passed (run record *Release 1.2*). The estimate is compared here between the two
 The macro-pin share fell to half of release 1.0's, and the whole hold-buffer share by 0.56 points. Hold
 buffers at domain crossings rose by 132, which was not traced.
 
+Routed, with the ECO and the own checks
+---------------------------------------
+
+``make signoff SIGNOFF_JOBS=10`` then went on in the same scratch tree at 8 flow threads (09:44 to
+13:15). Detailed routing took 1 h 42 min and ended with 0 violations after eight iterations (29,079,
+4,288, 3,304, 202, 6, 3, 3, 0), against six on the release (29,070 to 0). Extraction read hold at FF
+lower than global route's estimate at the receive FIFOs' write data, which had less surplus than
+before:
+
+::
+
+    eco_timing: ondangwa_wis_func FF: worst hold -3.8 ps, worst setup 384.3 ps, 28 register endpoints under 5.0 ps of hold
+    eco_pick: ondangwa_wis_func FF: 28 endpoints, 19 swaps, 6 endpoints still under 8.0 ps
+    eco_timing: ondangwa_wis_func FF: worst hold 3.7 ps, worst setup 384.3 ps, 0 register endpoints under 0.0 ps of hold
+    eco_timing: ondangwa_wis_func SS: worst hold 17.5 ps, worst setup 231.6 ps, 0 register endpoints under 0.0 ps of hold
+
+The six pins left under the ECO's 8 ps target are wdata_in[26], [49] and [59] of receive FIFO banks,
+at +3.7 to +6.6 ps. The release had 8 endpoints under 5 ps before its ECO (worst +1.0 ps) and none
+under 8 ps after it (+5.1 ps).
+
+.. list-table:: Own checks, release 1.2 against the study (``scripts/own_checks.sh`` inside ``make signoff``)
+   :header-rows: 1
+
+   * - Check
+     - Release 1.2
+     - Study
+   * - Insertion at SS, func and shift
+     - 295.4, 335.7 ps
+     - 292.3, 332.9 ps
+   * - Skew, worst domain and corner
+     - 59.2 ps (rx_clk1, SS)
+     - 51.1 ps (rx_clk1, SS)
+   * - scan_clk legs at SS
+     - 95.1 to 95.8 ps
+     - 95.3 to 96.0 ps
+   * - Hold buffers, all and at SRAM inputs
+     - 3.42%, 0.78% (1,421)
+     - 2.86%, 0.32% (583)
+   * - SLVT share
+     - 21.64% of 70,312 cells
+     - 21.94% of 69,410 cells
+   * - Utilization, floorplan and routed
+     - 53.16%, 58.47%
+     - 53.16%, 58.27%
+   * - SRAM gates, view pins, scan shift, four-state, mode change
+     - all pass
+     - all pass
+
+Its full sign-off run (``-j 10``) ended in SIGNOFF FAIL on rebuilt alone, with 28 checks passed. Rebuilt
+compared the study's views with release 1.2's committed views, so it fails by construction. Lock had
+nothing to compare from the scratch tree's folder. Record compared the figures with release 1.2's
+``runs/signoff.csv`` and passed 16 of 16. The tool's last lines:
+
+::
+
+    PASS  slack        36 of 36 items passed, 303 s
+    PASS  power        7 of 7 items passed, 2519 s
+    PASS  ir           2 of 2 items passed, 2746 s
+    PASS  gatesim      18 of 18 items passed, 3136 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_line_rate_pct=100 synth_cells=57839 die_area_um2=31919 core_area_um2=31152 cell_area_um2=13170 wire_length_um=3.6386e+05 power_mw=50.026 period_ns=1 setup_slack_ns=0.23156 hold_slack_ns=0.003724 timed_endpoints=94547 exceptions=20 excepted_endpoints=4516 max_delays_ns=16.715
+    SIGNOFF FAIL ondangwa_wis (not signed off): 28 passed; failed: rebuilt; not applicable: lock, frozen, antenna, levels, faults
+
+.. list-table:: Sign-off figures, release 1.2 against the study
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Study
+   * - Power at TT on the workload
+     - 50.10 mW
+     - 50.03 mW
+   * - SRAMs, sequential, clock network, combinational, leakage
+     - 23.18, 13.19, 11.13, 2.61, 2.46 mW
+     - 23.18, 13.19, 11.12, 2.53, 2.46 mW
+   * - Setup at SS, hold at FF, SS and TT
+     - +225.6, +5.1, +23.2, +13.3 ps
+     - +231.6, +3.7, +17.5, +11.1 ps
+   * - Worst clock-pin slew at TT
+     - 52.6 ps
+     - 52.9 ps
+   * - Cells, cell area, wirelength
+     - 70,312, 13,231.6 um2, 367,010 um
+     - 69,410, 13,170.2 um2, 363,860 um
+
+The hand-off SDC check and every other own check passed after the sign-off run.
+
 Not done
 --------
 
-- The study stopped at global route. Detailed routing, the ECO, the views and sign-off were not run on
-  it, and clock-pin slew, shift insertion, IR and power were not measured.
+- The study's views were not committed and its sign-off is not a release: rebuilt fails against release
+  1.2's views, and the scratch tree's lock compared nothing.
+- Its margin at FF is thinner: after extraction the receive FIFOs' write data read down to -3.8 ps at
+  FF, where global route's repair works to a 10 ps margin on its estimate, and six pins end under the
+  ECO's 8 ps target. A release would need a wider hold margin at the SRAM inputs at global route, at some cost in
+  buffers; that was not tried.
 - Feeding the gate above the register leaf departs from the tree position that review row R28 gives the
   gate (where release 1.0's BUFx12f stood). Building it needs that row and the specification changed,
   and a release of its own with a full ``make signoff``.

@@ -279,6 +279,16 @@ Records of the runs that decided something are beside this table.
      - n/a
      - 17,829 (75,255 cells in the flow's count)
      - sram-gate-feed-study
+   * - the same study, routed, ECO and sign-off
+     - bd4f378 with the record's change to the tree stage
+     - routed, ECO, sign-off at SS, TT and FF, both modes (SIGNOFF FAIL: rebuilt only)
+     - +231.6
+     - 0
+     - +3.7 (FF, both modes)
+     - 0 (global route)
+     - 0
+     - 17,664 (69,410 cells)
+     - sram-gate-feed-study
 
 The landing script ``.ci/run`` passed in CI on a clean checkout of commit cfc82e3 in 40 min 42 s, after
 release 1.2's ``make signoff``. It passed on a clean clone of commit 9eb8356 with an empty HOME in 38 min 14 s,

@@ -227,15 +227,17 @@ folder in 27 min 23 s.
 - Release 1.1 was not made, since the RTL defect of review row R31 needed an RTL change (run record
   *Trial run of release 1.1*).
 - Hold buffers at the SRAM inputs take 0.78% of cell area on release 1.2 (1,421 buffers), against
-  0.64% at release 1.0; the issue of release 1.2 asked that they stay near that figure. Two causes were
-  measured on the release database (run record *SRAM gate feed study*): each SRAM gate sits on the
-  loaded input net of a register leaf, where its delay at FF is 33 to 53 ps, so the gated write clock
-  lags the write-data register's clock by 43 to 45 ps on the pins read; and each write-data bit feeds all
-  banks of its FIFO through one buffer tree, sized for the latest bank. Feeding each gate one tree level
-  higher, the gate unchanged and at the same place, gave 583 buffers (0.32%) and 2.86% of hold buffers
-  in all at global route on the release placement, against 0.78% and 3.42%. It was not routed or signed
-  off, and it moves the gate's clock input from the tree position that review row R28 gives it; review
-  row R32 records the finding for a later release.
+  0.64% at release 1.0, which release 1.2 was to stay near. Two causes were measured on the release
+  database (run record *SRAM gate feed study*): each SRAM gate sits on the loaded input net of a
+  register leaf, where its delay at FF is 33 to 53 ps, so the gated write clock lags the write-data
+  register's clock by 43 to 45 ps on the pins read; and each write-data bit feeds all banks of its FIFO
+  through one buffer tree, sized for the latest bank. Feeding each gate one tree level higher, the gate
+  unchanged and at the same place, gave 583 buffers (0.32%) and 2.86% of hold buffers in all at global
+  route on the release placement, against 0.78% and 3.42%. Routed in a scratch tree, its ECO left hold
+  at FF at +3.7 ps (6 SRAM data pins under the ECO's 8 ps target, against none on the release), every
+  own check passed, and its sign-off run failed only rebuilt, which compares with release 1.2's views
+  (power 50.03 mW). It moves the gate's clock input from the tree position that review row R28 gives
+  it, so it is left for a later release; review row R32 records it.
 - The release 1.0 database was not built in one unbroken `make signoff`: the flow to GDS came from a clean
   checkout of f1112e7, and the ECO, views and sign-off of 1a5ee81 ran in the same working tree, its
   sign-off started by hand because a stopped run had left its output folder behind (run record *Release
