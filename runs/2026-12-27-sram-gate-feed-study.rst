@@ -139,9 +139,8 @@ Routed, with the ECO and the own checks
 
 ``make signoff SIGNOFF_JOBS=10`` then went on in the same scratch tree at 8 flow threads (09:44 to
 13:15). Detailed routing took 1 h 42 min and ended with 0 violations after eight iterations (29,079,
-4,288, 3,304, 202, 6, 3, 3, 0), against six on the release (29,070 to 0). Extraction read hold at FF
-lower than global route's estimate at the receive FIFOs' write data, which had less surplus than
-before:
+4,288, 3,304, 202, 6, 3, 3, 0), against six on the release (29,070 to 0). After extraction, hold at FF
+fell below zero at the receive FIFOs' write data, which had less surplus than on the release:
 
 ::
 
@@ -228,8 +227,8 @@ Not done
   1.2's views, and the scratch tree's lock compared nothing.
 - Its margin at FF is thinner: after extraction the receive FIFOs' write data read down to -3.8 ps at
   FF, where global route's repair works to a 10 ps margin on its estimate, and six pins end under the
-  ECO's 8 ps target. A release would need a wider hold margin at the SRAM inputs at global route, at some cost in
-  buffers; that was not tried.
+  ECO's 8 ps target. A release would need a wider hold margin at the SRAM inputs at global route, at
+  some cost in buffers; that was not tried.
 - Feeding the gate above the register leaf departs from the tree position that review row R28 gives the
   gate (where release 1.0's BUFx12f stood). Building it needs that row and the specification changed,
   and a release of its own with a full ``make signoff``.
