@@ -356,9 +356,17 @@ pin-table:
 	git show 34a598d:views/ondangwa_wis.lef | python3 scripts/pin_table.py \
 	  --source "the LEF of release 1.0 (views/ondangwa_wis.lef at commit 34a598d)" > flow/pins.txt
 
-# Density picture of the placed database for the README
-.PHONY: picture
-picture: place
+# Layout pictures. picture renders the routed GDS in PICTURE_RESULTS (the hold ECO's unless named) to
+# doc/images/routed.png, M2 to M5 (scripts/routed_picture.py); it builds no flow stage. placed-picture
+# renders the cell density of the placed database to doc/images/placed.png (scripts/layout_picture.sh).
+PICTURE_RESULTS ?= $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS))
+PYTHON_EXE ?= python3
+.PHONY: picture placed-picture
+picture:
+	@test -s $(PICTURE_RESULTS)/6_final.gds || { echo "picture: $(PICTURE_RESULTS)/6_final.gds is missing"; exit 1; }
+	$(PYTHON_EXE) scripts/routed_picture.py $(PICTURE_RESULTS)/6_final.gds doc/images/routed.png signal
+
+placed-picture: place
 	sh scripts/layout_picture.sh $(RESULTS)/3_place.odb doc/images/placed.png
 
 # TESTS
