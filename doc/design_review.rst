@@ -7,6 +7,9 @@ fix that the specification now carries, or the reason for none, and the testbenc
 covers it. Testbench runs are selected with ``+test=NAME`` in the top-level testbench. A later change of
 the architecture is reviewed in the same way and adds rows here.
 
+Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response added as an ECO on release
+1.2's database, which was reviewed against the requirements and the release 1.2 implementation.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 34 20
@@ -322,3 +325,66 @@ the architecture is reviewed in the same way and adds rows here.
        macro-pin hold buffers (0.32%), 2.86% of hold buffers in all against 3.42%, skew at SS no worse in
        any domain, setup +207.5 ps. Routed: hold +3.7 ps at FF after the ECO, six SRAM data pins under
        its 8 ps target, own checks all pass; sign-off failed only rebuilt, against release 1.2's views.
+   * - R33
+     - The nearest hclk leaf of the register file is most often a split part of a counter or configuration
+       clock gate. A new ahb_hreadyout flop on such a leaf loads only when that gate opens, so once an
+       ERROR has set it to 0 it stays 0 at the edge that should end the first cycle, and the bus waits
+       until that counter next takes a delta, which for B1_ERRORS on a clean line is never. Those split
+       leaves also read up to 62.2 ps of clock-pin slew at TT at release 1.0.
+     - High
+     - Each new flop joins an hclk leaf whose driver is a tree buffer with no clock gate above it, such
+       as the leaf of the ahb_hrdata flops, found by querying the driver's master and its fan-in. The
+       chosen leaf's clock-pin slew at TT is checked before routing.
+     - Open. To be covered by the patched testbench's back-to-back ERROR and OKAY transfers in gatesim on
+       the ECO's final netlist, by equivalence, and by the clock-pin slew in the ECO's sign-off run.
+   * - R34
+     - The testbench's AHB master model drives a new address phase after every edge and takes each
+       response one cycle later. For a read of 0x008 followed by a read of 0x000, the ID read is driven
+       while ahb_hready is 0, is not taken, and is replaced by IDLE after the next edge, so it is lost and
+       a defined access right after an ERROR cannot be made. Both fixed OKAY checks, the master model's
+       and the top monitor's, fail in the first ERROR cycle.
+     - High
+     - The testbench patch makes the master model hold its address phase while ahb_hready is 0 and take
+       the response at the edge where ahb_hreadyout is 1, and it replaces both checks by the expected
+       response at every address. The ECO's bench include path names the patched copy, not ``tb/``.
+     - Open. To be covered by the patched testbench's ERROR runs, back to back and in mid-traffic, in the
+       ECO's bench and gatesim checks.
+   * - R35
+     - The mode change simulation checks ID 0x4F570001 on the final netlist, so it fails on the ECO's
+       netlist.
+     - Medium
+     - Every own bench that reads the ID or the AHB response gets its patch in ``eco/``, applied to a copy
+       in ``build/eco/src``, and the ECO's own checks run that copy.
+     - Open. To be covered by the mode change simulation of the patched bench on the ECO's final netlist,
+       among the ECO's own checks.
+   * - R36
+     - The release's hold ECO stage only swaps threshold flavours and leaves ports alone, so no step of the
+       ECO could add a hold buffer. A new flop stitched to a chain neighbour on another leaf fails hold in
+       shift at FF once the clock arrival difference passes about 15 ps, and a swap mends only about 7 ps
+       of it. The new paths from the input ports and to the two output ports are in the same position.
+     - High
+     - The ECO has a hold repair of its own, limited to the pins of the new cells and the two output
+       ports. It inserts delay buffers in free sites with the start cells locked, before the reroute. They
+       count against the 100-cell limit and in the hold-buffer table.
+     - Open. To be covered by hold at FF in both modes in the ECO's sign-off run, the frozen check's
+       cells_added and cells_moved, and the hold-buffer check on the ECO's database.
+   * - R37
+     - Run beside release 1.2's sign-off run, the ECO would overwrite what that run reads. ``make views``
+       empties ``build/views``, which release 1.2's rebuilt check, view pin check, model top check and
+       hand-off SDC check read during and after its sign-off run, and ``make signoff`` empties the single
+       output folder of the own checks.
+     - Medium
+     - The ECO writes its views and the results of its own checks into folders of its own, and its
+       rebuilt entries name them (``build/eco/views``, committed under ``views/eco``).
+     - Open. To be covered by one unbroken ``make signoff`` in which both configurations pass rebuilt and
+       every own check.
+   * - R38
+     - A reset asserted inside the first ERROR cycle leaves ahb_hreadyout at 0 until the next hclk edge,
+       and from power-up the two new flops are unknown until the first hclk edge in reset. Gating them with
+       the raw ahb_hresetn would need 1,300 ps of input budget and 1,250 ps of output budget within one
+       2,500 ps hclk period.
+     - Low
+     - No gate. The interface states that both outputs take their reset values at the first hclk edge at
+       which ahb_hresetn is sampled 0, and that hclk must run during reset.
+     - Open. The rule is stated in the interface, section AHB-Lite slave. To be covered by the patched
+       testbench's reset in each ERROR cycle and by the four-state simulation of the patched sources.

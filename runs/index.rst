@@ -290,21 +290,9 @@ Records of the runs that decided something are beside this table.
      - 17,664 (69,410 cells)
      - sram-gate-feed-study
 
-The landing script ``.ci/run`` passed in CI on a clean checkout of commit cfc82e3 in 40 min 42 s, after
-release 1.2's ``make signoff``. It passed on a clean clone of commit 9eb8356 with an empty HOME in 38 min 14 s,
-beside the trial with frozen pins. The landing script ``.ci/run`` passed on a clean clone of commit e80589a with an empty HOME in 36 min 27 s,
-after the release 1.2 trial. It passed on a clean clone of commit ffdc79a with an empty HOME in 29 min 38 s,
-and on a clean clone of commit 1a34359 in 28 min 16 s beside the trial run of release 1.1. Before that it
-was last run on a clean clone of commit 263ca50 with an empty HOME and a
-new build folder, and passed in 27 min 23 s; before that on a clean clone of commit 54358ff in 28 min 13 s
-beside the release run's first stages, on a clean clone of commit 6befdad (25 min 58 s), on a clean clone
-of commit ac71f85 (about 30 minutes), on a clone of commit 34be8fc (about 30 minutes), on a clean clone of
-commit 41a0663 (the same flow and test inputs) in about 25 minutes, and on a clean clone of commit ea950e6
-in 25 min 45 s, with coverage added to its function sign-off. A run on commit 33b1053 took 28 minutes. An
-earlier run, on a clean clone of commit f956035, passed in 42 minutes: the model tests, both unit benches,
-lock, design and bench (17 of 17 items), mutants (beside the flow, 878 s), the flow to detailed placement,
-every placed-design and floorplan check, and the early sign-off (placement, exceptions, sdc and
-constrained).
+`Release history <history.rst>`_ keeps the status tables and comparisons of release 1.0, the trial of
+release 1.1 and the trials of release 1.2, and lists the landing runs of ``.ci/run`` with their times.
+``paths/`` holds the worst paths of release 1.2's final database, written by ``make paths``.
 
 The commits give the RTL and flow that each run used. Runs whose record says "not run" stopped before that
 figure exists.
