@@ -26,7 +26,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   VERILOG_FILES="$(abspath $(RTL))" SDC_FILE=$(FLOW_SDC) \
   DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=8
 
-ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=eco,$(ORFS))
+ECO_VARIANT ?= eco
+ORFS_ECO = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
 
 # STAGE INPUTS
 # Each stage reruns when the content of its inputs or of an earlier stage's
@@ -126,8 +127,8 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.want $(STAMPS)/route.done
 # come within it of ECO_CLOCK_SLEW_LIMIT, is swapped to a faster flavour of the same size
 # (flow/eco_slew.tcl); the hold sessions see those swaps, and the ECO's database is checked for any pin
 # over its slew limit at the end.
-ECO_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/eco
-ECO_LIBS := $(BUILD)/eco_libs
+ECO_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/$(ECO_VARIANT)
+ECO_LIBS := $(BUILD)/eco_libs/$(ECO_VARIANT)
 ECO_MODES := func shift
 ECO_CORNERS := FF TT SS
 ECO_HOLD_MARGIN ?= 5
@@ -200,8 +201,9 @@ eco_setup = for mode in $(ECO_MODES); do \
 	  grep -h '^eco_setup:' $(ECO_RESULTS)/setup_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
 	  test $$(cat $(ECO_RESULTS)/setup_*.log | grep -c '^eco_setup:') -eq 2
 
-$(STAMPS)/eco.done: $(STAMPS)/eco.want $(STAMPS)/finish.done
-	rm -rf $(ECO_RESULTS) $(BUILD)/logs/asap7/ondangwa_wis/eco $(BUILD)/reports/asap7/ondangwa_wis/eco
+# The swap steps, from the routed database in RESULTS into ECO_RESULTS
+define swap_steps
+	rm -rf $(ECO_RESULTS) $(BUILD)/logs/asap7/ondangwa_wis/$(ECO_VARIANT) $(BUILD)/reports/asap7/ondangwa_wis/$(ECO_VARIANT)
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/2_floorplan.odb $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc \
 	  $(RESULTS)/scan_chains.txt $(RESULTS)/scan_chains_cts.txt $(ECO_RESULTS)/
@@ -222,6 +224,75 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.want $(STAMPS)/finish.done
 	fi
 	$(call eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,0,hold_after)
 	$(call eco_slew,1,$(ECO_RESULTS))
+endef
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.want $(STAMPS)/finish.done
+	$(swap_steps)
+	cp $< $@
+
+.PHONY: swap-steps
+swap-steps:
+	$(swap_steps)
+
+# RELEASE 1.3: THE AHB ERROR ECO
+# Release 1.2 stays as it is. The patches in eco/ are applied to copies of rtl/, tb/ and tests/ in
+# build/eco/src (scripts/eco_sources.sh). The patched RTL goes through the release's synthesis as the variant
+# ahb_synth, whose netlist sign-off's equivalence compares the ECO with. The change itself is eco/ahb_patch.v,
+# mapped to cells by Yosys and copied into release 1.2's final database by flow/ahb_eco.tcl as the variant
+# ahb_patch, which reroutes only the changed nets; the release's slew and hold swap steps then follow into
+# the variant ahb_eco, the ECO's final database.
+AHB_SRC := build/eco/src
+AHB_START ?= $(BUILD)/results/asap7/ondangwa_wis/eco
+AHB_SYNTH := $(BUILD)/results/asap7/ondangwa_wis/ahb_synth
+AHB_PATCH := $(BUILD)/results/asap7/ondangwa_wis/ahb_patch
+AHB_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/ahb_eco
+AHB_HOLD_TARGET ?= 15
+AHB_LIBS := $(foreach group,SIMPLE AO OA INVBUF,$(firstword $(wildcard \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz)))
+ORFS_AHB = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=ahb_patch,$(ORFS))
+
+AHB_SYNTH_HASH := $(SYNTH_HASH) $(call hash,eco/rtl.patch scripts/eco_sources.sh)
+AHB_PATCH_HASH = $(ECO_HASH) $(AHB_SYNTH_HASH) $(call hash,eco/ahb_patch.v flow/ahb_eco.tcl flow/ahb_route.tcl \
+  scripts/eco_patch_cells.py) $(AHB_HOLD_TARGET)
+AHB_ECO_HASH = $(AHB_PATCH_HASH)
+
+.PHONY: eco-sources ahb-synth ahb-patch ahb-eco ahb-patch-run
+eco-sources:
+	sh scripts/eco_sources.sh
+
+ahb-synth: $(STAMPS)/ahb_synth.done
+ahb-patch: $(STAMPS)/ahb_patch.done
+ahb-eco: $(STAMPS)/ahb_eco.done
+
+$(STAMPS)/ahb_synth.done: $(STAMPS)/ahb_synth.want
+	sh scripts/eco_sources.sh
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=ahb_synth \
+	  RTL="$$(ls $(AHB_SRC)/rtl/*.sv | grep -v fakeregfile_128x64)"
+	cp $< $@
+
+$(STAMPS)/ahb_patch.done: $(STAMPS)/ahb_patch.want $(STAMPS)/eco.done $(STAMPS)/ahb_synth.done
+	$(MAKE) --no-print-directory ahb-patch-run
+	cp $< $@
+
+# The patch on the database in AHB_START, with no stamp
+ahb-patch-run:
+	rm -rf $(AHB_PATCH) $(BUILD)/logs/asap7/ondangwa_wis/ahb_patch $(BUILD)/reports/asap7/ondangwa_wis/ahb_patch
+	mkdir -p $(AHB_PATCH)/libs
+	for lib in $(AHB_LIBS); do zcat $$lib > $(AHB_PATCH)/libs/$$(basename $$lib .gz) || exit 1; done
+	yosys -q -l $(AHB_PATCH)/patch_map.log -p "read_verilog eco/ahb_patch.v; synth -top ahb_patch -flatten; \
+	  abc $(foreach lib,$(AHB_LIBS),-liberty $(AHB_PATCH)/libs/$(basename $(notdir $(lib)))) \
+	    -dont_use *x1p* -dont_use *xp*; opt_clean; stat; write_json $(AHB_PATCH)/patch.json"
+	python3 scripts/eco_patch_cells.py $(AHB_PATCH)/patch.json --top ahb_patch > $(AHB_PATCH)/patch_cells.txt
+	$(ORFS_AHB) run RUN_SCRIPT=$(CURDIR)/flow/ahb_eco.tcl RUN_LOG_NAME_STEM=6_0_ahb \
+	  AHB_START_ODB=$(AHB_START)/6_final.odb AHB_START_SDC=$(AHB_START)/6_final.sdc \
+	  AHB_PATCH_CELLS=$(AHB_PATCH)/patch_cells.txt AHB_CHAINS=$(AHB_START)/scan_chains_cts.txt \
+	  AHB_HOLD_TARGET=$(AHB_HOLD_TARGET)
+	$(ORFS_AHB) run RUN_SCRIPT=$(CURDIR)/flow/ahb_route.tcl RUN_LOG_NAME_STEM=6_0_ahb_route
+	$(ORFS_AHB) do-6_final.sdc do-6_report do-gds
+	cp $(AHB_SYNTH)/1_2_yosys.v $(AHB_START)/2_floorplan.odb $(AHB_START)/5_route.sdc $(AHB_PATCH)/
+
+$(STAMPS)/ahb_eco.done: $(STAMPS)/ahb_eco.want $(STAMPS)/ahb_patch.done
+	$(MAKE) --no-print-directory swap-steps FLOW_VARIANT=ahb_patch ECO_VARIANT=ahb_eco
 	cp $< $@
 
 # HAND-OFF VIEWS
@@ -243,7 +314,7 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.want $(STAMPS)/finish.done
 # register libraries are run-time copies in build/views/libs without the clock gates' 'when' condition,
 # made as for the ECO. Sign-off picks the reference register of a mean-arrival budget again at each corner,
 # so one sign-off-like session per mode and corner records the pick and the mean arrival for that corner's SDC.
-VIEWS := build/views
+VIEWS ?= build/views
 VIEWS_RESULTS ?= $(patsubst $(CURDIR)/%,%,$(ECO_RESULTS))
 VIEWS_MODES := func shift
 VIEWS_CORNERS := SS TT FF
@@ -379,27 +450,62 @@ early: place
 	signoff run signoff/ondangwa_wis.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # SIGN-OFF
-# From a clean checkout this builds the flow to GDS and its hold ECO, then runs the sign-off command in
-# both modes at every corner and the project's own checks for the targets that it does not measure, all
-# on the ECO's database, after the hand-off views (make views) are written from it. Both run to the end, and the target fails if either fails.
-# The sign-off command refuses an output folder that holds files it did not write, such as those of a run
-# that was stopped, so both output folders are emptied first. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# From a clean checkout this builds release 1.2 (the flow to GDS and its hold ECO) and signs it off: the
+# hand-off views (make views), the sign-off command in both modes at every corner, and the project's own
+# checks for the targets that it does not measure, beside the sign-off run. Release 1.3's ECO flow runs
+# beside that sign-off run, on release 1.2's final database, with its views in build/eco/views and its own
+# checks in build/eco/checks. The ECO's sign-off run follows once release 1.2's has ended, since with --record
+# both write runs/signoff.csv. Everything runs to the end, and the target fails if anything fails. The sign-off
+# command refuses an output folder that holds files it did not write, such as those of a run that was
+# stopped, so the output folders are emptied first. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff own-checks
+AHB_VIEWS := build/eco/views
+AHB_CHECKS := build/eco/checks
+AHB_OWN_CHECKS = RESULTS=$(AHB_RESULTS) OUT=$(AHB_CHECKS) VIEWS=$(AHB_VIEWS) TESTS=$(AHB_SRC)/tests \
+  SIGNOFF_REPORT=build/signoff/eco/report.json bash scripts/own_checks.sh
+.PHONY: signoff signoff-release signoff-eco eco-flow own-checks
 # The own checks run beside the sign-off run, and the hand-off SDC check, which reads its report, after it.
 signoff: eco
 	$(MAKE) --no-print-directory views
-	rm -rf build/signoff/full build/signoff/run.log build/checks/final
+	rm -rf build/signoff/full build/signoff/eco build/signoff/*.log build/checks/final $(AHB_CHECKS)
 	mkdir -p build/signoff
-	status=0; \
+	status=0; start=$$(date +%s); \
 	signoff run signoff/ondangwa_wis.toml --out build/signoff/full -j $(SIGNOFF_JOBS) \
 	  -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) $(SIGNOFF_ARGS) > build/signoff/run.log 2>&1 & \
 	signoff_job=$$!; \
+	$(MAKE) --no-print-directory eco-flow > build/signoff/eco_flow.log 2>&1 & \
+	eco_flow_job=$$!; \
 	OWN_CHECKS_PART=before RESULTS=$(ECO_RESULTS) bash scripts/own_checks.sh || status=1; \
 	wait $$signoff_job || status=1; \
 	cat build/signoff/run.log; \
 	OWN_CHECKS_PART=after RESULTS=$(ECO_RESULTS) bash scripts/own_checks.sh || status=1; \
+	echo "signoff: release 1.2 signed off in $$(( ($$(date +%s) - start) / 60 )) min from its views"; \
+	if wait $$eco_flow_job; then \
+	  tail -n 40 build/signoff/eco_flow.log; \
+	  $(MAKE) --no-print-directory signoff-eco || status=1; \
+	else \
+	  cat build/signoff/eco_flow.log; echo "signoff: release 1.3's ECO flow failed"; status=1; \
+	fi; \
+	echo "signoff: both releases done $$(( ($$(date +%s) - start) / 60 )) min after release 1.2's views"; \
+	exit $$status
+
+# Release 1.3's flow and views, on release 1.2's final database
+eco-flow: ahb-eco
+	$(MAKE) --no-print-directory views VIEWS=$(AHB_VIEWS) VIEWS_RESULTS=$(patsubst $(CURDIR)/%,%,$(AHB_RESULTS))
+
+# Release 1.3's sign-off run and own checks, on the database and views that eco-flow built
+signoff-eco:
+	rm -rf build/signoff/eco build/signoff/eco_run.log $(AHB_CHECKS)
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/ondangwa_wis_eco.toml --out build/signoff/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  > build/signoff/eco_run.log 2>&1 & \
+	signoff_job=$$!; \
+	OWN_CHECKS_PART=before $(AHB_OWN_CHECKS) || status=1; \
+	wait $$signoff_job || status=1; \
+	cat build/signoff/eco_run.log; \
+	OWN_CHECKS_PART=after $(AHB_OWN_CHECKS) || status=1; \
 	exit $$status
 
 own-checks: eco

@@ -907,8 +907,12 @@ The ECO script starts from release 1.2's final database, the output of its hold 
 steps below in order.
 
 #. Logic. The new logic is added as a hand patch: the next-state cones of the two flops and the read-data
-   bits of the ID change. Equivalence must prove it against the resynthesized netlist. The two constant
-   drivers and any gate that the change leaves without a load are removed.
+   bits of the ID change. The patch is written as the module ``ahb_patch`` in ``eco/ahb_patch.v``, mapped
+   to RVT cells by Yosys, and copied into the database by ``flow/ahb_eco.tcl``. It taps the address and
+   ahb_hwrite nets after their input buffers, the register file's transfer net and the AHB reset, so the
+   new input paths start where the existing ones do. The new flops take the names that synthesis gives
+   them in the patched RTL. Equivalence must prove the result against the resynthesized netlist. The two
+   constant drivers and any gate that the change leaves without a load are removed.
 #. Placement. Only new cells are placed, in free sites next to their loads. Every other cell is locked.
 #. Clock. Each new flop's clock pin joins an hclk leaf net whose driver is a tree buffer with no clock
    gate above it, such as the leaf of the ahb_hrdata flops. The leaf is found by querying the driver's
