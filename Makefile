@@ -244,21 +244,31 @@ swap-steps:
 AHB_SRC := build/eco/src
 AHB_START ?= $(BUILD)/results/asap7/ondangwa_wis/eco
 AHB_SYNTH := $(BUILD)/results/asap7/ondangwa_wis/ahb_synth
-AHB_PATCH := $(BUILD)/results/asap7/ondangwa_wis/ahb_patch
-AHB_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/ahb_eco
+AHB_PATCH_VARIANT ?= ahb_patch
+AHB_VARIANT ?= ahb_eco
+AHB_PATCH := $(BUILD)/results/asap7/ondangwa_wis/$(AHB_PATCH_VARIANT)
+AHB_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/$(AHB_VARIANT)
 AHB_HOLD_TARGET ?= 15
 AHB_LIBS := $(foreach group,SIMPLE AO OA INVBUF,$(firstword $(wildcard \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz)))
-ORFS_AHB = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=ahb_patch,$(ORFS))
+ORFS_AHB = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(AHB_PATCH_VARIANT),$(ORFS))
 
 AHB_SYNTH_HASH := $(SYNTH_HASH) $(call hash,eco/rtl.patch scripts/eco_sources.sh)
 AHB_PATCH_HASH = $(ECO_HASH) $(AHB_SYNTH_HASH) $(call hash,eco/ahb_patch.v flow/ahb_eco.tcl flow/ahb_route.tcl \
   scripts/eco_patch_cells.py) $(AHB_HOLD_TARGET)
 AHB_ECO_HASH = $(AHB_PATCH_HASH)
 
-.PHONY: eco-sources ahb-synth ahb-patch ahb-eco ahb-patch-run
+.PHONY: eco-sources eco-test eco-mutants ahb-synth ahb-patch ahb-eco ahb-patch-run
 eco-sources:
 	sh scripts/eco_sources.sh
+
+# The ECO's lock, design and bench checks and its own benches on the patched copies, as CI runs them
+eco-test:
+	bash scripts/eco_test.sh
+
+# Every mutant of the ECO's new logic against the ECO bench (eco/mutants), about two minutes each
+eco-mutants: eco-sources
+	python3 eco/mutants/run.py
 
 ahb-synth: $(STAMPS)/ahb_synth.done
 ahb-patch: $(STAMPS)/ahb_patch.done
@@ -276,10 +286,12 @@ $(STAMPS)/ahb_patch.done: $(STAMPS)/ahb_patch.want $(STAMPS)/eco.done $(STAMPS)/
 
 # The patch on the database in AHB_START, with no stamp
 ahb-patch-run:
-	rm -rf $(AHB_PATCH) $(BUILD)/logs/asap7/ondangwa_wis/ahb_patch $(BUILD)/reports/asap7/ondangwa_wis/ahb_patch
+	rm -rf $(AHB_PATCH) $(BUILD)/logs/asap7/ondangwa_wis/$(AHB_PATCH_VARIANT) \
+	  $(BUILD)/reports/asap7/ondangwa_wis/$(AHB_PATCH_VARIANT)
 	mkdir -p $(AHB_PATCH)/libs
 	for lib in $(AHB_LIBS); do zcat $$lib > $(AHB_PATCH)/libs/$$(basename $$lib .gz) || exit 1; done
-	yosys -q -l $(AHB_PATCH)/patch_map.log -p "read_verilog eco/ahb_patch.v; synth -top ahb_patch -flatten; \
+	yosys -q -l $(AHB_PATCH)/patch_map.log -p "$(foreach lib,$(AHB_LIBS),read_liberty -lib \
+	  $(AHB_PATCH)/libs/$(basename $(notdir $(lib)));) read_verilog eco/ahb_patch.v; synth -top ahb_patch -flatten; \
 	  abc $(foreach lib,$(AHB_LIBS),-liberty $(AHB_PATCH)/libs/$(basename $(notdir $(lib)))) \
 	    -dont_use *x1p* -dont_use *xp*; opt_clean; stat; write_json $(AHB_PATCH)/patch.json"
 	python3 scripts/eco_patch_cells.py $(AHB_PATCH)/patch.json --top ahb_patch > $(AHB_PATCH)/patch_cells.txt
@@ -288,11 +300,11 @@ ahb-patch-run:
 	  AHB_PATCH_CELLS=$(AHB_PATCH)/patch_cells.txt AHB_CHAINS=$(AHB_START)/scan_chains_cts.txt \
 	  AHB_HOLD_TARGET=$(AHB_HOLD_TARGET)
 	$(ORFS_AHB) run RUN_SCRIPT=$(CURDIR)/flow/ahb_route.tcl RUN_LOG_NAME_STEM=6_0_ahb_route
-	$(ORFS_AHB) do-6_final.sdc do-6_report do-gds
 	cp $(AHB_SYNTH)/1_2_yosys.v $(AHB_START)/2_floorplan.odb $(AHB_START)/5_route.sdc $(AHB_PATCH)/
+	$(ORFS_AHB) do-6_final.sdc do-6_report do-gds
 
 $(STAMPS)/ahb_eco.done: $(STAMPS)/ahb_eco.want $(STAMPS)/ahb_patch.done
-	$(MAKE) --no-print-directory swap-steps FLOW_VARIANT=ahb_patch ECO_VARIANT=ahb_eco
+	$(MAKE) --no-print-directory swap-steps FLOW_VARIANT=$(AHB_PATCH_VARIANT) ECO_VARIANT=$(AHB_VARIANT)
 	cp $< $@
 
 # HAND-OFF VIEWS
@@ -462,7 +474,7 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
 AHB_VIEWS := build/eco/views
 AHB_CHECKS := build/eco/checks
-AHB_OWN_CHECKS = RESULTS=$(AHB_RESULTS) OUT=$(AHB_CHECKS) VIEWS=$(AHB_VIEWS) TESTS=$(AHB_SRC)/tests \
+AHB_OWN_CHECKS = RESULTS=$(AHB_RESULTS) OUT=$(AHB_CHECKS) VIEWS=$(AHB_VIEWS) SIM_ROOT=$(AHB_SRC) \
   SIGNOFF_REPORT=build/signoff/eco/report.json bash scripts/own_checks.sh
 .PHONY: signoff signoff-release signoff-eco eco-flow own-checks
 # The own checks run beside the sign-off run, and the hand-off SDC check, which reads its report, after it.
@@ -499,8 +511,8 @@ signoff-eco:
 	rm -rf build/signoff/eco build/signoff/eco_run.log $(AHB_CHECKS)
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/ondangwa_wis_eco.toml --out build/signoff/eco -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  > build/signoff/eco_run.log 2>&1 & \
+	signoff run signoff/ondangwa_wis_eco.toml --out build/signoff/eco -j $(SIGNOFF_JOBS) \
+	  -D results=$(patsubst $(CURDIR)/%,%,$(AHB_RESULTS)) $(SIGNOFF_ARGS) > build/signoff/eco_run.log 2>&1 & \
 	signoff_job=$$!; \
 	OWN_CHECKS_PART=before $(AHB_OWN_CHECKS) || status=1; \
 	wait $$signoff_job || status=1; \

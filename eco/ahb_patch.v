@@ -32,10 +32,12 @@ module ahb_patch (
   assign resp_next = ~rst & (error_start | (resp & ~ready));
 
   // ID REVISION 2
-  // The old read data holds revision 1 (bit 0 set, bit 1 clear) at the ID address.
+  // The old read data holds revision 1 (bit 0 set, bit 1 clear) at the ID address. The old data bits
+  // arrive late through the read multiplexer, so each meets one gate, placed by hand, since the mapper
+  // takes every input as arriving at once.
   wire id_read = transfer & ~write & ~rst & address == 10'd0;
 
-  assign data0_next = data0_old & ~id_read;
-  assign data1_next = data1_old | id_read;
+  AND2x2_ASAP7_75t_R data0_gate (.A(data0_old), .B(~id_read), .Y(data0_next));
+  OR2x2_ASAP7_75t_R data1_gate (.A(data1_old), .B(id_read), .Y(data1_next));
 
 endmodule

@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${OUT:-$root/build/checks/four_state}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 fail() {
   echo "four_state_sim: FAIL, $1"

@@ -6,6 +6,7 @@ out=${OUT:-$root/build/checks/mode_change}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 time_limit=${TIME_LIMIT:-1800}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 fail() {
   echo "mode_change_sim: FAIL, $1"

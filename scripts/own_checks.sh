@@ -102,13 +102,15 @@ check_view_pins() {
 check view_pins check_view_pins "${VIEWS:-build/views}/ondangwa_wis.lef"
 
 # SIMULATIONS
-# The final four-state run and the mode change run take the netlist that the scan run writes.
-check scan_shift env ODB=$odb CHAIN_LIST=$results/scan_chains_cts.txt OUT=$out/scan scripts/scan_shift_sim.sh
-check four_state_synth env NETLIST=$results/1_2_yosys.v OUT=$out/four_state_synth scripts/four_state_sim.sh
+# The final four-state run and the mode change run take the netlist that the scan run writes. SIM_ROOT names
+# another tree whose scripts, tests and RTL the simulations take, such as the ECO's patched copies.
+sims=${SIM_ROOT:-.}/scripts
+check scan_shift env ODB=$odb CHAIN_LIST=$results/scan_chains_cts.txt OUT=$out/scan $sims/scan_shift_sim.sh
+check four_state_synth env NETLIST=$results/1_2_yosys.v OUT=$out/four_state_synth $sims/four_state_sim.sh
 if [ -f "$out/scan/netlist.v" ]; then
-  check four_state_final env NETLIST=$out/scan/netlist.v OUT=$out/four_state_final scripts/four_state_sim.sh
+  check four_state_final env NETLIST=$out/scan/netlist.v OUT=$out/four_state_final $sims/four_state_sim.sh
   check mode_change env NETLIST=$out/scan/netlist.v CHAIN_LIST=$results/scan_chains_cts.txt OUT=$out/mode_change \
-    scripts/mode_change_sim.sh
+    $sims/mode_change_sim.sh
 else
   echo "four_state_final: FAIL, the scan run wrote no final netlist"
   echo "mode_change: FAIL, the scan run wrote no final netlist"

@@ -5,6 +5,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 out=${OUT:-$root/build/checks/scan}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 fail() {
   echo "scan_shift_sim: FAIL, $1"

@@ -17,15 +17,14 @@ odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
 # FROZEN
-# Release 1.2's final database is the start. Filler and decap cells are taken out and placed again around the
-# new cells. The two tie cells that held ahb_hreadyout and ahb_hresp are removed. The two response flops are
-# the only new sinks of the clock trees, on the leaf of the ahb_hrdata flops.
+# Release 1.2's final database is the start. The two tie cells that held ahb_hreadyout and ahb_hresp are
+# removed, and the two response flops are the only new sinks of the clock trees, on the leaf of the
+# ahb_hrdata flops. Filler and decap cells, which are placed again around the new cells, are not counted.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "u_regs/_10074__763", "u_regs/_10073__378", "u_regs/ahb_hreadyout$_SDFF_PP1_",
-          "u_regs/ahb_hresp$_SDFF_PP0_"]
-reason = "fillers placed again around the new cells; the tie cells of ahb_hreadyout and ahb_hresp removed; the two response flops added on an ungated hclk leaf"
+except = ["u_regs/_10074__763", "u_regs/_10073__378", "u_regs/ahb_hreadyout$_SDFF_PP1_", "u_regs/ahb_hresp$_SDFF_PP0_"]
+reason = "the tie cells of ahb_hreadyout and ahb_hresp removed; the two response flops added on an ungated hclk leaf"
 
 # The platform's register file ships a model with other pin names, so ours stands in.
 [[macro]]
