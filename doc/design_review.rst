@@ -335,8 +335,10 @@ Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response adde
      - Each new flop joins an hclk leaf whose driver is a tree buffer with no clock gate above it, such
        as the leaf of the ahb_hrdata flops, found by querying the driver's master and its fan-in. The
        chosen leaf's clock-pin slew at TT is checked before routing.
-     - Open. To be covered by the patched testbench's back-to-back ERROR and OKAY transfers in gatesim on
-       the ECO's final netlist, by equivalence, and by the clock-pin slew in the ECO's sign-off run.
+     - Trial of release 1.3 (run record): the leaf query found clknet_leaf_12_ahb_clock_regs with only
+       buffers up to the clock mux, and both flops joined it. Gatesim passed 18 of 18 runs of the patched
+       bench on the ECO's netlists, back-to-back ERROR and OKAY transfers among them, equivalence proved
+       every register, and the clock-pin slew at TT was 52.8 ps. The release run is still open.
    * - R34
      - The testbench's AHB master model drives a new address phase after every edge and takes each
        response one cycle later. For a read of 0x008 followed by a read of 0x000, the ID read is driven
@@ -347,16 +349,18 @@ Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response adde
      - The testbench patch makes the master model hold its address phase while ahb_hready is 0 and take
        the response at the edge where ahb_hreadyout is 1, and it replaces both checks by the expected
        response at every address. The ECO's bench include path names the patched copy, not ``tb/``.
-     - Open. To be covered by the patched testbench's ERROR runs, back to back and in mid-traffic, in the
-       ECO's bench and gatesim checks.
+     - Trial of release 1.3: the patched bench passed 17 of 17 items on the patched RTL and gatesim 18 of 18
+       on the ECO's netlists, with undefined reads and writes in mid-traffic and back to back in every
+       block. The same bench fails on release 1.2's RTL (wrong ID, OKAY where ERROR is expected).
    * - R35
      - The mode change simulation checks ID 0x4F570001 on the final netlist, so it fails on the ECO's
        netlist.
      - Medium
      - Every own bench that reads the ID or the AHB response gets its patch in ``eco/``, applied to a copy
        in ``build/eco/src``, and the ECO's own checks run that copy.
-     - Open. To be covered by the mode change simulation of the patched bench on the ECO's final netlist,
-       among the ECO's own checks.
+     - Trial of release 1.3: the patched mode change simulation passed on the ECO's final netlist (0
+       failures, ID 0x4F570002), and the patched four-state simulation on its synthesized and final
+       netlists.
    * - R36
      - The release's hold ECO stage only swaps threshold flavours and leaves ports alone, so no step of the
        ECO could add a hold buffer. A new flop stitched to a chain neighbour on another leaf fails hold in
@@ -366,8 +370,10 @@ Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response adde
      - The ECO has a hold repair of its own, limited to the pins of the new cells and the two output
        ports. It inserts delay buffers in free sites with the start cells locked, before the reroute. They
        count against the 100-cell limit and in the hold-buffer table.
-     - Open. To be covered by hold at FF in both modes in the ECO's sign-off run, the frozen check's
-       cells_added and cells_moved, and the hold-buffer check on the ECO's database.
+     - Trial of release 1.3: the ECO's hold repair found every new pin and both ports above its 15 ps target
+       on the placement estimate (21.4 ps lowest), so it inserted no buffer. Sign-off hold at FF was +5.1 ps
+       in both modes, and frozen counted the cells added and 0 moved. A case that needs a buffer has not
+       occurred, so the insertion itself is untested.
    * - R37
      - Run beside release 1.2's sign-off run, the ECO would overwrite what that run reads. ``make views``
        empties ``build/views``, which release 1.2's rebuilt check, view pin check, model top check and
@@ -376,8 +382,9 @@ Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response adde
      - Medium
      - The ECO writes its views and the results of its own checks into folders of its own, and its
        rebuilt entries name them (``build/eco/views``, committed under ``views/eco``).
-     - Open. To be covered by one unbroken ``make signoff`` in which both configurations pass rebuilt and
-       every own check.
+     - Open. The ECO's views are in ``build/eco/views`` and its own checks in ``build/eco/checks``, and its
+       rebuilt entries name them (7 of 7 in the trial of release 1.3). One unbroken ``make signoff`` with
+       both configurations has not been run.
    * - R38
      - A reset asserted inside the first ERROR cycle leaves ahb_hreadyout at 0 until the next hclk edge,
        and from power-up the two new flops are unknown until the first hclk edge in reset. Gating them with
@@ -386,5 +393,7 @@ Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response adde
      - Low
      - No gate. The interface states that both outputs take their reset values at the first hclk edge at
        which ahb_hresetn is sampled 0, and that hclk must run during reset.
-     - Open. The rule is stated in the interface, section AHB-Lite slave. To be covered by the patched
-       testbench's reset in each ERROR cycle and by the four-state simulation of the patched sources.
+     - Trial of release 1.3: the patched bench asserts ahb_hresetn in each ERROR cycle and checks the
+       response that the rule gives, and the patched four-state simulation checks both outputs 1 and 0
+       from the first hclk edge in reset. Both passed. The rule is stated in the interface, section
+       AHB-Lite slave.

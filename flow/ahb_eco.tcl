@@ -132,6 +132,23 @@ foreach name [dict keys $patch_nets] {
   say "tap: $name on [[dict get $patch_nets $name] getName]"
 }
 
+# The address and write nets also feed the read multiplexer's worst paths, so each reaches the patch
+# through one buffer of its own, which loads it like a single gate input.
+set tap_buffers {}
+foreach name [dict keys $patch_nets] {
+  if { ![regexp {^(address\[\d+\]|write)$} $name] } {
+    continue
+  }
+  regsub -all {[][]} $name {} suffix
+  set buffer [odb::dbInst_create $block [master BUFx2_ASAP7_75t_R] "u_regs/eco_tap_$suffix"]
+  set tapped [odb::dbNet_create $block "u_regs/eco_tap_$suffix"]
+  [iterm $buffer A] connect [dict get $patch_nets $name]
+  [iterm $buffer Y] connect $tapped
+  dict set patch_nets $name $tapped
+  lappend tap_buffers $buffer
+}
+say "tap buffers: [llength $tap_buffers]"
+
 # CONSTANT DRIVERS
 # Each response port's output buffer takes its input from a tie cell, whose net becomes the patch's output.
 set removed {}
@@ -295,7 +312,7 @@ foreach { name patch_q patch_d } {
 }
 
 # PATCH CELLS
-set new_cells $new_flops
+set new_cells [concat $new_flops $tap_buffers]
 set file [open $::env(AHB_PATCH_CELLS) r]
 set index 0
 while { [gets $file line] >= 0 } {

@@ -289,6 +289,17 @@ Records of the runs that decided something are beside this table.
      - 0
      - 17,664 (69,410 cells)
      - sram-gate-feed-study
+   * - release 1.3 trial: AHB ERROR ECO on release 1.2's final database
+     - 4e4685b, views e51deab
+     - ECO routed, sign-off at SS, TT and FF, both modes (SIGNOFF FAIL: rebuilt before the views were
+       committed, record with no rows yet)
+     - +216.0
+     - 0
+     - +5.1 (FF, both modes)
+     - n/a (incremental)
+     - 0
+     - 17,728 (70,333 cells)
+     - release-1.3-trial
 
 `Release history <history.rst>`_ keeps the status tables and comparisons of release 1.0, the trial of
 release 1.1 and the trials of release 1.2, and lists the landing runs of ``.ci/run`` with their times.

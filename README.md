@@ -68,10 +68,22 @@ In progress:
 - Release 1.3, an ECO on release 1.2's database: the register file answers a transfer to an undefined
   address with the AHB-Lite ERROR response, and the ID register's revision becomes 2. Release 1.2's RTL,
   testbench and scripts stay as they are, so `make` still builds and signs off its database. The RTL and
-  testbench changes are patches in `eco/`, with a sign-off configuration of its own. It has no figures yet.
+  testbench changes are patches in `eco/`, applied to copies in `build/eco/src`, and the ECO has its own
+  sign-off configuration, `signoff/ondangwa_wis_eco.toml`.
+- A trial of the ECO on release 1.2's final database (run record *Trial of release 1.3*, commit 4e4685b)
+  added 23 cells, removed the 2 tie cells and moved no start cell. Equivalence with the resynthesized
+  patched RTL passed. Sign-off passed 29 checks with setup +216.0 ps at SS, hold +5.1 ps at FF and
+  50.10 mW. It failed rebuilt, because the views were not yet committed (7 of 7 once they were), and
+  record, since `runs/signoff.csv` has no rows for the ECO yet. Every own check passed on the ECO's
+  database, and the patched bench catches 49 of 49 mutants of the new logic.
+- Still to do for release 1.3: one unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout,
+  then `signoff run --release` on both configurations.
 
 Open:
 
+- Release 1.3 trial: the router rerouted 548 nets against the 41 that the ECO changed, because it moves
+  neighbours as it clears its markers. Setup at SS is 9.6 ps below release 1.2's, because the patch's
+  gates load the address nets (run record *Trial of release 1.3*).
 - R32: hold buffers at the SRAM inputs take 0.78% of cell area, against 0.64% at release 1.0. Feeding
   each SRAM gate one tree level higher gave 0.32% at global route (run record *SRAM gate feed study*),
   but it moves the gate from its tree position in review row R28, so it is left for a later release.
@@ -100,9 +112,11 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 | `make cts`, `grt`, `route`, `finish` | Clock trees, global route with hold repair, detailed route and GDS. |
 | `make eco` | The slew and hold ECO by threshold-voltage swaps, each mode timed alone at each corner: slew within 2% of its limit, hold under 5 ps brought to 8 ps unless setup at SS falls under 30 ps. |
 | `make views` | Hand-off views of the ECO's database into `build/views`: GDS, netlists, LEF, SPEF, and Liberty and plain SDC per mode and corner. `make handoff-sdc` and `make model-top` time them against sign-off and flat timing. |
-| `make signoff` | From a clean checkout: the flow to GDS, the ECO, the views, the full `signoff run` in both modes at every corner and the own checks. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make own-checks` runs the own checks alone. |
+| `make signoff` | From a clean checkout: release 1.2's flow to GDS, its hold ECO, views, full `signoff run` in both modes at every corner and own checks, with release 1.3's ECO flow beside that sign-off run and its own sign-off and checks after it. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make own-checks` runs release 1.2's own checks alone. |
 | `make paths` | The worst setup path of each clock at SS and hold path at FF, in both modes, on the ECO's database, into `build/paths`. The copies in `runs/paths/` were renewed by it from release 1.2's final database. |
 | `make picture` | Renders the routed GDS in the hold ECO's results folder to `doc/images/routed.png`. `make placed-picture` renders the placed density to `doc/images/placed.png`. |
+| `make eco-test`, `make eco-mutants` | Release 1.3: the ECO's lock, design and bench checks and its own benches on the patched copies (CI runs this), and every mutant of the new logic against the ECO bench (about two hours). |
+| `make ahb-eco`, `make signoff-eco` | Release 1.3: the patched synthesis, the ECO on release 1.2's final database (`flow/ahb_eco.tcl`, `flow/ahb_route.tcl`) and the release's swap steps, then the ECO's sign-off run and own checks. `make signoff` runs both releases. |
 | `make sram-gates-test`, `make pin-table` | The SRAM clock gate check on a database and two broken copies, and `flow/pins.txt` from release 1.0's abstract. |
 | `scripts/integration_tables.sh` | The integration notes' tables that come from the final database, its views and its sign-off report. |
 
@@ -119,9 +133,9 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 | `constraints/` | Sign-off SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | ORFS configuration, the synthesis, floorplan, power-grid, scan and clock-tree hooks, and the ECO |
 | `scripts/` | The project's own checks of targets that `signoff` does not measure, and pictures |
-| `views/` | LEF abstract and Liberty timing models of release 1.2 |
+| `views/` | LEF abstract, Liberty timing models and plain SDC of release 1.2, and of the release 1.3 trial under `views/eco` |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
-| `eco/` | Patches of release 1.3's ECO |
+| `eco/` | Release 1.3's RTL, testbench and own-bench patches, its design file, the patch logic and the mutants of the new logic |
 | `runs/` | Run table, run records, release history and worst paths |
 
 ## Which commit its figures come from
