@@ -516,6 +516,13 @@ The landing script ``.ci/run`` passed on each of these commits, latest first. Th
      - Checkout
      - Time
      - Note
+   * - 4e4685b
+     - clean clone, empty HOME, new build folder
+     - 15 min 12 s
+     - jobs side by side: the flow to placement (12 min 19 s, without the ORFS metrics reports) beside
+       ``make test`` (1 min 50 s), the release 1.3 bench (2 min 55 s) and the function sign-off with
+       mutants (7 min 19 s), then the floorplan check and the early sign-off side by side (3 min). Beside
+       the release 1.3 ECO flow. Its placed database wrote a DEF equal byte for byte to release 1.2's.
    * - cfc82e3
      - clean checkout in CI
      - 40 min 42 s
