@@ -141,7 +141,7 @@ foreach name [dict keys $patch_nets] {
   }
   regsub -all {[][]} $name {} suffix
   set buffer [odb::dbInst_create $block [master BUFx2_ASAP7_75t_R] "u_regs/eco_tap_$suffix"]
-  set tapped [odb::dbNet_create $block "u_regs/eco_tap_$suffix"]
+  set tapped [odb::dbNet_create $block "u_regs/eco_tap_net_$suffix"]
   [iterm $buffer A] connect [dict get $patch_nets $name]
   [iterm $buffer Y] connect $tapped
   dict set patch_nets $name $tapped

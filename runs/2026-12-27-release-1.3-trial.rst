@@ -133,6 +133,32 @@ address nets after ``input1791``, so that buffer's output rose from 5.2 to 7.1 f
 48 ps. The path is otherwise the release's, and every other hclk path keeps more slack. A buffer for each
 tapped address bit would take the load off, for ten more cells. This was not tried.
 
+Second trial: buffered address taps
+-----------------------------------
+
+The flow of commit c6a0974 gives each tapped address bit and ahb_hwrite a BUFx2 of its own, so the patch
+loads each net like a single gate input. It ran as the variants ``ahb_patch3`` and ``ahb_eco3`` on the
+same start database.
+
+- The ECO added 34 cells (11 tap buffers), removed the 2 tie cells and moved no start cell. The lowest
+  new endpoint on the placement estimate was the ahb_hresp flop's scan input at 18.2 ps, so again no
+  delay buffer went in.
+- Detailed routing reported 356, 177 and 144 violations after iterations 0 to 2 and 0 at the end, in
+  16 min.
+- The swap steps read setup +224.3 ps at SS in func and hold +5.1 ps at FF. ``input1791`` now drives
+  5.6 fF, against 5.2 fF at release 1.2 and 7.1 fF in the first trial.
+
+Sign-off (``make signoff-eco SIGNOFF_JOBS=12 AHB_VARIANT=ahb_eco3``, 19:22 to 19:38) failed 9 checks and
+record. Each tap buffer and its output net were both named ``u_regs/eco_tap_<bit>``. Yosys refuses a
+netlist with a cell and a wire of one name, which stopped equiv, rtl, structure, crossings, frozen and
+the final netlist's gatesim, and the extraction lost those 11 nets, which failed parasitics, power and
+ir. The own checks' scan shift, final four-state and mode change simulations stopped at the build for
+the same reason. Timing, DRC, LVS, routing and the other checks passed.
+
+The nets are now named ``u_regs/eco_tap_net_<bit>`` (commit after c6a0974). That flow has not run. The
+failed checks were run again on a copy of the second trial's database with only those 11 nets renamed,
+as the results below show.
+
 Own checks
 ----------
 

@@ -1,8 +1,8 @@
 # Written by flow/views_sdc.tcl (make views) for func at FF from constraints/views/ondangwa_wis_func.sdc,
-# with its pieces inlined, on ahb_eco2/6_final.odb of the flow.
+# with its pieces inlined, on ahb_eco3/6_final.odb of the flow.
 # Port budgets count from the register that sign-off picks as reference in this mode at this corner:
 #   core_clk  mean arrival 171.24 ps, u_tx_engine0/u_staging/entry[1][18]$_DFFE_PP_/CLK
-#   hclk      mean arrival 136.58 ps, u_regs/counter[1][355]$_DFFE_PP_/CLK
+#   hclk      mean arrival 136.57 ps, u_regs/counter[1][458]$_DFFE_PP_/CLK
 # FUNCTIONAL MODE FOR THE TIMING VIEWS
 # The mode's own pieces, without the port drivers and loads. write_timing_model adds the delay of a port's
 # driving cell to every arc from that port, the clock ports included, and the top drives them itself.
@@ -60,10 +60,10 @@ set_output_delay -clock core_clk -reference_pin [get_pins {u_tx_engine0/u_stagin
 
 # AHB-LITE
 # ahb_hresetn is released by the fabric on an hclk edge and is timed like any other AHB input.
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][355]$_DFFE_PP_/CLK}] -max 1300.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][355]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][355]$_DFFE_PP_/CLK}] -max 1250.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][355]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][458]$_DFFE_PP_/CLK}] -max 1300.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][458]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][458]$_DFFE_PP_/CLK}] -max 1250.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][458]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
 
 # CLOCK DOMAIN CROSSINGS
 # Every crossing goes through a synchronizer, a qualified handshake or the SRAM, so each is bounded by the

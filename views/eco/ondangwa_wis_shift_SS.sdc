@@ -1,5 +1,5 @@
 # Written by flow/views_sdc.tcl (make views) for shift at SS from constraints/views/ondangwa_wis_shift.sdc,
-# with its pieces inlined, on ahb_eco2/6_final.odb of the flow.
+# with its pieces inlined, on ahb_eco3/6_final.odb of the flow.
 # Port budgets count from the register that sign-off picks as reference in this mode at this corner:
 #   scan_clk  mean arrival 264.78 ps, u_rx_term1/u_b2_check/bank[2][40]$_DFF_P_/CLK
 # SCAN SHIFT MODE FOR THE TIMING VIEWS

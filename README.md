@@ -76,14 +76,20 @@ In progress:
   50.10 mW. It failed rebuilt, because the views were not yet committed (7 of 7 once they were), and
   record, since `runs/signoff.csv` has no rows for the ECO yet. Every own check passed on the ECO's
   database, and the patched bench catches 49 of 49 mutants of the new logic.
+- A second trial buffered the patch's address and write taps (34 cells added) and read setup +224.3 ps
+  at SS. Its sign-off stopped on a tap buffer and its net sharing one name. The nets are renamed in the
+  flow, which has not run since; the failed checks passed again on a copy of that database with the 11
+  nets renamed, as far as run before this landing (run record *Trial of release 1.3*). The views under
+  `views/eco` come from the second trial.
 - Still to do for release 1.3: one unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout,
   then `signoff run --release` on both configurations.
 
 Open:
 
 - Release 1.3 trial: the router rerouted 548 nets against the 41 that the ECO changed, because it moves
-  neighbours as it clears its markers. Setup at SS is 9.6 ps below release 1.2's, because the patch's
-  gates load the address nets (run record *Trial of release 1.3*).
+  neighbours as it clears its markers. In the first trial setup at SS was 9.6 ps below release 1.2's,
+  because the patch's gates loaded the address nets; with buffered taps it is 1.3 ps below (run record
+  *Trial of release 1.3*).
 - R32: hold buffers at the SRAM inputs take 0.78% of cell area, against 0.64% at release 1.0. Feeding
   each SRAM gate one tree level higher gave 0.32% at global route (run record *SRAM gate feed study*),
   but it moves the gate from its tree position in review row R28, so it is left for a later release.
