@@ -155,7 +155,7 @@ the final netlist's gatesim, and the extraction lost those 11 nets, which failed
 ir. The own checks' scan shift, final four-state and mode change simulations stopped at the build for
 the same reason. Timing, DRC, LVS, routing and the other checks passed.
 
-The nets are now named ``u_regs/eco_tap_net_<bit>`` (commit after c6a0974). That flow has not run. The
+The nets are now named ``u_regs/eco_tap_net_<bit>`` (commit cb7a849). That flow has not run. The
 failed checks were run again on a copy of the second trial's database with only those 11 nets renamed,
 as the results below show.
 
