@@ -78,9 +78,10 @@ In progress:
   database, and the patched bench catches 49 of 49 mutants of the new logic.
 - A second trial buffered the patch's address and write taps (34 cells added) and read setup +224.3 ps
   at SS. Its sign-off stopped on a tap buffer and its net sharing one name. The nets are renamed in the
-  flow, which has not run since; the failed checks passed again on a copy of that database with the 11
-  nets renamed, as far as run before this landing (run record *Trial of release 1.3*). The views under
-  `views/eco` come from the second trial.
+  flow, which has not run since. On a copy of that database with the 11 nets renamed, structure,
+  parasitics, crossings, slack, equiv, frozen, lvs, drc and the own simulations passed again, while
+  power, ir, rtl and gatesim did not finish before this landing (run record *Trial of release 1.3*).
+  The views under `views/eco` come from the second trial.
 - Still to do for release 1.3: one unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout,
   then `signoff run --release` on both configurations.
 
