@@ -444,12 +444,12 @@ gets the ERROR response (section AHB-Lite slave), with the same read data and no
      - RX_START_FILL
      - RW
      - 176
-     - [8:0] words in the receive FIFO before a frame may start.
+     - [8:0] words in the receive FIFO before a frame may start, at most 248.
    * - base+0x14
      - TX_MAX_BLOCKS
      - RW
      - 1130
-     - [10:0] longest transmit frame, in blocks.
+     - [10:0] longest transmit frame, in blocks, 1 to 2,047. 0 is not allowed.
    * - base+0x18
      - TX_ADMIT_BLOCKS
      - RW
@@ -459,7 +459,8 @@ gets the ERROR response (section AHB-Lite slave), with the same read data and no
      - TX_TARGET_FILL
      - RW
      - 35
-     - [9:0] standing fill of the transmit FIFO, in blocks.
+     - [9:0] standing fill of the transmit FIFO, in blocks, at least 8, since a smaller target can let
+       the builder underflow.
    * - base+0x20
      - B1_ERRORS
      - RC
@@ -694,9 +695,12 @@ that it starts has ended.
      - Transfers ignored. hreadyout 1, hresp 0 and hrdata 0 from the first hclk edge in reset.
        Configuration returns to its reset values.
 
+- map_rxN_valid (rx_rstN_n) and map_txN_ready (tx_rst_n) are 0 within 20 ns of the reset's assertion.
 - map_txN_ready can still be 1 in the first cycle of a flush of the transmit path. A block taken in that
   cycle is discarded.
-- After the flush, the transmit port raises map_txN_ready in its next pacer slot.
+- After the flush, the transmit port raises map_txN_ready in its next pacer slot. The transmit engine
+  can write an idle in the slot in which its flush ends, before map_txN_ready first rises, and counts it
+  in TX_IDLES_INSERTED.
 - After the flush, the receive port offers local fault blocks until block lock is found, then traffic.
 - A reset applied while its own clock is stopped has no effect. The clock monitors cover a stopped line
   clock. LOS is set on a port whose rx_clkN stops, and the core side of a FIFO then finishes a flush

@@ -307,7 +307,7 @@ rows. The interpreter starts in LOP after reset.
      - NORM at the new offset, POINTER_NEW_DATA counts
    * - 8 consecutive new data
      - NORM
-     - LOP, at the eighth
+     - LOP at the eighth, which sets no new offset and is not counted in POINTER_NEW_DATA
    * - increment or decrement
      - NORM
      - offset plus or minus 1 modulo 783, POINTER_INCREMENTS or POINTER_DECREMENTS counts
@@ -318,9 +318,19 @@ rows. The interpreter starts in LOP after reset.
      - any state
      - LOP
 
-A new data flag in LOP is ignored. LOP-P is reported in LOP and AIS-P in AIS. On an increment the 192
-bytes after the last H3 byte of that frame carry no SPE data. On a decrement the 192 H3 bytes of that
-frame carry SPE data. Either way the new offset applies to the next J1.
+- When three equal new pointers and the eighth consecutive invalid or new pointer fall on one frame,
+  the new pointer is accepted (NORM at that offset).
+- An accepted new pointer starts the count of invalid or new pointers afresh.
+- Every acceptance of three equal new pointers, from any state and at any value, is a change of the
+  offset for the three-frame rule.
+- The new data flag that leaves AIS is the first of the 8 consecutive new data.
+- A new data flag in LOP changes no state but ends a run of new pointers or AIS pointers.
+- OOF holds the interpreter's state and its run counts, so a run goes on after the framer is in frame
+  again.
+
+LOP-P is reported in LOP and AIS-P in AIS. On an increment the 192 bytes after the last H3 byte of that
+frame carry no SPE data. On a decrement the 192 H3 bytes of that frame carry SPE data. Either way the new
+offset applies to the next J1.
 
 The terminator writes payload only while the interpreter is in NORM. B3 is checked for an SPE only if the
 whole previous SPE was received in NORM.
@@ -365,7 +375,8 @@ Rate adaptation
   continuous fault sequence from the far end keeps at most one idle between its ordered sets and the
   mapper's reconciliation sublayer keeps the fault asserted.
 - Every inserted idle is counted in RX_IDLES_INSERTED, including the idles sent while blocks are
-  discarded (see below). In steady traffic the count grows by 1,378.5 per 125 us on average.
+  discarded (see below). An idle that a reset or flush withdraws before the mapper takes it may be
+  counted. In steady traffic the count grows by 1,378.5 per 125 us on average.
 
 The start threshold covers the worst deficit of a 1,200-block frame (9,600 bytes). Such a frame leaves
 the engine in 7,680 ns and meets at most one row gap, so the payload delivers (7,680 - 514.4) ns x 150.807
@@ -392,7 +403,8 @@ Drops, errored frames and faults
   output stage has room. A start block ends the discard and begins a new frame.
 - After block lock is gained, and after LOS, LOF, LOP-P and AIS-P have cleared, the data blocks and the
   terminate of a frame whose start came earlier are dropped, up to the first block of another kind. Their
-  slots carry idles, so the mapper never sees data outside a frame.
+  slots carry idles, so the mapper never sees data outside a frame, except that the behaviour after a
+  control block of unknown type inside a received frame is free.
 - While block lock is missing, or on LOS, LOF, LOP-P or AIS-P of the port, the engine sends a local fault
   block in every slot. The line alarms reach the engine through synchronizers. A frame in progress when
   this starts is not completed. It is ended either by an error block, which is then counted in
@@ -430,9 +442,9 @@ staging buffer.
 Rate adaptation
 ~~~~~~~~~~~~~~~
 
-- Above the deletion threshold the engine deletes idle blocks between frames. It also deletes a
-  sequence ordered set (type 0x4B with O code 0, or type 0x55 with both O codes 0) that is identical to
-  the block that the mapper sent before it, unless that block was deleted in the same way. A run of
+- Above the deletion threshold the engine deletes idle blocks between frames and sequence ordered sets
+  (type 0x4B with O code 0, or type 0x55 with both O codes 0) that repeat the mapper's previous block,
+  unless that block was deleted in the same way. A run of
   equal ordered sets thus loses every second block. Each deleted block is counted in TX_IDLES_DELETED.
   Continuous link fault from the mapper, as 0x4B or 0x55 blocks, therefore cannot overflow the FIFO.
 - The idle block that directly follows a terminate with the terminate character in lane 4 to 7 (type
@@ -442,7 +454,8 @@ Rate adaptation
   block that arrives while a frame is dropped or cut ends that frame and is handled as a new frame.
 - A frame that reaches TX_MAX_BLOCKS (1,130) blocks without a terminate is cut. Its next block is
   replaced by an error block, the rest up to and including its terminate is dropped, and the frame is
-  counted in TX_FRAMES_CUT. A frame of TX_MAX_BLOCKS blocks passes whole.
+  counted in TX_FRAMES_CUT. A frame of TX_MAX_BLOCKS blocks passes whole. A start block in that place
+  ends the frame and is not replaced.
 - In a slot where no admitted block is written (the mapper sends nothing, or a dropped frame or tail is
   being discarded) and the fill is below the insertion threshold, the engine writes an idle and counts it
   in TX_IDLES_INSERTED. Idles are written only between frames. A mapper that pauses inside an admitted
@@ -730,9 +743,9 @@ its clock as lost until the reset ends, with the same effect on the FIFO flush a
 Recovery
 ~~~~~~~~
 
-- After a receive reset, receive traffic reaches the mapper within 5 frames (625 us) of valid line
-  input: at most two frames to reach in frame, three to accept the pointer, and the FIFO fill and block
-  lock in a few microseconds.
+- After a receive reset, receive traffic reaches the mapper within 6 frames (750 us) of valid line
+  input: at most two frames to reach in frame, three to accept the pointer and up to one more to the next
+  J1, where the payload starts, and the FIFO fill and block lock in a few microseconds.
 - After a stopped rx_clkN returns, the port recovers without a reset. If the frame alignment has moved,
   four frames pass before OOF, then up to two to reach in frame and three to accept a new pointer, so
   traffic resumes within 10 frames (1.25 ms).
