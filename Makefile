@@ -234,79 +234,6 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.want $(STAMPS)/finish.done
 swap-steps:
 	$(swap_steps)
 
-# RELEASE 1.3: THE AHB ERROR ECO
-# Release 1.2 stays as it is. The patches in eco/ are applied to copies of rtl/, tb/ and tests/ in
-# build/eco/src (scripts/eco_sources.sh). The patched RTL goes through the release's synthesis as the variant
-# ahb_synth, whose netlist sign-off's equivalence compares the ECO with. The change itself is eco/ahb_patch.v,
-# mapped to cells by Yosys and copied into release 1.2's final database by flow/ahb_eco.tcl as the variant
-# ahb_patch, which reroutes only the changed nets; the release's slew and hold swap steps then follow into
-# the variant ahb_eco, the ECO's final database.
-AHB_SRC := build/eco/src
-AHB_START ?= $(BUILD)/results/asap7/ondangwa_wis/eco
-AHB_SYNTH := $(BUILD)/results/asap7/ondangwa_wis/ahb_synth
-AHB_PATCH_VARIANT ?= ahb_patch
-AHB_VARIANT ?= ahb_eco
-AHB_PATCH := $(BUILD)/results/asap7/ondangwa_wis/$(AHB_PATCH_VARIANT)
-AHB_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/$(AHB_VARIANT)
-AHB_HOLD_TARGET ?= 15
-AHB_LIBS := $(foreach group,SIMPLE AO OA INVBUF,$(firstword $(wildcard \
-  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_2*.lib.gz)))
-ORFS_AHB = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(AHB_PATCH_VARIANT),$(ORFS))
-
-AHB_SYNTH_HASH := $(SYNTH_HASH) $(call hash,eco/rtl.patch scripts/eco_sources.sh)
-AHB_PATCH_HASH = $(ECO_HASH) $(AHB_SYNTH_HASH) $(call hash,eco/ahb_patch.v flow/ahb_eco.tcl flow/ahb_route.tcl \
-  scripts/eco_patch_cells.py) $(AHB_HOLD_TARGET)
-AHB_ECO_HASH = $(AHB_PATCH_HASH)
-
-.PHONY: eco-sources eco-test eco-mutants ahb-synth ahb-patch ahb-eco ahb-patch-run
-eco-sources:
-	sh scripts/eco_sources.sh
-
-# The ECO's lock, design and bench checks and its own benches on the patched copies, as CI runs them
-eco-test:
-	bash scripts/eco_test.sh
-
-# Every mutant of the ECO's new logic against the ECO bench (eco/mutants), about two minutes each
-eco-mutants: eco-sources
-	python3 eco/mutants/run.py
-
-ahb-synth: $(STAMPS)/ahb_synth.done
-ahb-patch: $(STAMPS)/ahb_patch.done
-ahb-eco: $(STAMPS)/ahb_eco.done
-
-$(STAMPS)/ahb_synth.done: $(STAMPS)/ahb_synth.want
-	sh scripts/eco_sources.sh
-	$(MAKE) --no-print-directory synth FLOW_VARIANT=ahb_synth \
-	  RTL="$$(ls $(AHB_SRC)/rtl/*.sv | grep -v fakeregfile_128x64)"
-	cp $< $@
-
-$(STAMPS)/ahb_patch.done: $(STAMPS)/ahb_patch.want $(STAMPS)/eco.done $(STAMPS)/ahb_synth.done
-	$(MAKE) --no-print-directory ahb-patch-run
-	cp $< $@
-
-# The patch on the database in AHB_START, with no stamp
-ahb-patch-run:
-	rm -rf $(AHB_PATCH) $(BUILD)/logs/asap7/ondangwa_wis/$(AHB_PATCH_VARIANT) \
-	  $(BUILD)/reports/asap7/ondangwa_wis/$(AHB_PATCH_VARIANT)
-	mkdir -p $(AHB_PATCH)/libs
-	for lib in $(AHB_LIBS); do zcat $$lib > $(AHB_PATCH)/libs/$$(basename $$lib .gz) || exit 1; done
-	yosys -q -l $(AHB_PATCH)/patch_map.log -p "$(foreach lib,$(AHB_LIBS),read_liberty -lib \
-	  $(AHB_PATCH)/libs/$(basename $(notdir $(lib)));) read_verilog eco/ahb_patch.v; synth -top ahb_patch -flatten; \
-	  abc $(foreach lib,$(AHB_LIBS),-liberty $(AHB_PATCH)/libs/$(basename $(notdir $(lib)))) \
-	    -dont_use *x1p* -dont_use *xp*; opt_clean; stat; write_json $(AHB_PATCH)/patch.json"
-	python3 scripts/eco_patch_cells.py $(AHB_PATCH)/patch.json --top ahb_patch > $(AHB_PATCH)/patch_cells.txt
-	$(ORFS_AHB) run RUN_SCRIPT=$(CURDIR)/flow/ahb_eco.tcl RUN_LOG_NAME_STEM=6_0_ahb \
-	  AHB_START_ODB=$(AHB_START)/6_final.odb AHB_START_SDC=$(AHB_START)/6_final.sdc \
-	  AHB_PATCH_CELLS=$(AHB_PATCH)/patch_cells.txt AHB_CHAINS=$(AHB_START)/scan_chains_cts.txt \
-	  AHB_HOLD_TARGET=$(AHB_HOLD_TARGET)
-	$(ORFS_AHB) run RUN_SCRIPT=$(CURDIR)/flow/ahb_route.tcl RUN_LOG_NAME_STEM=6_0_ahb_route
-	cp $(AHB_SYNTH)/1_2_yosys.v $(AHB_START)/2_floorplan.odb $(AHB_START)/5_route.sdc $(AHB_PATCH)/
-	$(ORFS_AHB) do-6_final.sdc do-6_report do-gds
-
-$(STAMPS)/ahb_eco.done: $(STAMPS)/ahb_eco.want $(STAMPS)/ahb_patch.done
-	$(MAKE) --no-print-directory swap-steps FLOW_VARIANT=$(AHB_PATCH_VARIANT) ECO_VARIANT=$(AHB_VARIANT)
-	cp $< $@
-
 # HAND-OFF VIEWS
 # Written from the routed block in VIEWS_RESULTS, which must hold its 6_final files already; the target
 # builds no flow stage. It takes the hold ECO's database unless VIEWS_RESULTS names another. The LEF, the six
@@ -462,62 +389,29 @@ early: place
 	signoff run signoff/ondangwa_wis.toml --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # SIGN-OFF
-# From a clean checkout this builds release 1.2 (the flow to GDS and its hold ECO) and signs it off: the
-# hand-off views (make views), the sign-off command in both modes at every corner, and the project's own
-# checks for the targets that it does not measure, beside the sign-off run. Release 1.3's ECO flow runs
-# beside that sign-off run, on release 1.2's final database, with its views in build/eco/views and its own
-# checks in build/eco/checks. The ECO's sign-off run follows once release 1.2's has ended, since with --record
-# both write runs/signoff.csv. Everything runs to the end, and the target fails if anything fails. The sign-off
-# command refuses an output folder that holds files it did not write, such as those of a run that was
-# stopped, so the output folders are emptied first. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# From a clean checkout this builds the flow to GDS and its hold ECO and signs it off: the hand-off views
+# (make views), the sign-off command in both modes at every corner, and the project's own checks for the
+# targets that it does not measure, beside the sign-off run. Everything runs to the end, and the target fails
+# if anything fails. The sign-off command refuses an output folder that holds files it did not write, such as
+# those of a run that was stopped, so the output folders are emptied first. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 4
-AHB_VIEWS := build/eco/views
-AHB_CHECKS := build/eco/checks
-AHB_OWN_CHECKS = RESULTS=$(AHB_RESULTS) OUT=$(AHB_CHECKS) VIEWS=$(AHB_VIEWS) SIM_ROOT=$(AHB_SRC) \
-  SIGNOFF_REPORT=build/signoff/eco/report.json bash scripts/own_checks.sh
-.PHONY: signoff signoff-release signoff-eco eco-flow own-checks
+.PHONY: signoff own-checks
 # The own checks run beside the sign-off run, and the hand-off SDC check, which reads its report, after it.
 signoff: eco
 	$(MAKE) --no-print-directory views
-	rm -rf build/signoff/full build/signoff/eco build/signoff/*.log build/checks/final $(AHB_CHECKS)
+	rm -rf build/signoff/full build/signoff/*.log build/checks/final
 	mkdir -p build/signoff
 	status=0; start=$$(date +%s); \
 	signoff run signoff/ondangwa_wis.toml --out build/signoff/full -j $(SIGNOFF_JOBS) \
 	  -D results=$(patsubst $(CURDIR)/%,%,$(ECO_RESULTS)) $(SIGNOFF_ARGS) > build/signoff/run.log 2>&1 & \
 	signoff_job=$$!; \
-	$(MAKE) --no-print-directory eco-flow > build/signoff/eco_flow.log 2>&1 & \
-	eco_flow_job=$$!; \
 	OWN_CHECKS_PART=before RESULTS=$(ECO_RESULTS) bash scripts/own_checks.sh || status=1; \
 	wait $$signoff_job || status=1; \
 	cat build/signoff/run.log; \
 	OWN_CHECKS_PART=after RESULTS=$(ECO_RESULTS) bash scripts/own_checks.sh || status=1; \
-	echo "signoff: release 1.2 signed off in $$(( ($$(date +%s) - start) / 60 )) min from its views"; \
-	if wait $$eco_flow_job; then \
-	  tail -n 40 build/signoff/eco_flow.log; \
-	  $(MAKE) --no-print-directory signoff-eco || status=1; \
-	else \
-	  cat build/signoff/eco_flow.log; echo "signoff: release 1.3's ECO flow failed"; status=1; \
-	fi; \
-	echo "signoff: both releases done $$(( ($$(date +%s) - start) / 60 )) min after release 1.2's views"; \
-	exit $$status
-
-# Release 1.3's flow and views, on release 1.2's final database
-eco-flow: ahb-eco
-	$(MAKE) --no-print-directory views VIEWS=$(AHB_VIEWS) VIEWS_RESULTS=$(patsubst $(CURDIR)/%,%,$(AHB_RESULTS))
-
-# Release 1.3's sign-off run and own checks, on the database and views that eco-flow built
-signoff-eco:
-	rm -rf build/signoff/eco build/signoff/eco_run.log $(AHB_CHECKS)
-	mkdir -p build/signoff
-	status=0; \
-	signoff run signoff/ondangwa_wis_eco.toml --out build/signoff/eco -j $(SIGNOFF_JOBS) \
-	  -D results=$(patsubst $(CURDIR)/%,%,$(AHB_RESULTS)) $(SIGNOFF_ARGS) > build/signoff/eco_run.log 2>&1 & \
-	signoff_job=$$!; \
-	OWN_CHECKS_PART=before $(AHB_OWN_CHECKS) || status=1; \
-	wait $$signoff_job || status=1; \
-	cat build/signoff/eco_run.log; \
-	OWN_CHECKS_PART=after $(AHB_OWN_CHECKS) || status=1; \
+	echo "signoff: signed off in $$(( ($$(date +%s) - start) / 60 )) min from the views"; \
 	exit $$status
 
 own-checks: eco
