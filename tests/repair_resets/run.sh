@@ -1,0 +1,62 @@
+#!/bin/sh
+set -eu
+cd "$(dirname "$0")/../.."
+
+rtl_root=${1:-.}
+out=build/repair_resets
+mkdir -p "$out"
+
+# Random power-up needs unique X values at build time and rand-reset 2 at run time.
+for depth in 4 12; do
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --x-assign unique --x-initial unique \
+    -Itb -GIDLE_STAGE_DEPTH=$depth --top-module repair_resets_tb \
+    -Mdir "$out/depth_$depth" -o repair_resets_tb \
+    "$rtl_root"/rtl/*.sv tests/repair_resets/repair_resets_tb.sv > "$out/build_$depth.log" 2>&1 || {
+    cat "$out/build_$depth.log"
+    echo "FAIL build depth $depth"
+    exit 1
+  }
+done
+
+runs="power_up:1 power_up:2 power_up:3 power_up:4 resets_alone:5 line_reset_hold:6 tx_clock_stop:7"
+
+# Four runs side by side at most.
+status=0
+for depth in 4 12; do
+  pids=""
+  for run in $runs; do
+    test=${run%%:*}
+    seed=${run##*:}
+    name="${test}_seed${seed}_depth$depth"
+    "$out/depth_$depth/repair_resets_tb" +test="$test" +seed="$seed" \
+      +verilator+rand+reset+2 +verilator+seed+"$seed" > "$out/$name.log" 2>&1 &
+    pids="$pids $!:$name"
+    set -- $pids
+    if [ $# -ge 4 ]; then
+      for entry in $pids; do
+        wait "${entry%%:*}" || true
+      done
+      pids=""
+    fi
+  done
+  for entry in $pids; do
+    wait "${entry%%:*}" || true
+  done
+done
+
+for depth in 4 12; do
+  for run in $runs; do
+    test=${run%%:*}
+    seed=${run##*:}
+    name="${test}_seed${seed}_depth$depth"
+    # Verilator's own report lines start with a dash and follow $finish.
+    if [ "$(grep -v '^- ' "$out/$name.log" | tail -n 1)" = "BENCH PASS" ]; then
+      echo "PASS $name"
+    else
+      echo "FAIL $name"
+      status=1
+    fi
+  done
+done
+exit $status
