@@ -571,15 +571,30 @@ module repair_resets_tb #(
   stream_check far_stream [2];
   longint unsigned far_bytes [2] = '{0, 0};
 
-  // The sink completes an 8-byte group in a cycle that leaves its count at 0.
+  // The sink completes an 8-byte group in a cycle that takes its count from 6 to 0. A restart of the sink
+  // also clears the count, which must not look like a word.
+  int far_count [2] = '{0, 0};
+
   always @(negedge tx_clk) begin
-    far_stream[0].sample(u_far0.payload_bytes != far_bytes[0] && u_far0.payload_count == 0, u_far0.payload_buffer,
-                         u_far0.payload_count);
-    far_stream[1].sample(u_far1.payload_bytes != far_bytes[1] && u_far1.payload_count == 0, u_far1.payload_buffer,
-                         u_far1.payload_count);
+    far_stream[0].sample(u_far0.payload_bytes == far_bytes[0] + 2 && far_count[0] == 6 && u_far0.payload_count == 0,
+                         u_far0.payload_buffer, u_far0.payload_count);
+    far_stream[1].sample(u_far1.payload_bytes == far_bytes[1] + 2 && far_count[1] == 6 && u_far1.payload_count == 0,
+                         u_far1.payload_buffer, u_far1.payload_count);
     far_bytes[0] = u_far0.payload_bytes;
     far_bytes[1] = u_far1.payload_bytes;
+    far_count[0] = u_far0.payload_count;
+    far_count[1] = u_far1.payload_count;
   end
+
+  // The far ends search the frame again, and their checks start with the next far-end cycle.
+  task automatic restart_far_ends();
+    u_far0.restart();
+    u_far1.restart();
+    @(negedge tx_clk);
+    #0.1;
+    far_stream[0].enabled = 1;
+    far_stream[1].enabled = 1;
+  endtask
 
   function automatic void arm_stream(int port, bit tail_allowed, bit gaps_allowed);
     far_stream[port].arm(tail_allowed, gaps_allowed, mapper_traffic[port].next_sequence);
@@ -722,17 +737,13 @@ module repair_resets_tb #(
 
     for (int round = 0; round < 2; round++) begin
       hold = round == 0 ? random_between(70.0, 80.0) : 2000.0;
-      // The check waits for the far ends to find the new frame after the release.
       wait_until_between_frames();
       taken_from = $realtime + 20.0;
       arm_stream(0, 0, 0);
       arm_stream(1, 0, 0);
       pause_streams();
       hold_line_reset(TX, hold);
-      u_far0.restart();
-      u_far1.restart();
-      far_stream[0].enabled = 1;
-      far_stream[1].enabled = 1;
+      restart_far_ends();
       expect_far_frames(8000, $sformatf("after a %0.1f ns tx_rst_n hold", hold));
       show_stream($sformatf("after a %0.1f ns tx_rst_n hold", hold));
       expect_alarms(UNFRAMED, $sformatf("after a %0.1f ns tx_rst_n hold", hold));
