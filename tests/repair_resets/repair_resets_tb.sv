@@ -301,12 +301,13 @@ module repair_resets_tb #(
     u_ahb.unlock();
   endtask
 
-  // Every reset held 200 ns and ahb_hresetn for eight edges, so the start state settles before traffic.
+  // The line and core resets held 200 ns, so the start state settles before traffic. ahb_hresetn is
+  // released just after the first hclk edge, its minimum.
   task automatic settled_start(bit mapper_on);
-    #200;
-    repeat (8) @(posedge hclk);
+    @(posedge hclk);
     #0.2;
     u_ahb.hresetn <= 1;
+    #200;
     core_rst_n = 1;
     #0.37;
     rx_rst0_n = 1;

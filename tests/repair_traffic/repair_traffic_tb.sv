@@ -519,7 +519,7 @@ module repair_traffic_tb #(
     u_far1.attach("xsbi_tx1", tx_monitor[1]);
   endtask
 
-  // The line and core resets are released 20 cycles after time 0, ahb_hresetn after 8 hclk edges.
+  // The line and core resets are released 20 cycles after time 0, ahb_hresetn just after the first hclk edge.
   task automatic release_resets(bit mapper_on);
     u_mapper_tx0.enabled = mapper_on;
     u_mapper_tx1.enabled = mapper_on;
@@ -541,7 +541,7 @@ module repair_traffic_tb #(
         tx_rst_n = 1;
       end
       begin
-        repeat (8) @(posedge hclk);
+        @(posedge hclk);
         #0.2;
         u_ahb.hresetn <= 1;
       end
