@@ -509,7 +509,8 @@ gets the ERROR response (section AHB-Lite slave), with the same read data and no
      - TX_FRAMES_CUT
      - RC
      - 0
-     - Transmit frames longer than TX_MAX_BLOCKS, cut with an error block.
+     - Transmit frames cut with an error block, because they ran past TX_MAX_BLOCKS, met a full staging
+       buffer or ended at a control block other than a terminate.
    * - base+0x48
      - RX_FIFO_OVERFLOWS
      - RC

@@ -440,6 +440,10 @@ Rate adaptation
 - At each start block the frame is admitted only if fifo_free meets the admission threshold. Otherwise
   the whole frame up to and including its terminate is dropped and counted in TX_FRAMES_DROPPED. A start
   block that arrives while a frame is dropped or cut ends that frame and is handled as a new frame.
+- As in clause 49, a frame also ends at the first control block that is not a terminate, such as an idle,
+  an ordered set or an error block. Inside an admitted frame that block is replaced by an error block and
+  the frame is counted in TX_FRAMES_CUT. In the tail of a dropped or cut frame it ends the discard and is
+  handled like any block between frames, so a fault that starts inside a frame reaches the line.
 - A frame that reaches TX_MAX_BLOCKS (1,130) blocks without a terminate is cut. Its next block is
   replaced by an error block, the rest up to and including its terminate is dropped, and the frame is
   counted in TX_FRAMES_CUT. A frame of TX_MAX_BLOCKS blocks passes whole.

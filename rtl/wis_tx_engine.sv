@@ -95,6 +95,7 @@ module wis_tx_engine #(
   logic        typed_terminate;
   logic        typed_terminate_late;
   logic        typed_idle;
+  logic        typed_boundary; // control block that is neither a start nor a terminate
   logic        typed_repeat;   // sequence ordered set equal to the block before it
 
   always_ff @(posedge clk) begin
@@ -112,6 +113,7 @@ module wis_tx_engine #(
       typed_terminate <= plain_terminate;
       typed_terminate_late <= plain_terminate_late;
       typed_idle <= plain_idle;
+      typed_boundary <= (plain_block[1:0] == 2'b01) && !plain_start && !plain_terminate;
       typed_repeat <= plain_sequence_set && (plain_block == typed_block);
     end
   end
@@ -152,7 +154,9 @@ module wis_tx_engine #(
   end
 
   // EDIT DECISION
-  // One staging entry is kept back for the error block that cuts a frame.
+  // One staging entry is kept back for the error block that cuts a frame. A control block other than a
+  // start or terminate ends a frame, as in clause 49. Inside an admitted frame it is replaced by the error
+  // block, and in the tail of a dropped or cut frame it ends the discard and is handled as an idle gap.
   logic        in_frame;
   logic        dropping;
   logic [10:0] frame_length;
@@ -195,9 +199,9 @@ module wis_tx_engine #(
           in_frame_next = 1'b0;
           dropped_next = 1'b1;
         end
-      end else if (dropping) begin
+      end else if (dropping && !typed_boundary) begin
         dropping_next = !typed_terminate;
-      end else if (in_frame) begin
+      end else if (in_frame && !typed_boundary) begin
         if ((frame_length == max_blocks) || !space) begin
           stage_write = 1'b1;
           stage_data = ERROR_BLOCK;
@@ -209,13 +213,21 @@ module wis_tx_engine #(
           in_frame_next = !typed_terminate;
           frame_length_next = frame_length + 11'd1;
         end
-      end else if (above_target && typed_idle && !after_late_terminate) begin
-        deleted_next = 1'b1;
-      end else if (above_target && typed_repeat && !repeat_deleted) begin
-        deleted_next = 1'b1;
-        repeat_deleted_next = 1'b1;
+      end else if (in_frame) begin
+        stage_write = 1'b1;
+        stage_data = ERROR_BLOCK;
+        in_frame_next = 1'b0;
+        cut_next = 1'b1;
       end else begin
-        stage_write = space;
+        dropping_next = 1'b0;
+        if (above_target && typed_idle && !after_late_terminate) begin
+          deleted_next = 1'b1;
+        end else if (above_target && typed_repeat && !repeat_deleted) begin
+          deleted_next = 1'b1;
+          repeat_deleted_next = 1'b1;
+        end else begin
+          stage_write = space;
+        end
       end
     end
   end
