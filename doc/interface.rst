@@ -549,8 +549,8 @@ shared.
      - Set while
    * - 0
      - LOS
-     - rx_clkN is declared lost by its clock monitor. Also set while rx_rstN_n holds the receive domain
-       in reset for more than 64 core cycles, since the monitor's toggle is held in reset.
+     - rx_clkN is declared lost by its clock monitor. A held rx_rstN_n with rx_clkN running does not
+       set it.
    * - 1
      - OOF
      - The framer is out of frame. Set from reset until the framer first finds the frame.
@@ -568,8 +568,7 @@ shared.
      - The receive engine has no block lock. Set from reset until lock.
    * - 6
      - tx clock lost
-     - tx_clk is declared lost by its clock monitor, or tx_rst_n has held the transmit domain in reset for
-       more than 64 core cycles.
+     - tx_clk is declared lost by its clock monitor. A held tx_rst_n with tx_clk running does not set it.
 
 Alarm and interrupt behaviour
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -721,9 +721,10 @@ Each clock monitor samples a toggle flop on its line clock through a synchronize
 declares the clock lost when it has seen no toggle for 64 core cycles, which is between 64 and 70 core
 cycles after the last line-clock edge. A line clock with a period below 60 ns is never declared lost. The
 loss clears after six line-clock edges, within 13 core cycles after the clock runs again, so that the core
-side never acts on an acknowledge from before the stop. The toggle is held while its line domain is in
-reset, so that it starts from a known value. A line reset longer than 64 core cycles therefore also shows
-its clock as lost until the reset ends, with the same effect on the FIFO flush as a stopped clock.
+side never acts on an acknowledge from before the stop. The toggle has no reset and runs on while its line
+domain is in reset, so a line reset of any length is never taken for a lost clock. In silicon it settles
+from either start value. Four-state simulation starts each of the three toggle flops at a random 0 or 1,
+and no other flop.
 
 - A lost rx_clkN sets LOS of port N, which makes engine N send local fault blocks and lets the core side
   of receive FIFO N finish a flush alone.

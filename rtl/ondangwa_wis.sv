@@ -149,7 +149,6 @@ module ondangwa_wis #(
 
   wis_clock_monitor u_clock_monitor_rx0 (
     .line_clk   (rx0_clock),
-    .line_rst   (rx0_rst),
     .clk        (core_clock),
     .rst        (core_rst),
     .clock_lost (rx_clock_lost[0])
@@ -157,7 +156,6 @@ module ondangwa_wis #(
 
   wis_clock_monitor u_clock_monitor_rx1 (
     .line_clk   (rx1_clock),
-    .line_rst   (rx1_rst),
     .clk        (core_clock),
     .rst        (core_rst),
     .clock_lost (rx_clock_lost[1])
@@ -165,7 +163,6 @@ module ondangwa_wis #(
 
   wis_clock_monitor u_clock_monitor_tx (
     .line_clk   (tx_clock),
-    .line_rst   (tx_rst),
     .clk        (core_clock),
     .rst        (core_rst),
     .clock_lost (tx_clock_lost)

@@ -1,7 +1,6 @@
 // Line clock monitor that declares the clock lost after 64 core cycles without an edge.
 module wis_clock_monitor (
   input  logic line_clk,
-  input  logic line_rst,          // line domain reset, synchronized
   input  logic clk,
   input  logic rst,
   output logic clock_lost
@@ -11,17 +10,12 @@ module wis_clock_monitor (
 
   // LINE CLOCK TOGGLE
 
-  // The toggle stops while the line domain is held in reset, so that four-state simulation and the
-  // chip both start it from a known value. A line reset longer than 64 core cycles therefore also
-  // shows the clock as lost until the reset ends.
+  // The toggle has no reset and runs through line resets, so that a long line reset is not taken for a
+  // stopped clock. It settles from either start value. Four-state simulation gives it a random start.
   logic line_toggle;
 
   always_ff @(posedge line_clk) begin
-    if (line_rst) begin
-      line_toggle <= 1'b0;
-    end else begin
-      line_toggle <= ~line_toggle;
-    end
+    line_toggle <= ~line_toggle;
   end
 
   // EDGE DETECT

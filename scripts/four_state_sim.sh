@@ -56,9 +56,37 @@ else
   echo "four_state_sim: RTL synthesized by yosys to generic gates in $netlist"
 fi
 
+# RANDOM START
+# The three clock monitor toggles have no reset and run freely, so they would stay unknown. Each of them,
+# and no other flop, starts at a random 0 or 1 from FOUR_STATE_SEED. In a flow netlist the value goes into
+# every state register of the toggle's flop cell.
+RANDOM=${FOUR_STATE_SEED:-1}
+{
+  echo "module four_state_random_start;"
+  echo "  initial begin"
+  if [ -n "${NETLIST:-}" ]; then
+    grep -E '^\s*[A-Za-z]*DFF\w*\s+\\u_clock_monitor_\w+\.line_toggle\S*\s' "$netlist" | while read -r cell instance _; do
+      value=$((RANDOM % 2))
+      for state in $(awk -v cell="$cell" '$1 == "module" && $2 ~ "^" cell "\\(" { inside = 1 }
+          inside && $1 == "reg" { gsub(";", "", $2); print $2 } inside && $1 == "endmodule" { exit }' "$out/cells.v"); do
+        echo "    four_state_tb.u_dut.$instance .$state = 1'b$value;"
+      done
+    done
+  else
+    grep -oE '^\s*reg \\u_clock_monitor_\w+\.line_toggle ' "$netlist" | while read -r _ register; do
+      echo "    four_state_tb.u_dut.$register = 1'b$((RANDOM % 2));"
+    done
+  fi
+  echo "  end"
+  echo "endmodule"
+} > "$out/random_start.v"
+starts=$(grep -c '\.line_toggle' "$out/random_start.v" || true)
+[ "$starts" -ge 3 ] || fail "found $starts clock monitor toggle registers in the netlist, expected 3"
+echo "four_state_sim: random start for the clock monitor toggles in $out/random_start.v"
+
 # SIMULATE
-iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb "$root/tests/four_state/four_state_tb.sv" \
-  "$netlist" "${models[@]}" "$root/rtl/fakeregfile_128x64.sv" > "$out/iverilog.log" 2>&1 \
+iverilog -g2012 -o "$out/four_state.vvp" -s four_state_tb -s four_state_random_start "$root/tests/four_state/four_state_tb.sv" \
+  "$out/random_start.v" "$netlist" "${models[@]}" "$root/rtl/fakeregfile_128x64.sv" > "$out/iverilog.log" 2>&1 \
   || fail "iverilog could not build the bench (see $out/iverilog.log)"
 vvp -n "$out/four_state.vvp" 2>&1 | tee "$out/four_state.log" \
   || fail "control outputs are unknown after reset (see $out/four_state.log)"

@@ -83,8 +83,8 @@ module wis_reset_tb;
   logic        rx_clock_lost;
   logic        tx_clock_lost;
 
-  wis_clock_monitor u_monitor_rx (.line_clk(rx_clk), .line_rst(rx_rst), .clk(core_clk), .rst(core_rst), .clock_lost(rx_clock_lost));
-  wis_clock_monitor u_monitor_tx (.line_clk(tx_clk), .line_rst(tx_rst), .clk(core_clk), .rst(core_rst), .clock_lost(tx_clock_lost));
+  wis_clock_monitor u_monitor_rx (.line_clk(rx_clk), .clk(core_clk), .rst(core_rst), .clock_lost(rx_clock_lost));
+  wis_clock_monitor u_monitor_tx (.line_clk(tx_clk), .clk(core_clk), .rst(core_rst), .clock_lost(tx_clock_lost));
 
   logic        rx_write;
   logic [63:0] rx_write_data;
