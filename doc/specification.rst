@@ -714,6 +714,12 @@ If the line clock of a FIFO is stopped, the core side finishes the flush alone. 
 16 core cycles after the later of the core reset release and the declaration of the clock loss. The line
 side stays in flush until its clock runs again and then leaves it within 16 (T_write + T_read).
 
+When the transmit clock returns, the core side keeps the stream that it began alone, and the line side
+reads that stream from its first word after its own flush. The read side learns of the flush two tx_clk
+cycles after the clock returns. Read data is qualified with the flush as it leaves the FIFO, so no word
+read in those cycles reaches the builder. A word read before the stop may still reach the line. A line
+reset taken meanwhile flushes the core side again.
+
 Clock monitors
 ~~~~~~~~~~~~~~
 

@@ -17,11 +17,14 @@ module wis_tx_fifo (
   output logic        underflow
 );
 
-  // Core side flush states. Bit 1 asks the line side to flush, bit 0 holds the core side flushed.
-  localparam logic [1:0] RUN       = 2'b00;
-  localparam logic [1:0] WAIT_LOW  = 2'b01;
-  localparam logic [1:0] ALONE     = 2'b10;
-  localparam logic [1:0] WAIT_HIGH = 2'b11;
+  // Core side flush states. Bit 1 asks the line side to flush and bit 0 holds the core side flushed.
+  // REJOIN lets the core side run on with the stream that it started alone while the line side drops
+  // its echo.
+  localparam logic [2:0] RUN       = 3'b000;
+  localparam logic [2:0] WAIT_LOW  = 3'b001;
+  localparam logic [2:0] ALONE     = 3'b010;
+  localparam logic [2:0] WAIT_HIGH = 3'b011;
+  localparam logic [2:0] REJOIN    = 3'b100;
 
   // Positions run over the middle 1,536 codes of an 11-bit reflected Gray code. The codes of
   // 256 and 1,791 differ only in bit 10, so the wrap also changes a single bit.
@@ -59,7 +62,7 @@ module wis_tx_fifo (
 
   // CROSSINGS
 
-  logic [1:0]  core_state;
+  logic [2:0]  core_state;
   logic        line_need;
   logic        line_echo;
   logic        flush_request_seen;
@@ -113,10 +116,13 @@ module wis_tx_fifo (
   assign core_hold = write_rst | core_state[0];
   assign core_live = ~write_rst & (core_state == RUN);
 
-  // Every core reset raises the request at once, except in WAIT_LOW with the echo still high,
+  // Every core reset raises the request at once, except in WAIT_LOW or REJOIN with the echo still high,
   // where the old echo would be taken for the answer. The request then waits for the echo to fall.
+  // When a lost line clock returns, the core side keeps the stream that it wrote alone. The line side
+  // flushes on the request and then reads that stream from its first word. Only a line reset taken
+  // meanwhile flushes the core side again.
   always_ff @(posedge write_clk) begin
-    if (write_rst & ~(core_state == WAIT_LOW & line_echo_seen)) begin
+    if (write_rst & ~((core_state == WAIT_LOW | core_state == REJOIN) & line_echo_seen)) begin
       core_state <= WAIT_HIGH;
     end else begin
       case (core_state)
@@ -135,8 +141,17 @@ module wis_tx_fifo (
           end
         end
         ALONE: begin
-          if (~read_clock_lost) begin
+          if (~read_clock_lost & line_need_seen) begin
             core_state <= WAIT_HIGH;
+          end else if (~read_clock_lost & line_echo_seen) begin
+            core_state <= REJOIN;
+          end
+        end
+        REJOIN: begin
+          if (write_rst | line_need_seen) begin
+            core_state <= WAIT_LOW;
+          end else if (~line_echo_seen) begin
+            core_state <= RUN;
           end
         end
         default: begin
@@ -319,9 +334,16 @@ module wis_tx_fifo (
     end
   end
 
+  // A read side whose clock has just returned reads with its old position for the two cycles that the
+  // flush request takes through its synchronizer. Read data is therefore qualified again with line_hold
+  // as it leaves, so that no word of such a read reaches the builder.
+  logic read_done;
+
+  assign read_valid = read_done & ~line_hold;
+
   always_ff @(posedge read_clk) begin
     read_pending <= read_accept;
-    read_valid <= read_pending & ~line_hold;
+    read_done <= read_pending & ~line_hold;
     read_bank_pending <= read_bank;
     read_bank_valid <= read_bank_pending;
   end

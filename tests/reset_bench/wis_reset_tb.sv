@@ -423,25 +423,51 @@ module wis_reset_tb;
     end
   end
 
-  // The word that a stopped reader takes at the first edge after its clock returns comes from
-  // the position it held before the stop, so it is not checked.
+  // A read side whose clock returns after a core flush taken alone counts as flushed from the start
+  // of that core flush, so no word from before it may follow. Its first word must be the first word
+  // of the stream that the core side began alone. Only reads already in flight when the clock stopped
+  // may still deliver an older word, in the first two edges after the return.
   logic   tx_read_flush_last = 1;
   bit     tx_slow_reader = 0;
-  longint tx_restart_grace_until = 0;
-  int     tx_restart_words = 0;
+  bit     tx_flush_deferred = 0;
+  longint tx_write_flush_entry = 0;
+  int     tx_rejoin_run = -1;
+  int     tx_rejoin_checks = 0;
+  int     tx_in_flight = 0;
+  int     tx_in_flight_edges = 0;
+  int     tx_in_flight_words = 0;
+
+  always @(posedge core_clk) begin
+    if (tx_write_flush && !tx_write_flush_last) begin
+      tx_write_flush_entry = $time;
+    end
+  end
 
   always @(posedge tx_clk) begin
     tx_read_flush_last <= tx_read_flush;
     if (!tx_read_flush_last && tx_read_flush) begin
-      tx_board.enter_read_flush($time);
+      tx_board.enter_read_flush(tx_flush_deferred ? tx_write_flush_entry : $time);
+      tx_flush_deferred = 0;
     end
     if (tx_read_flush_last && !tx_read_flush) begin
       tx_board.leave_read_flush();
     end
-    if (tx_read_valid && $time <= tx_restart_grace_until) begin
-      tx_restart_words++;
+    if (tx_read_valid && tx_in_flight > 0 && tx_in_flight_edges > 0) begin
+      tx_in_flight--;
+      tx_in_flight_words++;
+    end else if (tx_read_valid && tx_rejoin_run >= 0) begin
+      tx_rejoin_checks++;
+      if (int'(tx_read_data[63:48]) != tx_rejoin_run || int'(tx_read_data[47:0]) != tx_board.run_first[tx_rejoin_run]) begin
+        fail($sformatf("transmit FIFO: first word after the clock returned is word %0d of run %0d, expected word %0d of run %0d",
+                       tx_read_data[47:0], tx_read_data[63:48], tx_board.run_first[tx_rejoin_run], tx_rejoin_run));
+      end
+      tx_rejoin_run = -1;
+      tx_board.read_word(tx_read_data);
     end else if (tx_read_valid) begin
       tx_board.read_word(tx_read_data);
+    end
+    if (tx_in_flight_edges > 0) begin
+      tx_in_flight_edges--;
     end
     tx_read <= !tx_read_flush && tx_read_fill != 0 && $urandom_range(99) < (tx_slow_reader ? 20 : 90);
   end
@@ -732,7 +758,7 @@ module wis_reset_tb;
   // The state of each core side flush machine when a core reset takes effect, and whether the
   // line side had already resumed and written, so the sweep is known to reach every phase.
   int rx_core_reset_in_state[4];
-  int tx_core_reset_in_state[4];
+  int tx_core_reset_in_state[8];
   int rx_reset_after_resume = 0;
   int tx_reset_after_resume = 0;
   logic core_rst_seen = 1;
@@ -1245,7 +1271,13 @@ module wis_reset_tb;
       rx_running = 1;
       wait (rx_clock_lost == 0);
     end else begin
-      tx_restart_grace_until = $time + 3 * TX_PERIOD;
+      tx_flush_deferred = u_tx_fifo.core_state == 3'b010;
+      if (tx_flush_deferred) begin
+        tx_board.enter_read_flush(tx_write_flush_entry);
+        tx_rejoin_run = tx_board.run_start.size() - 1;
+        tx_in_flight = u_tx_fifo.read_pending + (u_tx_fifo.read_done & ~u_tx_fifo.line_hold);
+        tx_in_flight_edges = 2;
+      end
       tx_running = 1;
       wait (tx_clock_lost == 0);
     end
@@ -1266,10 +1298,15 @@ module wis_reset_tb;
       fail($sformatf("FIFO left the flush %0d ps after its line clock returned", elapsed));
     end
     clock_stop_expected = 0;
+    tx_flush_deferred = 0;
     expect_flush = 0;
     tx_slow_reader = 0;
     #($urandom_range(300000, 100000));
     drain();
+    if (tx_rejoin_run >= 0) begin
+      fail("no word was read after the transmit clock returned");
+      tx_rejoin_run = -1;
+    end
     rx_board.check_drained();
     tx_board.check_drained();
   endtask
@@ -1344,8 +1381,11 @@ module wis_reset_tb;
     $display("transmit pointer wraps: %0d", tx_wraps);
     $display("flush: receive worst %0d ps (bound %0d ps), transmit worst %0d ps (bound %0d ps)",
              rx_flush_worst_ps, rx_flush_bound_ps, tx_flush_worst_ps, tx_flush_bound_ps);
-    $display("stopped line clock: core side alone worst %0d ps, rejoin worst %0d ps, %0d words taken at the restart edge",
-             alone_worst_ps, rejoin_worst_ps, tx_restart_words);
+    $display("stopped line clock: core side alone worst %0d ps, rejoin worst %0d ps, %0d first words checked after a return, %0d words in flight at the stop",
+             alone_worst_ps, rejoin_worst_ps, tx_rejoin_checks, tx_in_flight_words);
+    if (tx_rejoin_checks == 0) begin
+      fail("no first word was checked after the transmit clock returned");
+    end
     $display("configuration worst delivery %0d ps (bound %0d ps)", config_worst_ps, CONFIG_BOUND_PS);
     $display("core resets taken in run, wait low, alone, wait high: receive %0d %0d %0d %0d, transmit %0d %0d %0d %0d",
              rx_core_reset_in_state[0], rx_core_reset_in_state[1], rx_core_reset_in_state[2], rx_core_reset_in_state[3],
