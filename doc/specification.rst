@@ -452,6 +452,10 @@ Rate adaptation
 - At each start block the frame is admitted only if fifo_free meets the admission threshold. Otherwise
   the whole frame up to and including its terminate is dropped and counted in TX_FRAMES_DROPPED. A start
   block that arrives while a frame is dropped or cut ends that frame and is handled as a new frame.
+- As in clause 49, a frame also ends at the first control block that is not a terminate, such as an idle,
+  an ordered set or an error block. Inside an admitted frame that block is replaced by an error block and
+  the frame is counted in TX_FRAMES_CUT. In the tail of a dropped or cut frame it ends the discard and is
+  handled like any block between frames, so a fault that starts inside a frame reaches the line.
 - A frame that reaches TX_MAX_BLOCKS (1,130) blocks without a terminate is cut. Its next block is
   replaced by an error block, the rest up to and including its terminate is dropped, and the frame is
   counted in TX_FRAMES_CUT. A frame of TX_MAX_BLOCKS blocks passes whole. A start block in that place
@@ -723,6 +727,12 @@ If the line clock of a FIFO is stopped, the core side finishes the flush alone. 
 16 core cycles after the later of the core reset release and the declaration of the clock loss. The line
 side stays in flush until its clock runs again and then leaves it within 16 (T_write + T_read).
 
+When the transmit clock returns, the core side keeps the stream that it began alone, and the line side
+reads that stream from its first word after its own flush. The read side learns of the flush two tx_clk
+cycles after the clock returns. Read data is qualified with the flush as it leaves the FIFO, so no word
+read in those cycles reaches the builder. A word read before the stop may still reach the line. A line
+reset taken meanwhile flushes the core side again.
+
 Clock monitors
 ~~~~~~~~~~~~~~
 
@@ -730,9 +740,10 @@ Each clock monitor samples a toggle flop on its line clock through a synchronize
 declares the clock lost when it has seen no toggle for 64 core cycles, which is between 64 and 70 core
 cycles after the last line-clock edge. A line clock with a period below 60 ns is never declared lost. The
 loss clears after six line-clock edges, within 13 core cycles after the clock runs again, so that the core
-side never acts on an acknowledge from before the stop. The toggle is held while its line domain is in
-reset, so that it starts from a known value. A line reset longer than 64 core cycles therefore also shows
-its clock as lost until the reset ends, with the same effect on the FIFO flush as a stopped clock.
+side never acts on an acknowledge from before the stop. The toggle has no reset and runs on while its line
+domain is in reset, so a line reset of any length is never taken for a lost clock. In silicon it settles
+from either start value. Four-state simulation starts each of the three toggle flops at a random 0 or 1,
+and no other flop.
 
 - A lost rx_clkN sets LOS of port N, which makes engine N send local fault blocks and lets the core side
   of receive FIFO N finish a flush alone.
