@@ -390,13 +390,20 @@ Drops, errored frames and faults
   frame that the mapper receives.
 - Each slot that falls while the tail of a dropped or errored frame is discarded carries an idle if the
   output stage has room. A start block ends the discard and begins a new frame.
-- After block lock is gained, and after LOS, LOF, LOP-P and AIS-P have cleared, the data blocks and the
-  terminate of a frame whose start came earlier are dropped, up to the first block of another kind. Their
-  slots carry idles, so the mapper never sees data outside a frame.
+- A break of the payload ends the stream that the receive FIFO holds. The breaks are OOF, LOS, LOF,
+  LOP-P and AIS-P, a new data flag, and a J1 that cuts short an SPE that began at a J1. The terminator
+  stops writing at the break and flushes the FIFO from the line side, or the core side does so when a
+  lost rx_clkN runs again. The flush clears the gearbox, its word queue, block lock, the descrambler and
+  the staging buffer, while the frame state, the rescrambler and the output stage keep running. The
+  engine then sends local faults until block lock is found on the new payload. After a new data flag or a
+  path alarm the terminator writes again from the next J1, and after a cut from that J1.
+- After block lock is gained, and after every break of the payload, the data blocks and the terminate of
+  a frame whose start came earlier are dropped, up to the first block of another kind. Their slots carry
+  idles, so the mapper never sees data outside a frame.
 - While block lock is missing, or on LOS, LOF, LOP-P or AIS-P of the port, the engine sends a local fault
   block in every slot. The line alarms reach the engine through synchronizers. A frame in progress when
-  this starts is not completed. It is ended either by an error block, which is then counted in
-  RX_FRAMES_ERRORED, or by the first local fault block. Either order is allowed.
+  this starts is not completed. It ends with an error block, counted in RX_FRAMES_ERRORED, before the
+  first local fault block.
 
 Transmit engine
 ---------------
@@ -696,7 +703,9 @@ Flush
 ~~~~~
 
 A reset of either side of a FIFO flushes both sides through the flush handshake. Neither side resumes
-until both have cleared. A reset that arrives during a flush extends it.
+until both have cleared. A reset that arrives during a flush extends it. A break of the receive payload
+uses the same handshake (section Drops, errored frames and faults), and a reset that meets such a flush
+turns it into a reset flush.
 
 Both sides leave the flush within
 
@@ -722,7 +731,8 @@ reset, so that it starts from a known value. A line reset longer than 64 core cy
 its clock as lost until the reset ends, with the same effect on the FIFO flush as a stopped clock.
 
 - A lost rx_clkN sets LOS of port N, which makes engine N send local fault blocks and lets the core side
-  of receive FIFO N finish a flush alone.
+  of receive FIFO N finish a flush alone. Block lock is kept while the clock is stopped, and receive FIFO
+  N is flushed when the clock runs again.
 - A lost tx_clk sets ALARM[6] on both ports and lets the core sides of both transmit FIFOs finish a flush
   alone. With the builder stopped, the transmit FIFOs fill to within TX_ADMIT_BLOCKS and later frames are
   dropped and counted.

@@ -258,12 +258,14 @@ module ondangwa_wis #(
 
   logic [1:0]       rx_fifo_write;
   logic [1:0][63:0] rx_fifo_write_data;
+  logic [1:0]       rx_payload_break;
   logic [1:0]       rx_write_flush;
   logic [1:0]       rx_overflow;
   logic [1:0]       rx_fifo_read;
   logic [1:0]       rx_fifo_valid;
   logic [1:0][63:0] rx_fifo_read_data;
   logic [1:0][8:0]  rx_fifo_fill;
+  logic [1:0]       rx_read_hold;
   logic [1:0]       rx_read_flush;
   logic [1:0]       oof;
   logic [1:0]       lof;
@@ -291,6 +293,7 @@ module ondangwa_wis #(
     .flush             (rx_write_flush[0]),
     .fifo_write        (rx_fifo_write[0]),
     .fifo_data         (rx_fifo_write_data[0]),
+    .payload_break     (rx_payload_break[0]),
     .oof               (oof[0]),
     .lof               (lof[0]),
     .lop               (lop[0]),
@@ -310,6 +313,7 @@ module ondangwa_wis #(
     .write_rst        (rx0_rst),
     .write_enable     (rx_fifo_write[0]),
     .write_data       (rx_fifo_write_data[0]),
+    .write_break      (rx_payload_break[0]),
     .write_flush      (rx_write_flush[0]),
     .overflow         (rx_overflow[0]),
     .read_clk         (core_clock),
@@ -319,6 +323,7 @@ module ondangwa_wis #(
     .read_valid       (rx_fifo_valid[0]),
     .read_data        (rx_fifo_read_data[0]),
     .read_fill        (rx_fifo_fill[0]),
+    .read_hold        (rx_read_hold[0]),
     .read_flush       (rx_read_flush[0])
   );
 
@@ -334,6 +339,7 @@ module ondangwa_wis #(
   wis_rx_engine #(.IDLE_STAGE_DEPTH(IDLE_STAGE_DEPTH)) u_rx_engine0 (
     .clk           (core_clock),
     .rst           (core_rst),
+    .fifo_hold     (rx_read_hold[0]),
     .fifo_flush    (rx_read_flush[0]),
     .fifo_fill     (rx_fifo_fill[0]),
     .fifo_read     (rx_fifo_read[0]),
@@ -359,6 +365,7 @@ module ondangwa_wis #(
     .flush             (rx_write_flush[1]),
     .fifo_write        (rx_fifo_write[1]),
     .fifo_data         (rx_fifo_write_data[1]),
+    .payload_break     (rx_payload_break[1]),
     .oof               (oof[1]),
     .lof               (lof[1]),
     .lop               (lop[1]),
@@ -378,6 +385,7 @@ module ondangwa_wis #(
     .write_rst        (rx1_rst),
     .write_enable     (rx_fifo_write[1]),
     .write_data       (rx_fifo_write_data[1]),
+    .write_break      (rx_payload_break[1]),
     .write_flush      (rx_write_flush[1]),
     .overflow         (rx_overflow[1]),
     .read_clk         (core_clock),
@@ -387,6 +395,7 @@ module ondangwa_wis #(
     .read_valid       (rx_fifo_valid[1]),
     .read_data        (rx_fifo_read_data[1]),
     .read_fill        (rx_fifo_fill[1]),
+    .read_hold        (rx_read_hold[1]),
     .read_flush       (rx_read_flush[1])
   );
 
@@ -402,6 +411,7 @@ module ondangwa_wis #(
   wis_rx_engine #(.IDLE_STAGE_DEPTH(IDLE_STAGE_DEPTH)) u_rx_engine1 (
     .clk           (core_clock),
     .rst           (core_rst),
+    .fifo_hold     (rx_read_hold[1]),
     .fifo_flush    (rx_read_flush[1]),
     .fifo_fill     (rx_fifo_fill[1]),
     .fifo_read     (rx_fifo_read[1]),

@@ -4,6 +4,7 @@ module wis_rx_engine #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        fifo_hold,
   input  logic        fifo_flush,
   input  logic [8:0]  fifo_fill,
   output logic        fifo_read,
@@ -32,10 +33,13 @@ module wis_rx_engine #(
   localparam logic [2:0] SEND_FAULT = 3'd3;
   localparam logic [2:0] SEND_ERROR = 3'd4;
 
-  // A flush clears the whole data path like a reset.
+  // Every flush restarts the input side on the new stream. Only a flush started by a reset also clears
+  // the frame state and the output side, so a break keeps the mapper's stream going.
   logic clear;
+  logic clear_output;
 
-  assign clear = rst || fifo_flush;
+  assign clear = rst || fifo_hold;
+  assign clear_output = rst || fifo_flush;
 
   // GEARBOX AND LOCK
   logic                   room;
@@ -51,7 +55,7 @@ module wis_rx_engine #(
   wis_pcs_gearbox_rx u_gearbox (
     .clk         (clk),
     .rst         (clear),
-    .fifo_flush  (fifo_flush),
+    .fifo_flush  (fifo_hold),
     .fifo_fill   (fifo_fill),
     .fifo_read   (fifo_read),
     .fifo_valid  (fifo_valid),
@@ -131,10 +135,11 @@ module wis_rx_engine #(
   assign head_ordered_set = head[70];
 
   // SLOT AND REGISTERED CONDITIONS
-  logic slot;
-  logic fill_low;
-  logic line_down;
-  logic output_full;
+  logic       slot;
+  logic       fill_low;
+  logic       line_down;
+  logic [1:0] line_returned;   // cycles since line_lost fell, up to 3
+  logic       output_full;
 
   wis_pcs_pacer u_pacer (
     .clk  (clk),
@@ -142,13 +147,18 @@ module wis_rx_engine #(
     .slot (slot)
   );
 
+  // A lost line clock starts its flush only when the clock returns, a cycle after line_lost falls,
+  // and the flush reaches clear a cycle later. line_down is held for three cycles after line_lost, one
+  // more than needed, so that no slot takes a block from before the loss.
   always_ff @(posedge clk) begin
     if (clear) begin
       fill_low <= 1'b1;
       line_down <= 1'b1;
+      line_returned <= '0;
     end else begin
       fill_low <= fifo_fill < start_fill;
-      line_down <= line_lost || !block_lock;
+      line_down <= line_lost || line_returned != 2'd3 || !block_lock;
+      line_returned <= line_lost ? 2'd0 : line_returned + {1'b0, line_returned != 2'd3};
     end
   end
 
@@ -193,15 +203,25 @@ module wis_rx_engine #(
 
     if (slot) begin
       if (line_down) begin
+        // A frame in progress ends with an error block before the first local fault.
         head_read = head_valid;
-        send = output_full ? SEND_NONE : SEND_FAULT;
         in_frame_next = 1'b0;
         gap_open_next = 1'b1;
         discard_next = 1'b0;
         resync_next = 1'b1;
-        error_pending_next = 1'b0;
         last_ordered_set_next = 1'b0;
         inserted_after_next = 1'b0;
+        if (in_frame || error_pending) begin
+          errored_next = in_frame;
+          if (output_full) begin
+            error_pending_next = 1'b1;
+          end else begin
+            send = SEND_ERROR;
+            error_pending_next = 1'b0;
+          end
+        end else if (!output_full) begin
+          send = SEND_FAULT;
+        end
       end else if (error_pending && !output_full) begin
         send = SEND_ERROR;
         error_pending_next = 1'b0;
@@ -286,7 +306,7 @@ module wis_rx_engine #(
   logic [65:0] head_block;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (clear_output) begin
       in_frame <= 1'b0;
       gap_open <= 1'b1;
       discard <= 1'b0;
@@ -324,7 +344,7 @@ module wis_rx_engine #(
   logic [65:0] select_block;
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (clear_output) begin
       select_valid <= 1'b0;
     end else begin
       select_valid <= send_code != SEND_NONE;
@@ -347,7 +367,7 @@ module wis_rx_engine #(
 
   wis_pcs_scrambler u_scrambler (
     .clk       (clk),
-    .rst       (clear),
+    .rst       (clear_output),
     .in_valid  (select_valid),
     .in_block  (select_block),
     .out_valid (line_valid),
@@ -356,7 +376,7 @@ module wis_rx_engine #(
 
   wis_pcs_output_stage u_output_stage (
     .clk       (clk),
-    .rst       (clear),
+    .rst       (clear_output),
     .in_valid  (line_valid),
     .in_block  (line_block),
     .full      (output_full),

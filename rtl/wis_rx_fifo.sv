@@ -4,6 +4,7 @@ module wis_rx_fifo (
   input  logic        write_rst,
   input  logic        write_enable,
   input  logic [63:0] write_data,
+  input  logic        write_break,      // the payload written so far does not continue
   output logic        write_flush,
   output logic        overflow,
   input  logic        read_clk,
@@ -13,7 +14,8 @@ module wis_rx_fifo (
   output logic        read_valid,
   output logic [63:0] read_data,
   output logic [8:0]  read_fill,
-  output logic        read_flush
+  output logic        read_hold,        // any flush
+  output logic        read_flush        // a flush started by a reset
 );
 
   // Core side flush states. Bit 1 asks the line side to flush, bit 0 holds the core side flushed.
@@ -35,9 +37,11 @@ module wis_rx_fifo (
 
   logic [1:0] core_state;
   logic       line_need;
+  logic       line_break;
   logic       line_echo;
   logic       flush_request_seen;
   logic       line_need_seen;
+  logic       line_break_seen;
   logic       line_echo_seen;
   logic [8:0] write_gray;
   logic [8:0] write_gray_seen;
@@ -55,11 +59,11 @@ module wis_rx_fifo (
     .data_out (flush_request_seen)
   );
 
-  wis_sync #(.WIDTH(2)) u_sync_line_flush (
+  wis_sync #(.WIDTH(3)) u_sync_line_flush (
     .clk      (read_clk),
     .rst      (1'b0),
-    .data_in  ({line_echo, line_need}),
-    .data_out ({line_echo_seen, line_need_seen})
+    .data_in  ({line_break, line_echo, line_need}),
+    .data_out ({line_break_seen, line_echo_seen, line_need_seen})
   );
 
   wis_sync #(.WIDTH(9)) u_sync_write_pointer (
@@ -78,17 +82,26 @@ module wis_rx_fifo (
 
   // LINE SIDE FLUSH
 
-  // A line reset raises line_need until the core answers with a flush request.
-  // The line side stays flushed while it sees that request and echoes it back.
+  // A line reset raises line_need and a payload break raises line_break, each until the core answers
+  // with a flush request. The line side stays flushed while it sees that request and echoes it back.
+  // A break during a flush needs no flush of its own, since nothing is written until the flush ends.
   logic line_hold;
 
-  assign line_hold = write_rst | line_need | flush_request_seen;
+  assign line_hold = write_rst | line_need | line_break | flush_request_seen;
 
   always_ff @(posedge write_clk) begin
     if (write_rst) begin
       line_need <= 1'b1;
     end else if (flush_request_seen) begin
       line_need <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_rst || flush_request_seen) begin
+      line_break <= 1'b0;
+    end else if (write_break) begin
+      line_break <= 1'b1;
     end
   end
 
@@ -150,8 +163,11 @@ module wis_rx_fifo (
   // CORE SIDE FLUSH
 
   // core_restart remembers a core reset that arrived after the flush request fell, so that
-  // the request is raised again only once the line side has dropped its echo.
+  // the request is raised again only once the line side has dropped its echo. core_break marks a
+  // flush started by a payload break or a lost line clock, which leaves the engine's output running.
+  // A reset on either side that meets such a flush turns it into a reset flush.
   logic core_restart;
+  logic core_break;
   logic core_hold;
   logic core_live;
 
@@ -166,14 +182,16 @@ module wis_rx_fifo (
     end else begin
       case (core_state)
         RUN: begin
-          if (line_need_seen) begin
+          if (line_need_seen | line_break_seen) begin
             core_state <= WAIT_HIGH;
+          end else if (write_clock_lost) begin
+            core_state <= ALONE;
           end
         end
         WAIT_LOW: begin
           if (write_clock_lost & ~read_rst) begin
             core_state <= ALONE;
-          end else if (~line_echo_seen & (line_need_seen | core_restart)) begin
+          end else if (~line_echo_seen & (line_need_seen | line_break_seen | core_restart)) begin
             core_state <= WAIT_HIGH;
           end else if (~line_echo_seen) begin
             core_state <= RUN;
@@ -204,7 +222,16 @@ module wis_rx_fifo (
   end
 
   always_ff @(posedge read_clk) begin
-    read_flush <= core_hold;
+    if (read_rst | line_need_seen) begin
+      core_break <= 1'b0;
+    end else if (core_state == RUN) begin
+      core_break <= line_break_seen | write_clock_lost;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_hold <= core_hold;
+    read_flush <= read_rst | (core_state[0] & ~core_break);
   end
 
   // READ POINTER AND FILL

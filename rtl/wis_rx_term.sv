@@ -6,6 +6,7 @@ module wis_rx_term (
   input  logic        flush,
   output logic        fifo_write,
   output logic [63:0] fifo_data,
+  output logic        payload_break,
   output logic        oof,
   output logic        lof,
   output logic        lop,
@@ -295,6 +296,9 @@ module wis_rx_term (
   logic        payload_word;
   logic        b3_word;
   logic        spe_locked;
+  logic        spe_from_j1;    // the SPE in progress began at a J1, not where the previous one ended
+  logic        path_j1;
+  logic        path_cut;       // a J1 that cuts short an SPE begun at a J1
   logic        path_ok;
 
   assign path_ok = in_frame && pointer_normal;
@@ -329,15 +333,29 @@ module wis_rx_term (
     end
   end
 
+  // An SPE that began where the previous one ended fills the gap up to a J1 that moved later, so a J1
+  // that cuts it short loses nothing.
+  always_ff @(posedge clk) begin
+    if (rst || !path_ok) begin
+      spe_from_j1 <= 1'b0;
+    end else if (spe_word && spe_block_now == 7'd0 && spe_row_now == 4'd0 && line_slot == 7'd0) begin
+      spe_from_j1 <= spe_start;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       path_start <= 1'b0;
+      path_j1 <= 1'b0;
+      path_cut <= 1'b0;
       path_word <= 1'b0;
       payload_word <= 1'b0;
       b3_word <= 1'b0;
     end else begin
       path_start <= spe_word && spe_block_now == 7'd0 && spe_row_now == 4'd0 && line_slot == 7'd0
                     && (spe_start || spe_locked);
+      path_j1 <= spe_start;
+      path_cut <= spe_start && spe_from_j1 && (spe_block != 7'd0 || spe_row != 4'd0);
       path_word <= spe_word;
       payload_word <= spe_word && !(spe_block_now == 7'd0 && line_slot < POH_WORDS);
       b3_word <= spe_word && spe_block_now == 7'd0 && spe_row_now == 4'd1 && line_slot == 7'd0;
@@ -407,11 +425,13 @@ module wis_rx_term (
 
   logic        pack_active;
   logic        pack_take;
+  logic        pack_break;
   logic [1:0]  pack_count;
   logic [15:0] stream_bits;
   logic [47:0] pack_shift;
 
   assign pack_take = payload_word && pack_active && path_ok;
+  assign pack_break = pack_active && (!path_ok || pointer_new_data || path_cut);
 
   // Stream bit 0 is the first bit on the line, which is bit 15 of the word.
   always_comb begin
@@ -420,27 +440,31 @@ module wis_rx_term (
     end
   end
 
-  // After a path alarm the packer waits for a J1, so it restarts on a 64-bit boundary of the SPE.
-  // A flush only suppresses the writes, so the words after it stay on the same boundaries.
+  // A break ends the stream in the FIFO: the path is lost, a new data flag arrives, or a J1 cuts short
+  // an SPE begun at a J1. After the first two the packer waits for a J1, and after a cut it starts a
+  // new word there, so the new stream begins on a 64-bit boundary of its SPE. A flush only suppresses
+  // the writes, so the words after it stay on the same boundaries.
   always_ff @(posedge clk) begin
     if (rst) begin
       pack_active <= 1'b0;
       pack_count <= '0;
       fifo_write <= 1'b0;
+      payload_break <= 1'b0;
     end else begin
-      if (!path_ok) begin
+      if (!path_ok || pointer_new_data) begin
         pack_active <= 1'b0;
-      end else if (path_start) begin
+      end else if (path_j1) begin
         pack_active <= 1'b1;
       end
 
-      if (!pack_active) begin
+      if (!pack_active || path_cut) begin
         pack_count <= '0;
       end else if (pack_take) begin
         pack_count <= pack_count + 2'd1;
       end
 
       fifo_write <= pack_take && pack_count == 2'd3 && !flush;
+      payload_break <= pack_break;
     end
   end
 

@@ -79,7 +79,7 @@ reason = "FIFO pointers in Gray code, published from a register one cycle after 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_fifo*.core_state[1]", "u_rx_fifo*.line_need", "u_rx_fifo*.line_echo",
+from = ["u_rx_fifo*.core_state[1]", "u_rx_fifo*.line_need", "u_rx_fifo*.line_break", "u_rx_fifo*.line_echo",
         "u_tx_fifo*.core_state[1]", "u_tx_fifo*.line_need", "u_tx_fifo*.line_echo"]
 reason = "flush handshake levels, each held until the far side has answered"
 

@@ -101,6 +101,7 @@ module wis_reset_tb;
     .write_rst        (rx_rst),
     .write_enable     (rx_write),
     .write_data       (rx_write_data),
+    .write_break      (1'b0),
     .write_flush      (rx_write_flush),
     .overflow         (rx_overflow),
     .read_clk         (core_clk),
@@ -110,6 +111,7 @@ module wis_reset_tb;
     .read_valid       (rx_read_valid),
     .read_data        (rx_read_data),
     .read_fill        (rx_read_fill),
+    .read_hold        (),
     .read_flush       (rx_read_flush)
   );
 
