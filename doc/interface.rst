@@ -257,6 +257,8 @@ Receive (map_rxN_*)
   upstream of the output stage and counted. A frame that had already started when a block of it was lost
   is ended with an error block, as the specification describes. Block lock is kept throughout.
 - If ready stays at 1, no block is dropped.
+- A control block other than a terminate that arrives inside a frame, such as an ordered set of a fault
+  sequence, ends the frame on receive and is passed on.
 - While block lock is missing, or on LOS, LOF, LOP-P or AIS-P, the port offers only local fault ordered
   sets.
 - The mapper's descrambler fills from the first block after a reset or flush of the receive path, so that

@@ -381,13 +381,16 @@ words) would not hold the threshold.
 Drops, errored frames and faults
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- If the output stage cannot take a start block, the whole frame up to and including its terminate is
-  dropped in the staging buffer and counted in RX_FRAMES_DROPPED. Idles and ordered sets that meet a full
-  output stage are discarded without a count.
+- Inside the engine a frame ends at its terminate or at the first other control block, as in the receive
+  rule of IEEE 802.3 clause 49. Such a block, an ordered set of a fault sequence for example, does not
+  belong to the frame. It is passed on, idles are inserted after it as between frames, a discard stops
+  in front of it, and a full output stage discards it without a count.
+- If the output stage cannot take a start block, the whole frame up to its end is dropped in the staging
+  buffer and counted in RX_FRAMES_DROPPED. Idles and ordered sets that meet a full output stage are
+  discarded without a count.
 - If a started frame loses a block, because the output stage is full or the FIFO has no word when the
-  block is due, an error block takes its place. The rest of the frame up to and including its terminate
-  is discarded, and the frame is counted in RX_FRAMES_ERRORED. The error block is the next block of that
-  frame that the mapper receives.
+  block is due, an error block takes its place. The rest of the frame is discarded, and the frame is
+  counted in RX_FRAMES_ERRORED. The error block is the next block of that frame that the mapper receives.
 - Each slot that falls while the tail of a dropped or errored frame is discarded carries an idle if the
   output stage has room. A start block ends the discard and begins a new frame.
 - A break of the payload ends the stream that the receive FIFO holds. The breaks are OOF, LOS, LOF,

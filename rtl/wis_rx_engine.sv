@@ -112,6 +112,8 @@ module wis_rx_engine #(
   logic        head_gap;           // terminate, idle or ordered set
   logic        head_data;
   logic        head_ordered_set;
+  logic        head_control;
+  logic        head_outside;       // control block that ends a frame without belonging to it
 
   wis_pcs_staging #(
     .DEPTH (IDLE_STAGE_DEPTH),
@@ -133,6 +135,8 @@ module wis_rx_engine #(
   assign head_gap = head_terminate || head_idle || head_ordered_set;
   assign head_data = head[69];
   assign head_ordered_set = head[70];
+  assign head_control = head[1:0] == 2'b01;
+  assign head_outside = head_control && !head_terminate;
 
   // SLOT AND REGISTERED CONDITIONS
   logic       slot;
@@ -165,7 +169,7 @@ module wis_rx_engine #(
   // SLOT DECISION
   logic       in_frame;
   logic       gap_open;         // last stream block taken ends or belongs to a gap between frames
-  logic       discard;          // dropping stream blocks up to and including a terminate
+  logic       discard;          // dropping the rest of a dropped or errored frame
   logic       resync;           // dropping the tail of a frame whose start came before lock
   logic       error_pending;
   logic       last_ordered_set; // last stream block taken other than an idle was an ordered set
@@ -226,8 +230,8 @@ module wis_rx_engine #(
         send = SEND_ERROR;
         error_pending_next = 1'b0;
         if (discard && head_valid) begin
-          head_read = !head_start;
-          discard_next = !head_terminate && !head_start;
+          head_read = !head_outside;
+          discard_next = !head_control;
           gap_open_next = head_terminate;
         end
       end else if (resync) begin
@@ -241,10 +245,11 @@ module wis_rx_engine #(
           send = SEND_IDLE;
         end
       end else if (discard) begin
-        // A start block ends the discarded frame and is kept for the next slot.
+        // A terminate ends the discarded frame. A start block, an ordered set or another control
+        // block ends it as well and is kept for the next slot.
         if (head_valid) begin
-          head_read = !head_start;
-          discard_next = !head_terminate && !head_start;
+          head_read = !head_outside;
+          discard_next = !head_control;
           gap_open_next = head_terminate;
         end
         if (!output_full) begin
@@ -277,15 +282,20 @@ module wis_rx_engine #(
           send = SEND_ERROR;
         end
       end else begin
+        // Any control block but a terminate ends the frame, as in the clause 49 receive rule, so a
+        // fault sequence that cuts a frame is passed and rate adapted like any gap. Such a block that
+        // meets a full output stage is lost without a count, except a start block.
         take_head = 1'b1;
-        if (output_full) begin
+        if (output_full && head_outside && !head_start) begin
+          in_frame_next = 1'b0;
+        end else if (output_full) begin
           errored_next = 1'b1;
           error_pending_next = 1'b1;
           in_frame_next = 1'b0;
           discard_next = !head_terminate;
         end else begin
           send = SEND_HEAD;
-          in_frame_next = !head_terminate;
+          in_frame_next = head_start || !head_control;
         end
       end
 
