@@ -386,8 +386,9 @@ Drops, errored frames and faults
   belong to the frame. It is passed on, idles are inserted after it as between frames, a discard stops
   in front of it, and a full output stage discards it without a count.
 - If the output stage cannot take a start block, the whole frame up to its end is dropped in the staging
-  buffer and counted in RX_FRAMES_DROPPED. Idles and ordered sets that meet a full output stage are
-  discarded without a count.
+  buffer and counted in RX_FRAMES_DROPPED. A start block that arrives inside a frame is treated the same
+  way, and the frame that it cuts ends with an error block and is counted in RX_FRAMES_ERRORED. Idles
+  and ordered sets that meet a full output stage are discarded without a count.
 - If a started frame loses a block, because the output stage is full or the FIFO has no word when the
   block is due, an error block takes its place. The rest of the frame is discarded, and the frame is
   counted in RX_FRAMES_ERRORED. The error block is the next block of that frame that the mapper receives.

@@ -284,7 +284,8 @@ module wis_rx_engine #(
       end else begin
         // Any control block but a terminate ends the frame, as in the clause 49 receive rule, so a
         // fault sequence that cuts a frame is passed and rate adapted like any gap. Such a block that
-        // meets a full output stage is lost without a count, except a start block.
+        // meets a full output stage is lost without a count, except a start block, whose frame is
+        // dropped whole and counted while the frame that it cuts ends with an error block.
         take_head = 1'b1;
         if (output_full && head_outside && !head_start) begin
           in_frame_next = 1'b0;
@@ -293,6 +294,7 @@ module wis_rx_engine #(
           error_pending_next = 1'b1;
           in_frame_next = 1'b0;
           discard_next = !head_terminate;
+          dropped_next = head_start;
         end else begin
           send = SEND_HEAD;
           in_frame_next = head_start || !head_control;
