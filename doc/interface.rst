@@ -575,6 +575,9 @@ Alarm and interrupt behaviour
 
 - ALARM shows each source through a two-stage synchronizer, so it follows a change of its source within 4
   hclk cycles.
+- In the 8 hclk cycles after ahb_hresetn rises, ALARM reads 0 and no latch is set, because the
+  synchronizers can still carry state from before the other domains' resets. An alarm that is still
+  present after that is latched.
 - An ALARM_LATCH bit is set in each hclk cycle in which its ALARM bit is 1. A write of 1 clears it only if
   its ALARM bit is 0 in that cycle, so the latch of an alarm that is still present stays set. Writing 0
   has no effect.
@@ -638,8 +641,8 @@ Requests that meet
        the reset. No count is added. Transfers resume after the reset.
    * - ahb_hresetn during a counter or configuration transfer.
      - Counters and configuration return to their reset values. Events that occur while ahb_hresetn is 0,
-       or in the 80 hclk cycles before, may or may not be counted. The core receives the reset values within
-       24 hclk cycles after ahb_hresetn rises.
+       in the 80 hclk cycles before or in the 8 hclk cycles after, may or may not be counted. The core
+       receives the reset values within 24 hclk cycles after ahb_hresetn rises.
    * - Reset of the core domain.
      - The engines start from the reset values of the configuration and receive the current values within
        24 hclk cycles after the core reset ends.

@@ -689,6 +689,13 @@ covers the two-cycle SRAM read that may be in flight and the two-stage decision 
 whose data flops have no reset, with margin. ahb_hresetn is synchronous and needs no synchronizer, and
 the configuration transfer repeats without end, so one edge clears the hclk domain.
 
+The hclk domain can leave reset before the other domains' resets have acted. After a power-up with every
+reset asserted together, a line or core domain keeps its power-up state for up to four of its clock
+edges, and that state needs up to four more hclk cycles to cross. The register file therefore settles
+for 8 hclk cycles after ahb_hresetn rises. In that time ALARM reads 0, no latch is set, and every
+counter transfer is acknowledged without being taken, so an alarm or a count from before those resets
+never reaches the registers.
+
 The reset must be applied while its clock runs. A reset applied to a stopped clock has no effect. The
 clock monitors cover a stopped line clock.
 

@@ -587,6 +587,12 @@ module ondangwa_wis #(
   logic [1:0][14:0]      count_accept;
   logic [1:0][3:0]       b1_increment;
   logic [1:0][3:0]       b3_increment;
+  logic                  ahb_settling;
+  logic                  count_rst;
+
+  // The hclk sides stay in reset while the register file settles, so a request that a source raised
+  // before its own reset acted is answered without being taken.
+  assign count_rst = ahb_rst | ahb_settling;
 
   assign b1_increment[0] = b1_valid[0] ? b1_errors[0] : 4'd0;
   assign b1_increment[1] = b1_valid[1] ? b1_errors[1] : 4'd0;
@@ -598,7 +604,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (b1_increment[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][0][3:0]),
     .dst_delta_valid (count_valid[0][0]),
     .dst_accept      (count_accept[0][0])
@@ -610,7 +616,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (b2_errors[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][1][10:0]),
     .dst_delta_valid (count_valid[0][1]),
     .dst_accept      (count_accept[0][1])
@@ -621,7 +627,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (b3_increment[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][2][3:0]),
     .dst_delta_valid (count_valid[0][2]),
     .dst_accept      (count_accept[0][2])
@@ -632,7 +638,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (pointer_increment[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][3][3:0]),
     .dst_delta_valid (count_valid[0][3]),
     .dst_accept      (count_accept[0][3])
@@ -643,7 +649,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (pointer_decrement[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][4][3:0]),
     .dst_delta_valid (count_valid[0][4]),
     .dst_accept      (count_accept[0][4])
@@ -654,7 +660,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (pointer_new_data[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][5][3:0]),
     .dst_delta_valid (count_valid[0][5]),
     .dst_accept      (count_accept[0][5])
@@ -665,7 +671,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_frame_dropped[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][6][7:0]),
     .dst_delta_valid (count_valid[0][6]),
     .dst_accept      (count_accept[0][6])
@@ -676,7 +682,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_frame_errored[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][7][7:0]),
     .dst_delta_valid (count_valid[0][7]),
     .dst_accept      (count_accept[0][7])
@@ -687,7 +693,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_frame_dropped[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][8][7:0]),
     .dst_delta_valid (count_valid[0][8]),
     .dst_accept      (count_accept[0][8])
@@ -698,7 +704,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_frame_cut[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][9][7:0]),
     .dst_delta_valid (count_valid[0][9]),
     .dst_accept      (count_accept[0][9])
@@ -709,7 +715,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (rx_overflow[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][10][7:0]),
     .dst_delta_valid (count_valid[0][10]),
     .dst_accept      (count_accept[0][10])
@@ -720,7 +726,7 @@ module ondangwa_wis #(
     .src_rst         (tx_rst),
     .src_increment   (tx_underflow[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][11][7:0]),
     .dst_delta_valid (count_valid[0][11]),
     .dst_accept      (count_accept[0][11])
@@ -731,7 +737,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_idle_inserted[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][12][7:0]),
     .dst_delta_valid (count_valid[0][12]),
     .dst_accept      (count_accept[0][12])
@@ -742,7 +748,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_idle_deleted[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][13][7:0]),
     .dst_delta_valid (count_valid[0][13]),
     .dst_accept      (count_accept[0][13])
@@ -753,7 +759,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_idle_inserted[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][14][7:0]),
     .dst_delta_valid (count_valid[0][14]),
     .dst_accept      (count_accept[0][14])
@@ -764,7 +770,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (b1_increment[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][0][3:0]),
     .dst_delta_valid (count_valid[1][0]),
     .dst_accept      (count_accept[1][0])
@@ -775,7 +781,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (b2_errors[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][1][10:0]),
     .dst_delta_valid (count_valid[1][1]),
     .dst_accept      (count_accept[1][1])
@@ -786,7 +792,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (b3_increment[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][2][3:0]),
     .dst_delta_valid (count_valid[1][2]),
     .dst_accept      (count_accept[1][2])
@@ -797,7 +803,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (pointer_increment[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][3][3:0]),
     .dst_delta_valid (count_valid[1][3]),
     .dst_accept      (count_accept[1][3])
@@ -808,7 +814,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (pointer_decrement[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][4][3:0]),
     .dst_delta_valid (count_valid[1][4]),
     .dst_accept      (count_accept[1][4])
@@ -819,7 +825,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (pointer_new_data[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][5][3:0]),
     .dst_delta_valid (count_valid[1][5]),
     .dst_accept      (count_accept[1][5])
@@ -830,7 +836,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_frame_dropped[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][6][7:0]),
     .dst_delta_valid (count_valid[1][6]),
     .dst_accept      (count_accept[1][6])
@@ -841,7 +847,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_frame_errored[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][7][7:0]),
     .dst_delta_valid (count_valid[1][7]),
     .dst_accept      (count_accept[1][7])
@@ -852,7 +858,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_frame_dropped[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][8][7:0]),
     .dst_delta_valid (count_valid[1][8]),
     .dst_accept      (count_accept[1][8])
@@ -863,7 +869,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_frame_cut[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][9][7:0]),
     .dst_delta_valid (count_valid[1][9]),
     .dst_accept      (count_accept[1][9])
@@ -874,7 +880,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (rx_overflow[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][10][7:0]),
     .dst_delta_valid (count_valid[1][10]),
     .dst_accept      (count_accept[1][10])
@@ -885,7 +891,7 @@ module ondangwa_wis #(
     .src_rst         (tx_rst),
     .src_increment   (tx_underflow[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][11][7:0]),
     .dst_delta_valid (count_valid[1][11]),
     .dst_accept      (count_accept[1][11])
@@ -896,7 +902,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_idle_inserted[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][12][7:0]),
     .dst_delta_valid (count_valid[1][12]),
     .dst_accept      (count_accept[1][12])
@@ -907,7 +913,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_idle_deleted[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][13][7:0]),
     .dst_delta_valid (count_valid[1][13]),
     .dst_accept      (count_accept[1][13])
@@ -918,7 +924,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_idle_inserted[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][14][7:0]),
     .dst_delta_valid (count_valid[1][14]),
     .dst_accept      (count_accept[1][14])
@@ -951,6 +957,7 @@ module ondangwa_wis #(
     .ahb_hreadyout   (ahb_hreadyout),
     .ahb_hresp       (ahb_hresp),
     .ahb_irq         (ahb_irq),
+    .settling        (ahb_settling),
     .alarm           (alarm),
     .count_valid     (count_valid),
     .count_delta     (count_delta),

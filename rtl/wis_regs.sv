@@ -12,6 +12,7 @@ module wis_regs (
   output logic                  ahb_hreadyout,
   output logic                  ahb_hresp,
   output logic                  ahb_irq,
+  output logic                  settling,        // other domains' state still arriving after rst
   input  logic [1:0][6:0]       alarm,           // synchronized into clk
   input  logic [1:0][14:0]      count_valid,     // counters in map order from B1_ERRORS
   input  logic [1:0][14:0][15:0] count_delta,
@@ -69,6 +70,25 @@ module wis_regs (
   assign port_write[0] = write_pending & (write_word[9:6] == 4'd1);
   assign port_write[1] = write_pending & (write_word[9:6] == 4'd2);
 
+  // SETTLING
+
+  // ALARM reads 0 and the counter transfers are answered without being taken for 8 cycles after rst.
+  // At power-up another domain keeps its old state for up to four of its own edges after its reset
+  // pin falls, and that state needs up to four more cycles to cross into clk.
+  logic [3:0]      settle_count;
+  logic [1:0][6:0] alarm_live;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settle_count <= '0;
+    end else if (settling) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  assign settling = ~settle_count[3];
+  assign alarm_live = settling ? '0 : alarm;
+
   // NEXT REGISTER VALUES
 
   // Reads take these values, so a read in the data phase of a write returns what was written.
@@ -83,7 +103,7 @@ module wis_regs (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      latch_next[p] = alarm[p] | latch[p];
+      latch_next[p] = alarm_live[p] | latch[p];
       enable_next[p] = enable[p];
       start_fill_next[p] = rx_start_fill[p];
       max_blocks_next[p] = tx_max_blocks[p];
@@ -91,7 +111,7 @@ module wis_regs (
       target_fill_next[p] = tx_target_fill[p];
       if (port_write[p]) begin
         case (write_word[5:0])
-          LATCH_WORD:        latch_next[p] = alarm[p] | (latch[p] & ~ahb_hwdata[6:0]);
+          LATCH_WORD:        latch_next[p] = alarm_live[p] | (latch[p] & ~ahb_hwdata[6:0]);
           ENABLE_WORD:       enable_next[p] = ahb_hwdata[6:0];
           START_FILL_WORD:   start_fill_next[p] = ahb_hwdata[8:0];
           MAX_BLOCKS_WORD:   max_blocks_next[p] = ahb_hwdata[10:0];
@@ -287,7 +307,7 @@ module wis_regs (
       end
     end else if (ahb_haddr[11:8] == 4'd1 || ahb_haddr[11:8] == 4'd2) begin
       case (read_offset)
-        ALARM_WORD:        read_value = {25'd0, alarm[read_port]};
+        ALARM_WORD:        read_value = {25'd0, alarm_live[read_port]};
         LATCH_WORD:        read_value = {25'd0, latch_next[read_port]};
         ENABLE_WORD:       read_value = {25'd0, enable_next[read_port]};
         START_FILL_WORD:   read_value = {23'd0, start_fill_next[read_port]};

@@ -162,22 +162,27 @@ module wis_reset_tb;
   logic [29:0]       count_accept;
   logic [29:0]       load_valid = '0;
   logic [29:0][15:0] load_delta;
+  logic              ahb_settling;
+  logic              count_rst;
+
+  // As in the block, the hclk sides stay in reset while the register file settles
+  assign count_rst = ahb_rst | ahb_settling;
 
   wis_count_xfer #(.INC_WIDTH(8), .ACC_WIDTH(11)) u_count_rx (
     .src_clk (rx_clk), .src_rst (rx_rst), .src_increment (count_rx_increment),
-    .dst_clk (hclk), .dst_rst (ahb_rst), .dst_delta (count_rx_delta), .dst_delta_valid (count_rx_valid),
+    .dst_clk (hclk), .dst_rst (count_rst), .dst_delta (count_rx_delta), .dst_delta_valid (count_rx_valid),
     .dst_accept (count_accept[RX_SLOT])
   );
 
   wis_count_xfer #(.ACC_WIDTH(8)) u_count_core (
     .src_clk (core_clk), .src_rst (core_rst), .src_increment (count_core_increment),
-    .dst_clk (hclk), .dst_rst (ahb_rst), .dst_delta (count_core_delta), .dst_delta_valid (count_core_valid),
+    .dst_clk (hclk), .dst_rst (count_rst), .dst_delta (count_core_delta), .dst_delta_valid (count_core_valid),
     .dst_accept (count_accept[CORE_SLOT])
   );
 
   wis_count_xfer #(.ACC_WIDTH(8)) u_count_tx (
     .src_clk (tx_clk), .src_rst (tx_rst), .src_increment (count_tx_increment),
-    .dst_clk (hclk), .dst_rst (ahb_rst), .dst_delta (count_tx_delta), .dst_delta_valid (count_tx_valid),
+    .dst_clk (hclk), .dst_rst (count_rst), .dst_delta (count_tx_delta), .dst_delta_valid (count_tx_valid),
     .dst_accept (count_accept[TX_SLOT])
   );
 
@@ -226,7 +231,7 @@ module wis_reset_tb;
     .clk (hclk), .rst (ahb_rst),
     .ahb_hsel (ahb_hsel), .ahb_hwrite (ahb_hwrite), .ahb_hready (ahb_hreadyout), .ahb_haddr (ahb_haddr),
     .ahb_htrans (ahb_htrans), .ahb_hwdata (ahb_hwdata), .ahb_hrdata (ahb_hrdata), .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp (ahb_hresp), .ahb_irq (ahb_irq),
+    .ahb_hresp (ahb_hresp), .ahb_irq (ahb_irq), .settling (ahb_settling),
     .alarm ('0), .count_valid (count_valid), .count_delta (count_delta), .count_accept (count_accept),
     .rx_start_fill (start_fill_ahb), .tx_max_blocks (max_blocks_ahb),
     .tx_admit_blocks (admit_blocks_ahb), .tx_target_fill (target_fill_ahb)
@@ -552,6 +557,7 @@ module wis_reset_tb;
 
   localparam int COUNT_BOUND = 80;    // hclk cycles from an event to its register
   localparam int SOURCE_LOSS = 45;    // hclk cycles of events that a source reset can lose
+  localparam int AHB_SETTLE  = 8;     // hclk cycles after an AHB reset whose events can be lost
 
   count_board count_rx_board = new("receive");
   count_board count_core_board = new("core");
@@ -1138,17 +1144,17 @@ module wis_reset_tb;
     end
 
     // Events may be lost from 45 hclk cycles before a source reset, or 80 before an AHB reset,
-    // to 10 ns after the last release.
+    // to 10 ns after a source release or 8 hclk cycles after an AHB release.
     window_start = 64'h7fffffffffffffff;
     window_end = 0;
     foreach (reset_start[i]) begin
       if (reset_release[i] != 0) begin
         longint lead = (i == 3 ? COUNT_BOUND : SOURCE_LOSS) * HCLK_PERIOD;
+        longint tail = (i == 3 ? AHB_SETTLE : 4) * HCLK_PERIOD;
         window_start = reset_start[i] - lead < window_start ? reset_start[i] - lead : window_start;
-        window_end = reset_release[i] > window_end ? reset_release[i] : window_end;
+        window_end = reset_release[i] + tail > window_end ? reset_release[i] + tail : window_end;
       end
     end
-    window_end += 4 * HCLK_PERIOD;
     rx_touched = reset_release[0] != 0;
     core_touched = reset_release[1] != 0;
     tx_touched = reset_release[2] != 0;
