@@ -594,6 +594,12 @@ module ondangwa_wis #(
   logic [1:0][14:0]      count_accept;
   logic [1:0][3:0]       b1_increment;
   logic [1:0][3:0]       b3_increment;
+  logic                  ahb_settling;
+  logic                  count_rst;
+
+  // The hclk sides stay in reset while the register file settles, so a request that a source raised
+  // before its own reset acted is answered without being taken.
+  assign count_rst = ahb_rst | ahb_settling;
 
   assign b1_increment[0] = b1_valid[0] ? b1_errors[0] : 4'd0;
   assign b1_increment[1] = b1_valid[1] ? b1_errors[1] : 4'd0;
@@ -605,7 +611,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (b1_increment[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][0][3:0]),
     .dst_delta_valid (count_valid[0][0]),
     .dst_accept      (count_accept[0][0])
@@ -617,7 +623,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (b2_errors[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][1][10:0]),
     .dst_delta_valid (count_valid[0][1]),
     .dst_accept      (count_accept[0][1])
@@ -628,7 +634,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (b3_increment[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][2][3:0]),
     .dst_delta_valid (count_valid[0][2]),
     .dst_accept      (count_accept[0][2])
@@ -639,7 +645,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (pointer_increment[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][3][3:0]),
     .dst_delta_valid (count_valid[0][3]),
     .dst_accept      (count_accept[0][3])
@@ -650,7 +656,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (pointer_decrement[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][4][3:0]),
     .dst_delta_valid (count_valid[0][4]),
     .dst_accept      (count_accept[0][4])
@@ -661,7 +667,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (pointer_new_data[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][5][3:0]),
     .dst_delta_valid (count_valid[0][5]),
     .dst_accept      (count_accept[0][5])
@@ -672,7 +678,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_frame_dropped[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][6][7:0]),
     .dst_delta_valid (count_valid[0][6]),
     .dst_accept      (count_accept[0][6])
@@ -683,7 +689,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_frame_errored[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][7][7:0]),
     .dst_delta_valid (count_valid[0][7]),
     .dst_accept      (count_accept[0][7])
@@ -694,7 +700,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_frame_dropped[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][8][7:0]),
     .dst_delta_valid (count_valid[0][8]),
     .dst_accept      (count_accept[0][8])
@@ -705,7 +711,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_frame_cut[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][9][7:0]),
     .dst_delta_valid (count_valid[0][9]),
     .dst_accept      (count_accept[0][9])
@@ -716,7 +722,7 @@ module ondangwa_wis #(
     .src_rst         (rx0_rst),
     .src_increment   (rx_overflow[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][10][7:0]),
     .dst_delta_valid (count_valid[0][10]),
     .dst_accept      (count_accept[0][10])
@@ -727,7 +733,7 @@ module ondangwa_wis #(
     .src_rst         (tx_rst),
     .src_increment   (tx_underflow[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][11][7:0]),
     .dst_delta_valid (count_valid[0][11]),
     .dst_accept      (count_accept[0][11])
@@ -738,7 +744,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_idle_inserted[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][12][7:0]),
     .dst_delta_valid (count_valid[0][12]),
     .dst_accept      (count_accept[0][12])
@@ -749,7 +755,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_idle_deleted[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][13][7:0]),
     .dst_delta_valid (count_valid[0][13]),
     .dst_accept      (count_accept[0][13])
@@ -760,7 +766,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_idle_inserted[0]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[0][14][7:0]),
     .dst_delta_valid (count_valid[0][14]),
     .dst_accept      (count_accept[0][14])
@@ -771,7 +777,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (b1_increment[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][0][3:0]),
     .dst_delta_valid (count_valid[1][0]),
     .dst_accept      (count_accept[1][0])
@@ -782,7 +788,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (b2_errors[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][1][10:0]),
     .dst_delta_valid (count_valid[1][1]),
     .dst_accept      (count_accept[1][1])
@@ -793,7 +799,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (b3_increment[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][2][3:0]),
     .dst_delta_valid (count_valid[1][2]),
     .dst_accept      (count_accept[1][2])
@@ -804,7 +810,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (pointer_increment[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][3][3:0]),
     .dst_delta_valid (count_valid[1][3]),
     .dst_accept      (count_accept[1][3])
@@ -815,7 +821,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (pointer_decrement[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][4][3:0]),
     .dst_delta_valid (count_valid[1][4]),
     .dst_accept      (count_accept[1][4])
@@ -826,7 +832,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (pointer_new_data[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][5][3:0]),
     .dst_delta_valid (count_valid[1][5]),
     .dst_accept      (count_accept[1][5])
@@ -837,7 +843,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_frame_dropped[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][6][7:0]),
     .dst_delta_valid (count_valid[1][6]),
     .dst_accept      (count_accept[1][6])
@@ -848,7 +854,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_frame_errored[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][7][7:0]),
     .dst_delta_valid (count_valid[1][7]),
     .dst_accept      (count_accept[1][7])
@@ -859,7 +865,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_frame_dropped[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][8][7:0]),
     .dst_delta_valid (count_valid[1][8]),
     .dst_accept      (count_accept[1][8])
@@ -870,7 +876,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_frame_cut[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][9][7:0]),
     .dst_delta_valid (count_valid[1][9]),
     .dst_accept      (count_accept[1][9])
@@ -881,7 +887,7 @@ module ondangwa_wis #(
     .src_rst         (rx1_rst),
     .src_increment   (rx_overflow[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][10][7:0]),
     .dst_delta_valid (count_valid[1][10]),
     .dst_accept      (count_accept[1][10])
@@ -892,7 +898,7 @@ module ondangwa_wis #(
     .src_rst         (tx_rst),
     .src_increment   (tx_underflow[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][11][7:0]),
     .dst_delta_valid (count_valid[1][11]),
     .dst_accept      (count_accept[1][11])
@@ -903,7 +909,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (rx_idle_inserted[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][12][7:0]),
     .dst_delta_valid (count_valid[1][12]),
     .dst_accept      (count_accept[1][12])
@@ -914,7 +920,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_idle_deleted[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][13][7:0]),
     .dst_delta_valid (count_valid[1][13]),
     .dst_accept      (count_accept[1][13])
@@ -925,7 +931,7 @@ module ondangwa_wis #(
     .src_rst         (core_rst),
     .src_increment   (tx_idle_inserted[1]),
     .dst_clk         (ahb_clock),
-    .dst_rst         (ahb_rst),
+    .dst_rst         (count_rst),
     .dst_delta       (count_delta[1][14][7:0]),
     .dst_delta_valid (count_valid[1][14]),
     .dst_accept      (count_accept[1][14])
@@ -958,6 +964,7 @@ module ondangwa_wis #(
     .ahb_hreadyout   (ahb_hreadyout),
     .ahb_hresp       (ahb_hresp),
     .ahb_irq         (ahb_irq),
+    .settling        (ahb_settling),
     .alarm           (alarm),
     .count_valid     (count_valid),
     .count_delta     (count_delta),
