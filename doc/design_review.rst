@@ -8,7 +8,9 @@ covers it. Testbench runs are selected with ``+test=NAME`` in the top-level test
 the architecture is reviewed in the same way and adds rows here.
 
 Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response added as an ECO on release
-1.2's database, which was reviewed against the requirements and the release 1.2 implementation.
+1.2's database, which was reviewed against the requirements and the release 1.2 implementation. Rows R39
+to R44 are defects found at the ports of the block built from release 1.2's RTL with the register-file
+patch, each repaired in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -194,8 +196,8 @@ Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response adde
        through the synchronizers. map_rxN_valid and map_txN_ready were then unknown after reset.
      - Medium
      - The core-side flush state takes a reset, except while an old echo is still high, and the line
-       reset clears the request synchronizer. The clock monitor's toggle is held in its line domain's
-       reset, so a line reset longer than 64 core cycles also shows that clock as lost until it ends.
+       reset clears the request synchronizer. The clock monitor's toggle has no reset and runs through
+       line resets (row R42), so four-state simulation starts the three toggle flops at a random 0 or 1.
      - The project's four-state check on the synthesized netlist, and the unit reset bench.
    * - R23
      - The flow reported hold met at FF with its 10 ps margin, and sign-off read -8.9 ps on a scan input
@@ -397,3 +399,55 @@ Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response adde
        response that the rule gives, and the patched four-state simulation checks both outputs 1 and 0
        from the first hclk edge in reset. Both passed. The rule is stated in the interface, section
        AHB-Lite slave.
+   * - R39
+     - After a power-up from a random state with ahb_hresetn released after its one-edge minimum, 7 or 8
+       counters held counts and ALARM_LATCH held LOS, LOF, AIS-P or tx clock lost, none of which occurred.
+       A counter request raised by the power-up state, or an alarm synchronizer still carrying it, reached
+       the register file after its reset ended.
+     - High
+     - The register file settles for 8 hclk cycles after ahb_hresetn rises. ALARM reads 0, no latch is set
+       and every counter transfer is acknowledged without being taken in that time (specification,
+       Minimum lengths).
+     - repair_resets power_up (four random starts at IDLE_STAGE_DEPTH 4 and 12) and resets_alone, and the
+       top-level testbench, which releases ahb_hresetn just after the first hclk edge.
+   * - R40
+     - A continuous fault that began inside a frame never reached the far side. Receive took the ordered
+       sets as blocks of the frame, inserted no idle, underran and then discarded up to a terminate.
+       Transmit cut the frame at TX_MAX_BLOCKS and discarded the same way.
+     - High
+     - Both engines end a frame at the first control block that is not a terminate, as the clause 49
+       receive rule does. Receive passes that block and rate adapts after it. Transmit replaces it by an
+       error block, counts the frame in TX_FRAMES_CUT and handles the blocks after it between frames.
+     - repair_traffic rx_fault and tx_fault.
+   * - R41
+     - After OOF or LOP-P the receive engine joined FIFO words from before the break to the payload after
+       it, and kept the old bit alignment and block lock, so corrupted and misaligned blocks reached the
+       mapper.
+     - High
+     - Every break of the payload (OOF, LOF, LOP-P, AIS-P, a new data flag, a J1 that cuts short an SPE)
+       flushes the receive FIFO from the line side. The flush restarts the gearbox, block lock, descrambler
+       and staging, and the frame in progress ends with a counted error block.
+     - repair_traffic rx_oof and rx_lop.
+   * - R42
+     - A line reset held longer than 64 core cycles was declared a lost clock, because the clock monitor's
+       toggle was held in reset. The FIFO's core side then finished its flush alone, the mapper ports
+       reopened while the line side was in reset, and the core flushed again mid-frame after the release.
+     - High
+     - The toggle has no reset and runs through line resets.
+     - repair_resets line_reset_hold.
+   * - R43
+     - After a core reset while tx_clk was stopped, the line carried words from before the flush when the
+       clock returned, and the core side flushed again when the loss cleared.
+     - Medium
+     - The transmit FIFO's core side rejoins the line side once the clock returns (state REJOIN) and keeps
+       the stream it began alone. Read data is qualified with the line side's flush, so no word read with
+       the old position reaches the builder.
+     - repair_resets tx_clock_stop, and the unit reset bench's clock-return check. A word that the builder
+       held when the clock stopped can still reach the line (specification, Flush).
+   * - R44
+     - A start block that met a full output stage inside a frame was taken as the lost block of that frame,
+       so its own frame was dropped without a count in RX_FRAMES_DROPPED.
+     - Medium
+     - Such a start block ends the frame with a counted error block, and its own frame is dropped whole and
+       counted.
+     - repair_traffic rx_drop_count.

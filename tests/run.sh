@@ -1,5 +1,5 @@
 #!/bin/sh
-# Model tests, the unit reset bench and the sign-off function checks on the RTL.
+# Model tests, the unit reset bench, the repair benches and the sign-off function checks on the RTL.
 set -eu
 cd "$(dirname "$0")/.."
 
@@ -16,6 +16,10 @@ sh tests/proofs/gate_latch.sh broken
 
 echo "== reset bench"
 sh tests/reset_bench/run.sh
+
+echo "== repair benches"
+sh tests/repair_resets/run.sh
+sh tests/repair_traffic/run.sh
 
 echo "== lock, design, bench"
 signoff run signoff/ondangwa_wis.toml --only lock,design,bench --out build/test/function
