@@ -228,9 +228,10 @@ The ports generate three blocks themselves. Their values before scrambling are:
      - Type 0x4B, sequence ordered set 0x00 0x00 0x01, four /I/ characters.
 
 In this note a frame is the run of blocks from a start block (type 0x78, 0x33 or 0x66) up to and
-including the next terminate block (type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF). A start block
-that arrives inside a frame ends that frame and begins a new one. An ordered set is a block of type 0x4B
-or 0x55.
+including the next terminate block (type 0x87, 0x99, 0xAA, 0xB4, 0xCC, 0xD2, 0xE1 or 0xFF). Any other
+control block that arrives inside a frame ends it without belonging to it, as in the receive rule of IEEE
+802.3 clause 49, and a start block in that place also begins a new frame. An ordered set is a block of
+type 0x4B or 0x55.
 
 Handshake
 ~~~~~~~~~
@@ -257,8 +258,8 @@ Receive (map_rxN_*)
   upstream of the output stage and counted. A frame that had already started when a block of it was lost
   is ended with an error block, as the specification describes. Block lock is kept throughout.
 - If ready stays at 1, no block is dropped.
-- A control block other than a terminate that arrives inside a frame, such as an ordered set of a fault
-  sequence, ends the frame on receive and is passed on.
+- A control block other than a terminate or start that ends a frame, such as an ordered set of a fault
+  sequence, is passed on.
 - While block lock is missing, or on LOS, LOF, LOP-P or AIS-P, the port offers only local fault ordered
   sets.
 - The mapper's descrambler fills from the first block after a reset or flush of the receive path, so that
