@@ -278,8 +278,9 @@ Transmit (map_txN_*)
   so the payload of the first block accepted afterwards is descrambled wrongly. Its sync header and the
   blocks after it are not affected. The mapper is expected to send idles at that time, and the testbench
   does not check the content of that block.
-- Blocks with an invalid sync header (2'b00 or 2'b11) and blocks of unknown type are passed on unchanged,
-  inside or outside a frame.
+- Blocks with an invalid sync header (2'b00 or 2'b11) are passed on unchanged, inside or outside a frame,
+  and so are control blocks of unknown type outside a frame. Inside a frame a control block of unknown
+  type ends the frame like any other control block (specification, Transmit engine).
 
 AHB-Lite slave
 --------------
