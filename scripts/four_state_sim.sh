@@ -65,23 +65,35 @@ RANDOM=${FOUR_STATE_SEED:-1}
   echo "module four_state_random_start;"
   echo "  initial begin"
   if [ -n "${NETLIST:-}" ]; then
-    grep -E '^\s*[A-Za-z]*DFF\w*\s+\\u_clock_monitor_\w+\.line_toggle\S*\s' "$netlist" | while read -r cell instance _; do
+    # The synthesized netlist keeps the hierarchy, so the flop sits in the monitor's module. The final
+    # netlist is flat, with the hierarchy in escaped names such as \u_clock_monitor_tx/line_toggle$_DFF_P_.
+    awk '$1 == "module" { module = $2 }
+      $2 ~ /line_toggle/ && $3 ~ /^\(/ && $1 !~ /^(wire|reg|input|output|assign)$/ {
+        instance = $2
+        if (module ~ /u_clock_monitor_/) { unit = module; sub(/.*\./, "", unit); print $1, unit "." instance }
+        else if (instance ~ /u_clock_monitor_/) print $1, instance
+      }' "$netlist" > "$out/toggles.txt"
+    while read -r cell instance; do
       value=$((RANDOM % 2))
-      for state in $(awk -v cell="$cell" '$1 == "module" && $2 ~ "^" cell "\\(" { inside = 1 }
-          inside && $1 == "reg" { gsub(";", "", $2); print $2 } inside && $1 == "endmodule" { exit }' "$out/cells.v"); do
-        echo "    four_state_tb.u_dut.$instance .$state = 1'b$value;"
+      states=$(awk -v cell="$cell" '$1 == "module" && ($2 == cell || index($2, cell "(") == 1) { inside = 1 }
+          inside && $1 == "reg" { gsub(";", "", $2); print $2 } inside && $1 == "endmodule" { exit }' "$out/cells.v")
+      [ -n "$states" ] || { echo "    // no state register in $cell"; continue; }
+      for state in $states; do
+        echo "    four_state_tb.u_dut.$instance .$state = 1'b$value; // line_toggle"
       done
-    done
+    done < "$out/toggles.txt"
   else
-    grep -oE '^\s*reg \\u_clock_monitor_\w+\.line_toggle ' "$netlist" | while read -r _ register; do
-      echo "    four_state_tb.u_dut.$register = 1'b$((RANDOM % 2));"
-    done
+    grep -oE '^\s*reg \\u_clock_monitor_\w+\.line_toggle ' "$netlist" > "$out/toggles.txt" || true
+    while read -r _ register; do
+      echo "    four_state_tb.u_dut.$register = 1'b$((RANDOM % 2)); // line_toggle"
+    done < "$out/toggles.txt"
   fi
   echo "  end"
   echo "endmodule"
 } > "$out/random_start.v"
-starts=$(grep -c '\.line_toggle' "$out/random_start.v" || true)
-[ "$starts" -ge 3 ] || fail "found $starts clock monitor toggle registers in the netlist, expected 3"
+toggles=$(wc -l < "$out/toggles.txt")
+[ "$toggles" -eq 3 ] || fail "found $toggles clock monitor toggle flops in the netlist, expected 3"
+! grep -q 'no state register' "$out/random_start.v" || fail "a toggle flop's cell has no state register in $out/cells.v"
 echo "four_state_sim: random start for the clock monitor toggles in $out/random_start.v"
 
 # SIMULATE
