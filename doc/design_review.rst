@@ -7,8 +7,9 @@ fix that the specification now carries, or the reason for none, and the testbenc
 covers it. Testbench runs are selected with ``+test=NAME`` in the top-level testbench. A later change of
 the architecture is reviewed in the same way and adds rows here.
 
-Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response added as an ECO on release
-1.2's database, which was reviewed against the requirements and the release 1.2 implementation. Rows R39
+Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response planned as an ECO on release
+1.2's database, which was reviewed against the requirements and the release 1.2 implementation. That ECO
+is not part of the current RTL, and its patches and scripts run at commit c01f7bc. Rows R39
 to R44 are defects found at the ports of the block built from release 1.2's RTL with the register-file
 patch, each repaired in the RTL.
 

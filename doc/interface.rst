@@ -8,10 +8,6 @@ transmit stream from the mapper's blocks in the same way. The two transmit build
 seen at the ports and in the registers. The internal design, frame formats, rate adaptation rules, reset
 lengths and flush bounds are in the specification.
 
-Release 1.2 and release 1.3 differ only in the AHB-Lite response and the ID register. Release 1.3 is an ECO
-on release 1.2's database that answers a transfer to an undefined address with ERROR. Where the two
-differ, this note names the release.
-
 All clocks are mutually asynchronous. N stands for the port number (0 or 1).
 
 Ports
@@ -169,22 +165,20 @@ sets the width of the scan ports.
      - out
      - 1
      - hclk
-     - Release 1.2: always 1. Release 1.3: 0 in the first cycle of an ERROR response, otherwise 1.
+     - Always 1. The slave adds no wait state.
    * - ahb_hresp
      - out
      - 1
      - hclk
-     - Release 1.2: always 0 (OKAY). Release 1.3: 1 (ERROR) in both cycles of an ERROR response,
-       otherwise 0.
+     - Always 0 (OKAY).
    * - ahb_irq
      - out
      - 1
      - hclk
      - Interrupt, active high level.
 
-Every output is driven from a flop, except ahb_hreadyout and ahb_hresp in release 1.2, which are tied to
-their constant values. In functional operation test_mode and scan_en must be 0. They may change only
-while every clock is stopped low (specification, section Clocks and modes).
+Every output is driven from a flop. In functional operation test_mode and scan_en must be 0. They may
+change only while every clock is stopped low (specification, section Clocks and modes).
 
 XSBI
 ----
@@ -289,126 +283,25 @@ The slave follows AMBA 3 AHB-Lite with these properties.
 
 - A transfer is taken at an hclk edge where ahb_hresetn, ahb_hsel, ahb_hready and ahb_htrans[1] are 1
   (NONSEQ or SEQ). IDLE and BUSY transfers do nothing.
+- ahb_hreadyout is always 1 and ahb_hresp is always 0, so every transfer finishes in its first data phase
+  with OKAY.
 - ahb_hsize is ignored and every transfer reads or writes the whole word at ahb_haddr[11:2]. Bits [1:0] of
   the address are ignored.
 - A write takes ahb_hwdata in its data phase. A read returns ahb_hrdata in its data phase.
 - A read in the data phase of a write to the same register, which is the AHB back-to-back case, returns
   the value just written.
+- At every edge where ahb_hresetn is 0 the register file resets and no transfer is taken. ahb_hreadyout
+  stays 1 and ahb_hrdata is 0. A transfer whose address phase is at the first edge with ahb_hresetn at 1
+  is taken.
 - A write never waits for another clock. It completes whether or not the clock of the logic behind the
   register runs or that logic is in reset.
-
-Responses
-~~~~~~~~~
-
-In release 1.2 ahb_hreadyout is always 1 and ahb_hresp always 0, so every transfer finishes in its first
-data phase with OKAY, whatever its address.
-
-In release 1.3 a transfer to an address that the register map defines finishes in the same way, in one
-cycle with OKAY, writes to RO and RC registers included. A transfer to an undefined address gets the
-two-cycle ERROR response of AHB-Lite.
-
-- In the first data-phase cycle ahb_hreadyout is 0 and ahb_hresp is 1. In the second cycle both are 1.
-- A write to an undefined address changes no register. A read returns 0 on ahb_hrdata in both cycles.
-- The interconnect returns the selected slave's ahb_hreadyout to every slave as ahb_hready, so the edge
-  that ends the first cycle takes no transfer. Nothing is read, written or cleared in that cycle.
-- A transfer presented at the edge that ends the second cycle is taken there, back to back. If its
-  address is undefined too, a new ERROR response starts in the next cycle.
-- The master may hold its next transfer through the response or replace it by IDLE, as AHB-Lite allows.
-
-The table follows a read of the undefined address 0x008 and a read of ID whose address phase the master
-holds through the response. E0 is the edge that takes the read of 0x008, and the bus signals are shown
-for each hclk cycle.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 20 10 12 10 12 14
-
-   * - Cycle
-     - Address phase on the bus
-     - ahb_hready
-     - ahb_hreadyout
-     - ahb_hresp
-     - ahb_hrdata
-     - Taken at the edge that ends it
-   * - before E0
-     - NONSEQ read 0x008
-     - 1
-     - 1
-     - 0
-     - previous
-     - read of 0x008
-   * - E0 to E1, first ERROR cycle
-     - NONSEQ read 0x000
-     - 0
-     - 0
-     - 1
-     - 0
-     - nothing
-   * - E1 to E2, second ERROR cycle
-     - NONSEQ read 0x000
-     - 1
-     - 1
-     - 1
-     - 0
-     - read of 0x000
-   * - E2 to E3, data phase of the ID read
-     - IDLE
-     - 1
-     - 1
-     - 0
-     - 0x4F570002
-     - nothing
-
-A write to an undefined address gives the same response, with ahb_hrdata at 0 throughout.
-
-Reset
-~~~~~
-
-ahb_hresetn is a synchronous reset. At every hclk edge where it is 0 the register file resets and no
-transfer is taken. From the first such edge ahb_hreadyout is 1, ahb_hresp 0 and ahb_hrdata 0. A transfer
-whose address phase is at the first edge with ahb_hresetn at 1 is taken.
-
-In release 1.2 ahb_hreadyout and ahb_hresp are constants, so reset does not change them. In release 1.3
-they come from two flops on hclk that ahb_hresetn resets to 1 and 0. They therefore take their reset
-values at the first hclk edge at which ahb_hresetn is sampled 0, not when ahb_hresetn falls.
-
-- hclk must run during reset.
-- If ahb_hresetn falls inside the first cycle of an ERROR response, ahb_hreadyout stays 0 until that
-  edge. The response ends at the edge and no second ERROR cycle follows.
-- If ahb_hresetn falls inside the second cycle, the response ends at the next edge as it would without
-  the reset, and no transfer is taken at that edge.
-- From power-up both outputs are unknown until that edge.
-
-The two outputs are not gated by the raw ahb_hresetn. Such a path from input pin to output pin would have
-to fit the AHB input budget of 1,300 ps and the output budget of 1,250 ps into one 2,500 ps hclk period.
 
 Register map
 ------------
 
 Addresses are byte addresses of 32-bit words. Port N has its block of registers at base 0x100 * (N + 1),
-so port 0 starts at 0x100 and port 1 at 0x200. Bits above a field read 0 and ignore writes. Writes to RO
-and RC registers are ignored and answered with OKAY.
-
-The registers in the table below are the defined addresses. Every other word of the 4 KB space is
-undefined. In release 1.2 an undefined address reads 0 and ignores writes, with OKAY. In release 1.3 it
-gets the ERROR response (section AHB-Lite slave), with the same read data and no write.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Range
-     - Defined word addresses
-     - Undefined word addresses
-   * - Block registers, 0x000 to 0x0FC
-     - 0x000, 0x004
-     - 0x008 to 0x0FC
-   * - Each port's block, base+0x00 to base+0xFC
-     - base+0x00, 0x04, 0x08, and 0x10 to 0x58
-     - base+0x0C, and base+0x5C to base+0xFC
-   * - 0x300 to 0xFFC
-     - none
-     - all
+so port 0 starts at 0x100 and port 1 at 0x200. Unmapped addresses read 0 and ignore writes. Bits above a
+field read 0 and ignore writes. Writes to RO and RC registers are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +315,8 @@ gets the ERROR response (section AHB-Lite slave), with the same read data and no
    * - 0x000
      - ID
      - RO
-     - 0x4F570001 in release 1.2, 0x4F570002 in release 1.3
-     - Block identifier and revision.
+     - 0x4F570001
+     - Block identifier.
    * - 0x004
      - IRQ_STATUS
      - RO
@@ -632,12 +525,6 @@ Requests that meet
      - The bit stays set.
    * - Read in the data phase of a write to the same address.
      - The written value is returned.
-   * - Release 1.3: a transfer presented in the first cycle of an ERROR response.
-     - Not taken, because ahb_hready is 0. If the master holds it, it is taken at the edge that ends the
-       second cycle.
-   * - Release 1.3: two transfers to undefined addresses back to back.
-     - Each gets its own two-cycle ERROR response. The second is taken at the edge that ends the first
-       one's second cycle.
    * - Two writes to one configuration register while a transfer to the core is in flight.
      - The earlier value may or may not reach the core. The later value is delivered by the next round of
        the continuous transfer, within the bound above.
@@ -699,8 +586,7 @@ that it starts has ended.
      - unaffected
      - unaffected
      - unaffected
-     - Transfers ignored. hreadyout 1, hresp 0 and hrdata 0 from the first hclk edge in reset.
-       Configuration returns to its reset values.
+     - Transfers ignored, hreadyout 1, hrdata 0. Configuration returns to its reset values.
 
 - map_rxN_valid (rx_rstN_n) and map_txN_ready (tx_rst_n) are 0 within 20 ns of the reset's assertion.
 - map_txN_ready can still be 1 in the first cycle of a flush of the transmit path. A block taken in that

@@ -8,9 +8,6 @@ mapper side it carries 66-bit blocks on a 1.0 GHz core clock. The block is one f
 are specified in the interface note. This note gives the design behind them, the numbers that size it,
 and its clocking, resets, floorplan and power grid.
 
-The sections up to the power grid describe release 1.2. Release 1.3 adds the AHB-Lite ERROR response as
-an ECO on release 1.2's final database, as the last section specifies.
-
 Placed standard cells are counted without fill, tap and decap cells. The size is tuned by one parameter,
 ``IDLE_STAGE_DEPTH``, the depth in blocks of the staging buffers where idles are edited. It is planned at
 8 and may be set from 4 to 12 after the first synthesis. The estimate at depth 8 is about 55,000 cells,
@@ -862,184 +859,3 @@ Power grid
   uniform 5 um grid reads 1.67% and 1.63%. M8 was already at its densest pitch.
 - The static drop must stay within 2% of the supply on VDD and on VSS. It is checked at the floorplan with
   the SRAM power before placement, and again at sign-off.
-
-Release 1.3 ECO
----------------
-
-Release 1.3 makes one functional change, as an ECO on release 1.2's final database. The register file
-answers a transfer to an undefined address with the AHB-Lite ERROR response, and the ID register reads
-revision 2. The behaviour at the port, the defined addresses and the reset rule of the two response
-outputs are given in the interface (sections AHB-Lite slave and Register map). No other port, register,
-clock, reset or crossing changes, and the throughput is that of release 1.2.
-
-Release 1.2 stays as it is. Its RTL, testbench and scripts are not changed, ``make`` still builds its
-database, and its own sign-off configuration still signs it off against its committed views.
-
-Logic
-~~~~~
-
-``wis_regs`` gains two flops on hclk that drive ahb_hreadyout and ahb_hresp, reset by ahb_hresetn to 1
-and 0, in place of the constant ties of release 1.2. A decode of the address phase marks a transfer to an
-undefined address, and the next state of the two flops gives the two ERROR cycles. Every output is
-therefore still driven from a flop. Writes to undefined addresses already change nothing and reads of
-them already return 0, so the transfer logic itself does not change. The new ID value differs from the
-old one in read-data bits 0 and 1 only.
-
-Sources
-~~~~~~~
-
-The RTL and test changes are patches in ``eco/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Patch
-     - Changes
-   * - ``eco/rtl.patch``
-     - ``wis_regs``: the ID value, the undefined-address decode and the two response flops.
-   * - ``eco/tb.patch``
-     - The top-level testbench: the AHB master model, the response checks and the ERROR runs below.
-   * - ``eco/tests.patch``
-     - Every own bench that reads the ID or the AHB response, the mode change bench among them.
-
-``scripts/eco_sources.sh`` copies ``rtl/``, ``tb/`` and ``tests/`` to ``build/eco/src`` and applies the
-patches to the copies. A patch that does not apply exactly stops the build. The ECO's design file,
-``eco/design.json``, names the patched RTL and the patched testbench, and its bench include path is the
-patched copy, not ``tb/``. The ECO's own checks run the patched copies of the benches.
-
-The testbench patch makes its AHB master model follow AHB-Lite in full. The model holds its next address
-phase while ahb_hready is 0, and takes each response and its read data at the edge where ahb_hreadyout is
-1. The fixed OKAY checks of the master model and of the top monitor are replaced by the expected response
-at every address.
-The patched bench adds these cases:
-
-- reads and writes of undefined addresses in mid-traffic, in the block registers and in both port blocks,
-  each answered with ERROR in two cycles and with no register changed
-- a defined access in the cycle right after an ERROR response ends
-- ahb_hresetn asserted in each of the two ERROR cycles, with the response that the interface's reset rule
-  gives
-- a read of the release 1.3 ID value
-
-The patched bench must catch mutants of the new logic.
-
-Sign-off configuration
-~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO is signed off by its own configuration, ``signoff/ondangwa_wis_eco.toml``, with the same locked
-limits and bump feed points as release 1.2 and ``eco/design.json`` as its design file. Its files.synth is
-the patched RTL synthesized by the release's own synthesis script, and equivalence compares the ECO's
-final netlist with that netlist. The allowance for ahb_hreadyout and ahb_hresp as constant outputs is
-dropped.
-
-Its [frozen] table starts from release 1.2's final database and keeps the ports, pins, pin order, outline
-and placement, and the clock trees apart from their two new sinks. The two new flops are listed as
-exceptions to the clock trees, and every cell that the ECO removes is listed with its reason.
-
-The ECO's hand-off views are committed under ``views/eco`` beside release 1.2's, since each
-configuration compares its own views. The LEF keeps every pin. The Liberty models gain hclk arcs to
-ahb_hreadyout and ahb_hresp, timed against the AHB output budget.
-
-``make signoff`` builds release 1.2 and signs it off, then builds the ECO and signs it off. The ECO's flow
-and sign-off run beside release 1.2's sign-off run. Release 1.2's sign-off and own checks read
-``build/views`` and their own output folder while the ECO runs, so the ECO writes its views and the
-results of its own checks into folders of its own.
-
-ECO steps
-~~~~~~~~~
-
-The ECO script starts from release 1.2's final database, the output of its hold ECO stage, and runs the
-steps below in order.
-
-#. Logic. The new logic is added as a hand patch: the next-state cones of the two flops and the read-data
-   bits of the ID change. The patch is written as the module ``ahb_patch`` in ``eco/ahb_patch.v``, mapped
-   to RVT cells by Yosys, and copied into the database by ``flow/ahb_eco.tcl``. It taps the address and
-   ahb_hwrite nets after their input buffers, the register file's transfer net and the AHB reset, so the
-   new input paths start where the existing ones do. The new flops take the names that synthesis gives
-   them in the patched RTL. Equivalence must prove the result against the resynthesized netlist. The two
-   constant drivers and any gate that the change leaves without a load are removed.
-#. Placement. Only new cells are placed, in free sites next to their loads. Every other cell is locked.
-#. Clock. Each new flop's clock pin joins an hclk leaf net whose driver is a tree buffer with no clock
-   gate above it, such as the leaf of the ahb_hrdata flops. The leaf is found by querying the driver's
-   master and its fan-in. Most leaves of the register file lie behind a counter or configuration gate.
-   A flop there would load only when that gate opens, so after an ERROR the bus would wait until the
-   counter next takes a delta, which for B1_ERRORS on a clean line is never. The clock-pin slew of the
-   chosen leaf at TT is checked against the clock-pin limit before routing.
-#. Scan. Both flops are stitched into the nearest hclk scan chain. The chain count and the scan ports do
-   not change. The longest chain, 581 flops in release 1.2, has at most 583 after the ECO, within the
-   600-flop limit. The two added stages both invert, so the polarity seen at that chain's scan_out is kept.
-#. Hold. The release's hold ECO stage only swaps threshold flavours, while the new paths are port paths
-   and scan stitches, and scan stitches are the largest cause of hold buffers on release 1.2's database
-   (integration notes, section Hold closure). The ECO therefore repairs hold itself, limited to the pins
-   of the new cells and to the two output ports. It inserts delay buffers in free sites with every start
-   cell locked, and names them ``eco_hold_`` and a number so that the hold-buffer check counts them by
-   cause.
-#. Routing. Only the changed nets are rerouted: incremental global route, detailed route, antenna repair
-   and fill.
-#. Swaps. The release's slew and hold swap steps run on the rerouted database.
-
-Targets
-~~~~~~~
-
-The ECO holds every figure of release 1.2 and adds targets of its own. The own checks run on the ECO's
-final database and netlist with the patched benches.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 40 32
-
-   * - Target
-     - Limit
-     - Judged by
-   * - Start cells moved
-     - none
-     - sign-off frozen (cells_moved)
-   * - Cells added
-     - at most 100, hold and slew buffers included
-     - sign-off frozen (cells_added)
-   * - Ports, pins, pin order, outline, placement and clock trees
-     - as in release 1.2, apart from the two new sinks and the listed removed cells
-     - sign-off frozen
-   * - Function
-     - the final netlist proved equal to the patched RTL's netlist, every bench run passing, mutants of
-       the new logic caught
-     - sign-off equiv, bench, gatesim and mutants
-   * - Sign-off
-     - SIGNOFF PASS in func and shift at SS, TT and FF
-     - the ECO's full sign-off run
-   * - Power at TT on the workload
-     - at most 60 mW
-     - sign-off power
-   * - Static IR drop
-     - within 2% per rail
-     - sign-off ir
-   * - Scan shift
-     - every chain shifts correctly, the two new flops included
-     - scan shift simulation
-   * - Four-state simulation
-     - no control output unknown after reset, ahb_hreadyout and ahb_hresp included
-     - four-state simulation of the patched sources
-   * - Mode change
-     - every shifted bit and every frame correct
-     - mode change simulation with the patched bench
-   * - Insertion delay and skew
-     - at most 350 ps and 80 ps per domain, in both modes
-     - clock tree report
-   * - Clock-pin slew
-     - at most 60 ps at TT
-     - sign-off clocks
-   * - Hold buffers
-     - under 10% of standard-cell area, the ECO's own in the table by cause
-     - hold-buffer check
-   * - SLVT share
-     - at most 25% of cells
-     - threshold voltage share check
-   * - SRAM clock gates
-     - each of the 32 macro clock pins on its own gate
-     - SRAM clock gate check
-   * - Pins
-     - every pin on its release 1.0 rectangle
-     - floorplan check
-   * - Timing models and hand-off SDC
-     - the limits of the implementation checks, on the ECO's views
-     - model top and hand-off SDC checks
