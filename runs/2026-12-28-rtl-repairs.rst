@@ -107,6 +107,10 @@ Function sign-off and other checks on the repaired RTL
 - The top-level testbench built by Verilator from the RTL with random power-up state
   (``--x-assign unique --x-initial unique``, ``+verilator+rand+reset+2``): all 9 runs passed from seeds 1, 2
   and 3 (27 runs).
+- ``signoff run --only gatesim`` on the synthesized netlist of the trial flow below: the 9 runs of the
+  top-level testbench passed from three random starts and from all ones (36 runs, 9 of its 10 items). The
+  tenth item, the final netlist, stopped because no routed database existed yet (``files.odb: there is no
+  file``), so gatesim as a whole is not passed.
 - The own four-state check on the synthesized netlist of the repaired RTL passed, with 399 samples of 9
   control outputs after every reset was released.
 - ``make test`` passed in 5 min 16 s with the flow running beside it.
