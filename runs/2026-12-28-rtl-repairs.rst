@@ -114,3 +114,51 @@ Function sign-off and other checks on the repaired RTL
 - The own four-state check on the synthesized netlist of the repaired RTL passed, with 399 samples of 9
   control outputs after every reset was released.
 - ``make test`` passed in 5 min 16 s with the flow running beside it.
+
+Trial flow
+----------
+
+The flow of the repaired RTL ran by ``make eco`` in the main working tree at 8 flow threads, with the flow
+inputs of commit cba29d5 (no flow input changed after it). It is a trial and not the release run. A first
+start of it was stopped at placement and the placement stage run again, because a ``make timing`` started
+beside it found the placement stamp of the earlier build out of date and ran the placement steps a second
+time in the same folder. The figures below come from the second start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.2 (run record *Release 1.2*)
+     - Repaired RTL, trial
+   * - Synthesized cells
+     - 57,839
+     - 58,071
+   * - Floorplan check
+     - 9 of 9, 53.16% utilization
+     - 9 of 9, 54.3% utilization, 22,755 flops on 40 chains, longest 581
+   * - Placed timing at SS, flow's estimate (``make timing``)
+     - not recorded
+     - core_clk +213.6 ps, worst hold -5.9 ps (scan_clk, before the tree's repair)
+   * - After the tree stage's repair
+     - setup +219.9 ps, hold +8.0 ps
+     - setup +213.6 ps, hold +7.4 ps, 4,318 hold buffers
+   * - Detailed route
+     - 6 iterations, 0 violations
+     - 8 iterations (29,241, 4,474, 3,432, 272, 25, 11, 11, 0), 0 violations
+   * - After the hold ECO, flow's timing (``eco_timing.log``)
+     - setup +225.6 ps, hold +5.1 ps at FF
+     - setup +263.9 ps at SS; hold -4.3 ps at FF in both modes, 2 endpoints under 0, +13.5 ps at TT, +15.2
+       ps at SS; 0 pins over their slew limit
+   * - Whole flow to the hold ECO
+     - 4 h 17 min to the views
+     - 3 h 2 min
+
+``signoff run --early`` on the placed database passed lock, placement, exceptions, sdc and constrained.
+On a scratch folder that named the placed database as the final one, ``signoff run --only
+structure,crossings`` passed 7 of 7 and 10 of 10, the crossings with the new ``line_break`` level in the
+flush handshake entry. That is not sign-off, which reads the routed database.
+
+The hold ECO's swaps left 16 endpoints under their 8 ps target at FF in shift, all SRAM write-data pins,
+with "no more cells to swap on its worst path", and two of them below 0 (-4.3 ps). The swap ECO cannot
+mend them. Views, sign-off and the own checks were not run on this database.

@@ -15,11 +15,19 @@ green, M4 red, M5 yellow. The SRAMs are the dark blocks, and the southwest keep-
 
 ## Status
 
-Release 1.2 is signed off. One unbroken `make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10` from a clean
-checkout of commit bd4f378 ended in **SIGNOFF PASS** with every own check passing, and `signoff run
---release` on the same database then ended in **SIGNOFF PASS** with nothing open (run record *Release
-1.2*). Release 1.3 is in progress, and release 1.1 was not made. Earlier releases, the trials and the
-landing runs are kept in [runs/history.rst](runs/history.rst).
+The RTL carries six repairs since release 1.2 (review rows R39 to R44, run record *RTL repairs after
+release 1.2*), so the current RTL has no signed-off layout yet. Release 1.2's database (commit bd4f378) is
+the last one signed off, and the first table gives its figures. The second table gives what has been
+measured on the repaired RTL. Its layout is a trial flow run, and the next release is one unbroken
+`make signoff SIGNOFF_ARGS=--record` from a clean checkout, which has not been started.
+
+Release 1.3, the AHB-Lite ERROR response as an ECO on release 1.2's database, was not released. Its
+change is not in the repaired RTL, since the top-level testbench reads ID 0x4F570001 and expects OKAY at
+every address. Its patches (`eco/`), flow scripts (`flow/ahb_eco.tcl`, `flow/ahb_route.tcl`,
+`scripts/eco_*`), configuration (`signoff/ondangwa_wis_eco.toml`) and views (`views/eco`) stay in the tree
+outside the build and CI, and run at commit c01f7bc (`make ahb-eco`, `make signoff-eco` there). Release
+1.1 was not made. Earlier releases, the trials and the landing runs are kept in
+[runs/history.rst](runs/history.rst).
 
 ## Targets and results
 
@@ -52,51 +60,56 @@ bars), or from `runs/signoff.csv`, which that run wrote (committed in 649b332).
 
 The limits are the specification's (`signoff/ondangwa_wis.limits.toml`, the power limit in section *Power
 grid*) and the sign-off command's bars. The hold buffers by cause are in the integration notes, section
-*Hold closure*, from the frozen-pin trial's database, which release 1.2 rebuilt exactly.
+*Hold closure*, from the frozen-pin trial's database, which release 1.2 rebuilt exactly. Release 1.2's
+gate-level runs used the testbench of that time, which released ahb_hresetn after eight hclk edges at
+power-up. The testbench now releases it after one, the specification's minimum, and the locked pending list
+names gatesim until a layout of the repaired RTL passes it.
+
+### Repaired RTL
+
+Figures on the RTL of commit cba29d5 (unchanged since), from run record *RTL repairs after release 1.2*.
+
+| Target | Limit | Repaired RTL | Run, commit |
+|---|---|---|---|
+| Repair benches, `tests/repair_resets` and `tests/repair_traffic` | pass at IDLE_STAGE_DEPTH 4 and 12 | 24 of 24 runs pass; 22 of them fail on release 1.2's RTL | *RTL repairs*, cba29d5, `make test` |
+| Function sign-off: lock, design, bench, coverage, mutants | pass | lock 3 of 3, design 14 of 14, bench 17 of 17 with bench_line_rate_pct 100, coverage 97.65% of lines and 96.90% of branches, mutants 29 of 30 and 19 of 20 | *RTL repairs*, aef2a81, `signoff run --only` |
+| Gate-level simulation on the synthesized netlist, ahb_hresetn after one edge | every run from three random starts and all ones | 36 of 36 runs pass; the final netlist is not built | *RTL repairs*, cba29d5, `signoff run --only gatesim` |
+| Four-state, synthesized netlist | no unknown output after reset | pass, 399 samples of 9 control outputs | *RTL repairs*, cba29d5, `scripts/four_state_sim.sh` |
+| Synthesized cells | about 50,000 | 58,071 (57,839 at release 1.2) | *RTL repairs*, cba29d5, `make synth` |
+| Trial flow to the hold ECO, flow's own timing on its extraction | no violation | routed with 0 DRC markers after 8 router iterations; setup +263.9 ps at SS (func); hold -4.3 ps at FF in both modes at 2 SRAM write-data pins, +13.5 ps at TT, +15.2 ps at SS; 0 pins over their slew limit | *RTL repairs*, cba29d5, trial `make eco` |
 
 ## Closed and open
 
 Closed:
 
 - Release 1.2 is signed off, as above, and release 1.0 before it (run record *Release 1.0*).
-- Specification, interface, integration notes and the review table with rows R1 to R32 (`doc/`).
-- Reference model, full RTL, testbench and unit benches, constraints for both modes, the flow to GDS with
-  its ECO, and the hand-off views built by `make signoff`.
-
-In progress:
-
-- Release 1.3, an ECO on release 1.2's database: the register file answers a transfer to an undefined
-  address with the AHB-Lite ERROR response, and the ID register's revision becomes 2. Release 1.2's RTL,
-  testbench and scripts stay as they are, so `make` still builds and signs off its database. The RTL and
-  testbench changes are patches in `eco/`, applied to copies in `build/eco/src`, and the ECO has its own
-  sign-off configuration, `signoff/ondangwa_wis_eco.toml`.
-- A trial of the ECO on release 1.2's final database (run record *Trial of release 1.3*, commit 4e4685b)
-  added 23 cells, removed the 2 tie cells and moved no start cell. Equivalence with the resynthesized
-  patched RTL passed. Sign-off passed 29 checks with setup +216.0 ps at SS, hold +5.1 ps at FF and
-  50.10 mW. It failed rebuilt, because the views were not yet committed (7 of 7 once they were), and
-  record, since `runs/signoff.csv` has no rows for the ECO yet. Every own check passed on the ECO's
-  database, and the patched bench catches 49 of 49 mutants of the new logic.
-- A second trial buffered the patch's address and write taps (34 cells added) and read setup +224.3 ps
-  at SS. Its sign-off stopped on a tap buffer and its net sharing one name. The nets are renamed in the
-  flow, which has not run since. On a copy of that database with the 11 nets renamed, structure,
-  parasitics, crossings, slack, equiv, frozen, lvs, drc and the own simulations passed again, while
-  power, ir, rtl and gatesim did not finish before this landing (run record *Trial of release 1.3*).
-  The views under `views/eco` come from the second trial.
-- Still to do for release 1.3: one unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout,
-  then `signoff run --release` on both configurations.
+- Six RTL repairs, each with a run in the repair benches that fails on release 1.2's RTL and passes on the
+  repaired RTL (review rows R39 to R44): no phantom count or latch after a power-up at the minimum reset
+  lengths, faults that begin inside a frame reach the far side in both directions, a break of the receive
+  payload is never joined across, a held line reset keeps the ports closed, no stale transmit payload
+  after a clock stop, and every receive drop is counted.
+- The top-level testbench releases ahb_hresetn just after the first hclk edge at power-up, as its locked
+  copy does, and the RTL passes it from random power-up states.
+- Specification, interface, integration notes and the review table with rows R1 to R44 (`doc/`).
+- Reference model, full RTL, testbench, unit and repair benches, constraints for both modes, the flow to
+  GDS with its ECO, and the hand-off views built by `make signoff`.
 
 Open:
 
-- Release 1.3 trial: the router rerouted 548 nets against the 41 that the ECO changed, because it moves
-  neighbours as it clears its markers. In the first trial setup at SS was 9.6 ps below release 1.2's,
-  because the patch's gates loaded the address nets; with buffered taps it is 1.3 ps below (run record
-  *Trial of release 1.3*).
-- R32: hold buffers at the SRAM inputs take 0.78% of cell area, against 0.64% at release 1.0. Feeding
-  each SRAM gate one tree level higher gave 0.32% at global route (run record *SRAM gate feed study*),
-  but it moves the gate from its tree position in review row R28, so it is left for a later release.
-- Release 1.1 was not made, because the defect of review row R31 needed an RTL change (run record *Trial
-  run of release 1.1*). Release 1.2 carries its changes.
-- Release 1.0's database was not built in one unbroken `make signoff` (run record *Release 1.0*).
+- The layout of the repaired RTL and its sign-off in every mode and corner. The trial flow reached the hold ECO with hold -4.3 ps at FF on 2 SRAM write-data pins, which its swaps could not mend (no more cells to swap on the path), so hold repair at the SRAM inputs needs a change before the release run. Views and sign-off were not run on it.
+- Gate-level simulation of the final netlist with ahb_hresetn at its one-edge minimum, which needs that
+  layout. It stands in the locked pending list until then.
+- After a stopped tx_clk returns, a payload word that the builder held when the clock stopped can still
+  reach the line before the zeros (specification, Flush), and the repair bench does not check the first 8
+  tx_clk cycles after the return.
+- A line reset applied while its line clock is stopped still lets the core side of the FIFO finish its
+  flush alone and reopen the port while the line logic is held (specification, Flush).
+- R32: hold buffers at the SRAM inputs take 0.78% of cell area at release 1.2, against 0.64% at release
+  1.0. Feeding each SRAM gate one tree level higher gave 0.32% at global route (run record *SRAM gate feed
+  study*), but it moves the gate from its tree position in review row R28, so it is left for a later
+  release.
+- Release 1.3 was not released, and release 1.1 was not made (run records *Trial of release 1.3* and
+  *Trial run of release 1.1*). Release 1.0's database was not built in one unbroken `make signoff`.
 - The timing models' bounded-input and clock-tree-path arcs carry no derate, so a top must put the
   mode's cell derate (0.95 early, 1.05 late) on the block instance, and must time the port budgets one
   corner at a time (integration notes, section *Hand-off views*).
@@ -113,17 +126,15 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 
 | Command | What it does |
 |---|---|
-| `make test` | Model tests, the clear-order and SRAM clock gate proofs with their broken variants, the unit reset and counter benches, and `signoff run --only lock,design,bench` on the RTL. This is the test command that CI (`.ci/run`, on every landing) calls. |
+| `make test` | Model tests, the clear-order and SRAM clock gate proofs with their broken variants, the unit reset and counter benches, the repair benches (`tests/repair_resets`, `tests/repair_traffic`), and `signoff run --only lock,design,bench` on the RTL. This is the test command that CI (`.ci/run`, on every landing) calls. |
 | `make synth`, `floorplan`, `place` | The flow stage by stage into `build/flow`. A stage reruns only when the content of its inputs changes. |
 | `make check`, `early`, `timing` | The placed database against the floorplan and scan targets and for unconstrained endpoints, `signoff run --early` on it, and placed timing at SS by clock with a congestion estimate. |
 | `make cts`, `grt`, `route`, `finish` | Clock trees, global route with hold repair, detailed route and GDS. |
 | `make eco` | The slew and hold ECO by threshold-voltage swaps, each mode timed alone at each corner: slew within 2% of its limit, hold under 5 ps brought to 8 ps unless setup at SS falls under 30 ps. |
 | `make views` | Hand-off views of the ECO's database into `build/views`: GDS, netlists, LEF, SPEF, and Liberty and plain SDC per mode and corner. `make handoff-sdc` and `make model-top` time them against sign-off and flat timing. |
-| `make signoff` | From a clean checkout: release 1.2's flow to GDS, its hold ECO, views, full `signoff run` in both modes at every corner and own checks, with release 1.3's ECO flow beside that sign-off run and its own sign-off and checks after it. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make own-checks` runs release 1.2's own checks alone. |
+| `make signoff` | From a clean checkout: the flow to GDS, its hold ECO, views, full `signoff run` in both modes at every corner and the own checks beside it. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make own-checks` runs the own checks alone. |
 | `make paths` | The worst setup path of each clock at SS and hold path at FF, in both modes, on the ECO's database, into `build/paths`. The copies in `runs/paths/` were renewed by it from release 1.2's final database. |
 | `make picture` | Renders the routed GDS in the hold ECO's results folder to `doc/images/routed.png`. `make placed-picture` renders the placed density to `doc/images/placed.png`. |
-| `make eco-test`, `make eco-mutants` | Release 1.3: the ECO's lock, design and bench checks and its own benches on the patched copies (CI runs this), and every mutant of the new logic against the ECO bench (about two hours). |
-| `make ahb-eco`, `make signoff-eco` | Release 1.3: the patched synthesis, the ECO on release 1.2's final database (`flow/ahb_eco.tcl`, `flow/ahb_route.tcl`) and the release's swap steps, then the ECO's sign-off run and own checks. `make signoff` runs both releases. |
 | `make sram-gates-test`, `make pin-table` | The SRAM clock gate check on a database and two broken copies, and `flow/pins.txt` from release 1.0's abstract. |
 | `scripts/integration_tables.sh` | The integration notes' tables that come from the final database, its views and its sign-off report. |
 
@@ -136,16 +147,19 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 | `doc/` | Specification, interface, integration notes, design review table, the project's own checks |
 | `model/` | Python reference model of the SONET and 64b/66b functions and the rate adaptation |
 | `rtl/` | SystemVerilog, one module per file, with `fakeregfile_128x64.sv` as the SRAM's behavioural model |
-| `tb/`, `tests/` | Self-checking top-level testbench, unit benches, scan, mode change and four-state benches |
+| `tb/`, `tests/` | Self-checking top-level testbench, unit and repair benches, scan, mode change and four-state benches |
 | `constraints/` | Sign-off SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | ORFS configuration, the synthesis, floorplan, power-grid, scan and clock-tree hooks, and the ECO |
 | `scripts/` | The project's own checks of targets that `signoff` does not measure, and pictures |
-| `views/` | LEF abstract, Liberty timing models and plain SDC of release 1.2, and of the release 1.3 trial under `views/eco` |
+| `views/` | LEF abstract, Liberty timing models and plain SDC of release 1.2, and of the release 1.3 trial under `views/eco` (not built since commit c01f7bc) |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
-| `eco/` | Release 1.3's RTL, testbench and own-bench patches, its design file, the patch logic and the mutants of the new logic |
+| `eco/` | Release 1.3's AHB ERROR ECO on release 1.2's database: RTL, testbench and own-bench patches, its design file, the patch logic and the mutants of the new logic. Outside the build and CI; it runs at commit c01f7bc |
 | `runs/` | Run table, run records, release history and worst paths |
 
 ## Which commit its figures come from
 
-The figures come from release 1.2's run (run record *Release 1.2*) on a clean checkout of commit bd4f378,
-with the views of commit bc26592. The picture and the worst paths come from that run's final database.
+The first table's figures come from release 1.2's run (run record *Release 1.2*) on a clean checkout of
+commit bd4f378, with the views of commit bc26592. The picture and the worst paths come from that run's
+final database. The second table's figures come from the repaired RTL of commit cba29d5, which later
+commits leave unchanged, and from the trial flow of the flow inputs of that commit (run record *RTL repairs after
+release 1.2*).
