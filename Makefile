@@ -60,9 +60,9 @@ GRT_HASH := $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(ROUTE_HOLD_MARGIN) $(PORT
 ROUTE_HASH := $(GRT_HASH)
 FINISH_HASH := $(ROUTE_HASH) $(call hash,$(FINISH_INPUTS))
 ECO_INPUTS := flow/eco_session.tcl flow/eco_timing.tcl flow/eco_pick.tcl flow/eco_setup.tcl flow/eco_apply.tcl \
-  flow/eco_slew.tcl
+  flow/eco_slew.tcl flow/eco_buffer_pick.tcl flow/eco_buffer.tcl
 ECO_HASH = $(FINISH_HASH) $(call hash,$(ECO_INPUTS)) $(ECO_HOLD_MARGIN) $(ECO_HOLD_TARGET) $(ECO_SETUP_MARGIN) \
-  $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_LIMIT)
+  $(ECO_SLEW_MARGIN) $(ECO_CLOCK_SLEW_LIMIT) $(ECO_BUFFER_CELL) $(ECO_BUFFER_HOLD) $(ECO_BUFFER_SETUP)
 
 .PHONY: all synth floorplan place cts grt route finish eco check timing test early clean FORCE
 all: place
@@ -127,6 +127,13 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.want $(STAMPS)/route.done
 # come within it of ECO_CLOCK_SLEW_LIMIT, is swapped to a faster flavour of the same size
 # (flow/eco_slew.tcl); the hold sessions see those swaps, and the ECO's database is checked for any pin
 # over its slew limit at the end.
+# A pin that the swaps leave short of ECO_HOLD_MARGIN (its worst path has no cell left to swap), and every
+# other pin of its net short of ECO_HOLD_TARGET, then gets delay buffers of its own at the pin up to
+# ECO_HOLD_TARGET, ECO_BUFFER_HOLD ps counted for each at FF, if
+# its worst setup path at SS keeps ECO_SETUP_MARGIN ps with ECO_BUFFER_SETUP ps counted for each
+# (flow/eco_buffer_pick.tcl).
+# Only the new cells are placed, and only the nets whose pins changed are routed again
+# (flow/eco_buffer.tcl); the final report and GDS steps then follow a second time.
 ECO_RESULTS := $(BUILD)/results/asap7/ondangwa_wis/$(ECO_VARIANT)
 ECO_LIBS := $(BUILD)/eco_libs/$(ECO_VARIANT)
 ECO_MODES := func shift
@@ -137,6 +144,9 @@ ECO_SETUP_MARGIN ?= 30
 ECO_SLEW_MARGIN ?= 2
 # Sign-off's limit on the slew at register clock pins at the typical corner (ASAP7)
 ECO_CLOCK_SLEW_LIMIT ?= 60
+ECO_BUFFER_CELL ?= BUFx2_ASAP7_75t_R
+ECO_BUFFER_HOLD ?= 10
+ECO_BUFFER_SETUP ?= 30
 eco: $(STAMPS)/eco.done
 
 # Run-time copies of the register libraries without the 'when' condition of the clock gates' clock
@@ -201,6 +211,18 @@ eco_setup = for mode in $(ECO_MODES); do \
 	  grep -h '^eco_setup:' $(ECO_RESULTS)/setup_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
 	  test $$(cat $(ECO_RESULTS)/setup_*.log | grep -c '^eco_setup:') -eq 2
 
+# The buffer counts of the pins still short of the target after the swaps, with setup at the slow corner of
+# each mode, in parallel
+eco_buffer_pick = for mode in $(ECO_MODES); do \
+	  ECO_CORNER=SS ECO_SDC=constraints/ondangwa_wis_$$mode.sdc ECO_ODB=$(ECO_RESULTS)/6_final.odb \
+	  ECO_SPEF=$(ECO_RESULTS)/6_final.spef ECO_LISTS="$$(ls $(ECO_RESULTS)/hold_swapped_*.tsv)" \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_BUFFER_HOLD=$(ECO_BUFFER_HOLD) ECO_BUFFER_SETUP=$(ECO_BUFFER_SETUP) \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_OUT=$(ECO_RESULTS)/buffer_picks_$$mode.tsv $(ECO_SESSION) \
+	  openroad -exit -no_init -threads 2 flow/eco_buffer_pick.tcl > $(ECO_RESULTS)/buffer_picks_$$mode.log 2>&1 & \
+	  done; wait; \
+	  grep -h '^eco_buffer_pick:' $(ECO_RESULTS)/buffer_picks_*.log | tee -a $(ECO_RESULTS)/eco_timing.log; \
+	  test $$(cat $(ECO_RESULTS)/buffer_picks_*.log | grep -c '^eco_buffer_pick: .* SS: ') -eq 2
+
 # The swap steps, from the routed database in RESULTS into ECO_RESULTS
 define swap_steps
 	rm -rf $(ECO_RESULTS) $(BUILD)/logs/asap7/ondangwa_wis/$(ECO_VARIANT) $(BUILD)/reports/asap7/ondangwa_wis/$(ECO_VARIANT)
@@ -219,8 +241,20 @@ define swap_steps
 	else \
 	  echo "eco: no register pin is short of $(ECO_HOLD_MARGIN) ps of hold and no pin near its slew limit;" \
 	    "the routed block is taken as it is" | tee -a $(ECO_RESULTS)/eco_timing.log && \
-	  cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
-	    $(ECO_RESULTS)/; \
+	  cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.spef \
+	    $(RESULTS)/6_final.sdc $(ECO_RESULTS)/; \
+	fi
+	$(call eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,$(ECO_HOLD_TARGET),hold_swapped)
+	if cat $(ECO_RESULTS)/hold_swapped_*.tsv | awk -F '\t' '$$2 < $(ECO_HOLD_MARGIN) { found = 1 } END { exit !found }'; then \
+	  $(eco_buffer_pick) && \
+	  mv $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill_swapped.odb && \
+	  $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_buffer.tcl RUN_LOG_NAME_STEM=6_0_eco_buffer \
+	    ECO_BUFFER_PICKS="$$(ls $(ECO_RESULTS)/buffer_picks_*.tsv)" ECO_BUFFER_CELL=$(ECO_BUFFER_CELL) && \
+	  grep -q '^eco_buffer: routed with 0 violations' $(BUILD)/logs/asap7/ondangwa_wis/$(ECO_VARIANT)/6_0_eco_buffer.log && \
+	  $(ORFS_ECO) do-6_final.sdc do-6_report do-gds; \
+	else \
+	  echo "eco: no register pin is short of $(ECO_HOLD_MARGIN) ps of hold after the swaps; no buffer is added" \
+	    | tee -a $(ECO_RESULTS)/eco_timing.log; \
 	fi
 	$(call eco_timing,$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.spef,0,hold_after)
 	$(call eco_slew,1,$(ECO_RESULTS))

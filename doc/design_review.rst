@@ -11,7 +11,7 @@ Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response plan
 1.2's database, which was reviewed against the requirements and the release 1.2 implementation. That ECO
 is not part of the current RTL, and its patches and scripts run at commit c01f7bc. Rows R39
 to R44 are defects found at the ports of the block built from release 1.2's RTL with the register-file
-patch, each repaired in the RTL.
+patch, each repaired in the RTL. Row R45 comes from the trial layout of the repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -452,3 +452,19 @@ patch, each repaired in the RTL.
      - Such a start block ends the frame with a counted error block, and its own frame is dropped whole and
        counted.
      - repair_traffic rx_drop_count.
+   * - R45
+     - On the trial layout of the repaired RTL, hold at FF after extraction was -12.9 ps at receive FIFO
+       write-data pins that global route's estimate had repaired to its 10 ps margin. The SRAM gate of
+       u_rx_fifo1 banks 0 and 1 hangs at the far end of a 13-load feed net (59.7 fF), whose extracted wire
+       takes 31 ps to the gate with 98 ps of slew, so the macro's write clock comes 37 ps after the
+       write-data register's. The threshold-voltage swaps of the hold ECO left 2 pins under 0 and 16 under
+       its 8 ps target, since every cell on those paths was already RVT.
+     - High
+     - The hold ECO gets a buffer step after the swaps: each pin still under the ECO's margin, and every
+       other pin of its net under the target, gets BUFx2 cells of its own at the pin, placed with every
+       other cell locked, and only the changed nets lose their wires before incremental global and
+       detailed routing. Slowing the launch clock instead (the write-data registers' clock gate and first
+       buffer swapped to RVT) raised the pins by 5.8 ps but took hold into those registers to -1.4 ps, so
+       it was not taken.
+     - Open. Run record *Trial layout of the repaired RTL*: the buffer step placed 18 buffers at 16 pins;
+       its detailed routing has not yet finished on the trial database.

@@ -130,7 +130,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 | `make synth`, `floorplan`, `place` | The flow stage by stage into `build/flow`. A stage reruns only when the content of its inputs changes. |
 | `make check`, `early`, `timing` | The placed database against the floorplan and scan targets and for unconstrained endpoints, `signoff run --early` on it, and placed timing at SS by clock with a congestion estimate. |
 | `make cts`, `grt`, `route`, `finish` | Clock trees, global route with hold repair, detailed route and GDS. |
-| `make eco` | The slew and hold ECO by threshold-voltage swaps, each mode timed alone at each corner: slew within 2% of its limit, hold under 5 ps brought to 8 ps unless setup at SS falls under 30 ps. |
+| `make eco` | The slew and hold ECO, each mode timed alone at each corner: threshold-voltage swaps for slew within 2% of its limit and for hold under 5 ps, brought to 8 ps unless setup at SS falls under 30 ps; then BUFx2 cells at each pin still under 5 ps (and the other pins of its net under 8 ps), placed and routed incrementally. |
 | `make views` | Hand-off views of the ECO's database into `build/views`: GDS, netlists, LEF, SPEF, and Liberty and plain SDC per mode and corner. `make handoff-sdc` and `make model-top` time them against sign-off and flat timing. |
 | `make signoff` | From a clean checkout: the flow to GDS, its hold ECO, views, full `signoff run` in both modes at every corner and the own checks beside it. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make own-checks` runs the own checks alone. |
 | `make paths` | The worst setup path of each clock at SS and hold path at FF, in both modes, on the ECO's database, into `build/paths`. The copies in `runs/paths/` were renewed by it from release 1.2's final database. |
