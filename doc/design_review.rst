@@ -466,5 +466,7 @@ patch, each repaired in the RTL. Row R45 comes from the trial layout of the repa
        detailed routing. Slowing the launch clock instead (the write-data registers' clock gate and first
        buffer swapped to RVT) raised the pins by 5.8 ps but took hold into those registers to -1.4 ps, so
        it was not taken.
-     - Open. Run record *Trial layout of the repaired RTL*: the buffer step placed 18 buffers at 16 pins;
-       its detailed routing has not yet finished on the trial database.
+     - Open. Run record *Trial layout of the repaired RTL: hold at the SRAM write-data pins*: the buffer
+       step placed 18 buffers at 16 pins, but its detailed routing on the trial database did not converge
+       (1,014 violations after two iterations, DRT-1231 retried, 10,498 when stopped). Sign-off of the
+       database before the step read -4.257 ps at these pins and passed every other check it ran.

@@ -300,6 +300,27 @@ Records of the runs that decided something are beside this table.
      - 0
      - 17,728 (70,333 cells)
      - release-1.3-trial
+   * - repaired RTL trial, hold ECO by swaps alone (the flow before the buffer step)
+     - cba29d5 flow inputs, sign-off configuration of 54d7bcf
+     - routed, ECO, sign-off at SS, TT and FF, both modes, without the function checks (SIGNOFF FAIL: slack
+       hold at FF, rebuilt, goals and record by construction)
+     - +263.9
+     - 0
+     - -4.3 (FF, both modes)
+     - 0 (global route)
+     - 0
+     - 17,752 (70,503 cells)
+     - repaired-trial-hold
+   * - the same trial's hold ECO with the buffer step (18 buffers at 16 pins)
+     - 54d7bcf
+     - detailed routing of the ECO, stopped at 10,498 violations after a DRT-1231 retry
+     - not run
+     - not run
+     - not run
+     - n/a (incremental)
+     - not finished
+     - not run
+     - repaired-trial-hold
 
 `Release history <history.rst>`_ keeps the status tables and comparisons of release 1.0, the trial of
 release 1.1 and the trials of release 1.2, and lists the landing runs of ``.ci/run`` with their times.

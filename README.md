@@ -18,8 +18,12 @@ green, M4 red, M5 yellow. The SRAMs are the dark blocks, and the southwest keep-
 The RTL carries six repairs since release 1.2 (review rows R39 to R44, run record *RTL repairs after
 release 1.2*), so the current RTL has no signed-off layout yet. Release 1.2's database (commit bd4f378) is
 the last one signed off, and the first table gives its figures. The second table gives what has been
-measured on the repaired RTL. Its layout is a trial flow run, and the next release is one unbroken
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout, which has not been started.
+measured on the repaired RTL. Its layout is a trial flow run whose hold ECO left -4.3 ps at FF on two SRAM
+write-data pins, and sign-off of that database failed on those two pins alone among the checks it ran.
+The hold ECO now has a buffer step for such pins (review row R45, run record *Trial layout of the repaired
+RTL: hold at the SRAM write-data pins*), but its detailed routing on the trial database did not converge
+and was stopped, so no database of the repaired RTL meets hold yet. The next release is one unbroken `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout, which has not been started.
 
 Release 1.3, the AHB-Lite ERROR response as an ECO on release 1.2's database, was not released. Its
 change is not in the repaired RTL, since the top-level testbench reads ID 0x4F570001 and expects OKAY at
@@ -67,16 +71,19 @@ names gatesim until a layout of the repaired RTL passes it.
 
 ### Repaired RTL
 
-Figures on the RTL of commit cba29d5 (unchanged since), from run record *RTL repairs after release 1.2*.
+Figures on the RTL of commit cba29d5 (unchanged since), from run records *RTL repairs after release 1.2*
+(*RTL repairs*) and *Trial layout of the repaired RTL: hold at the SRAM write-data pins* (*Trial hold*).
 
 | Target | Limit | Repaired RTL | Run, commit |
 |---|---|---|---|
 | Repair benches, `tests/repair_resets` and `tests/repair_traffic` | pass at IDLE_STAGE_DEPTH 4 and 12 | 24 of 24 runs pass; 22 of them fail on release 1.2's RTL | *RTL repairs*, cba29d5, `make test` |
 | Function sign-off: lock, design, bench, coverage, mutants | pass | lock 3 of 3, design 14 of 14, bench 17 of 17 with bench_line_rate_pct 100, coverage 97.65% of lines and 96.90% of branches, mutants 29 of 30 and 19 of 20 | *RTL repairs*, aef2a81, `signoff run --only` |
-| Gate-level simulation on the synthesized netlist, ahb_hresetn after one edge | every run from three random starts and all ones | 36 of 36 runs pass; the final netlist is not built | *RTL repairs*, cba29d5, `signoff run --only gatesim` |
+| Gate-level simulation, ahb_hresetn after one edge | every run from three random starts and all ones | synthesized netlist 36 of 36 runs; synthesized and final netlist of the swap-only trial 18 of 18 items | *RTL repairs*, cba29d5, and *Trial hold*, `signoff run --only gatesim` |
 | Four-state, synthesized netlist | no unknown output after reset | pass, 399 samples of 9 control outputs | *RTL repairs*, cba29d5, `scripts/four_state_sim.sh` |
 | Synthesized cells | about 50,000 | 58,071 (57,839 at release 1.2) | *RTL repairs*, cba29d5, `make synth` |
-| Trial flow to the hold ECO, flow's own timing on its extraction | no violation | routed with 0 DRC markers after 8 router iterations; setup +263.9 ps at SS (func); hold -4.3 ps at FF in both modes at 2 SRAM write-data pins, +13.5 ps at TT, +15.2 ps at SS; 0 pins over their slew limit | *RTL repairs*, cba29d5, trial `make eco` |
+| Trial flow to the hold ECO by swaps alone, sign-off without the function checks | SIGNOFF PASS | SIGNOFF FAIL on slack: hold -4.3 ps at FF in both modes at 2 receive FIFO write-data pins; setup +263.9 ps at SS, hold +13.5 ps at TT and +15.2 ps at SS; drc, lvs, routing, clocks (slew 54.1 ps), power 50.15 mW, IR 0.88% and 16 more pass; rebuilt, goals and record fail only because the views are release 1.2's, bench was not run and the record is release 1.2's | *Trial hold*, cba29d5 flow, 54d7bcf sign-off configuration |
+| Own checks on that database | pass | all pass: insertion 298.8 and 329.5 ps, skew 59.3 ps, hold buffers 3.42% (0.72% at SRAM inputs), SLVT 21.72% of 70,503 cells, utilization 53.28% and 58.56%, scan shift 0 of 10,765 bits wrong | *Trial hold*, `scripts/own_checks.sh` |
+| Hold ECO with the buffer step | no violation | 18 buffers at 16 pins placed; detailed routing 1,051 and 1,014 violations in its first two iterations, DRT-1231 retried, then 10,498 violations when stopped; not timed | *Trial hold*, 54d7bcf, by hand |
 
 ## Closed and open
 
@@ -96,9 +103,14 @@ Closed:
 
 Open:
 
-- The layout of the repaired RTL and its sign-off in every mode and corner. The trial flow reached the hold ECO with hold -4.3 ps at FF on 2 SRAM write-data pins, which its swaps could not mend (no more cells to swap on the path), so hold repair at the SRAM inputs needs a change before the release run. Views and sign-off were not run on it.
-- Gate-level simulation of the final netlist with ahb_hresetn at its one-edge minimum, which needs that
-  layout. It stands in the locked pending list until then.
+- The layout of the repaired RTL and its sign-off in every mode and corner. The trial's hold ECO leaves
+  hold -4.3 ps at FF on 2 receive FIFO write-data pins, whose SRAM gate sits at the far end of a long clock
+  feed net (review row R45). The buffer step added to the hold ECO picks them, but its detailed routing on
+  the routed block did not converge (1,014 violations after two iterations, DRT-1231, then 10,498), so the
+  step is not yet seen to work and a release run with it could stop there. The remedies left to judge are
+  in run record *Trial layout of the repaired RTL: hold at the SRAM write-data pins*.
+- Gate-level simulation of the final netlist with ahb_hresetn at its one-edge minimum passed on the trial
+  database (18 of 18 items), but the locked pending list names gatesim until a release database passes.
 - After a stopped tx_clk returns, a payload word that the builder held when the clock stopped can still
   reach the line before the zeros (specification, Flush), and the repair bench does not check the first 8
   tx_clk cycles after the return.
@@ -130,7 +142,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 | `make synth`, `floorplan`, `place` | The flow stage by stage into `build/flow`. A stage reruns only when the content of its inputs changes. |
 | `make check`, `early`, `timing` | The placed database against the floorplan and scan targets and for unconstrained endpoints, `signoff run --early` on it, and placed timing at SS by clock with a congestion estimate. |
 | `make cts`, `grt`, `route`, `finish` | Clock trees, global route with hold repair, detailed route and GDS. |
-| `make eco` | The slew and hold ECO, each mode timed alone at each corner: threshold-voltage swaps for slew within 2% of its limit and for hold under 5 ps, brought to 8 ps unless setup at SS falls under 30 ps; then BUFx2 cells at each pin still under 5 ps (and the other pins of its net under 8 ps), placed and routed incrementally. |
+| `make eco` | The slew and hold ECO, each mode timed alone at each corner: threshold-voltage swaps for slew within 2% of its limit and for hold under 5 ps, brought to 8 ps unless setup at SS falls under 30 ps; then BUFx2 cells at each pin still under 5 ps (and the other pins of its net under 8 ps), placed and routed incrementally (its routing has not yet converged on this block: run record *Trial layout of the repaired RTL: hold at the SRAM write-data pins*). |
 | `make views` | Hand-off views of the ECO's database into `build/views`: GDS, netlists, LEF, SPEF, and Liberty and plain SDC per mode and corner. `make handoff-sdc` and `make model-top` time them against sign-off and flat timing. |
 | `make signoff` | From a clean checkout: the flow to GDS, its hold ECO, views, full `signoff run` in both modes at every corner and the own checks beside it. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make own-checks` runs the own checks alone. |
 | `make paths` | The worst setup path of each clock at SS and hold path at FF, in both modes, on the ECO's database, into `build/paths`. The copies in `runs/paths/` were renewed by it from release 1.2's final database. |
@@ -161,5 +173,6 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 The first table's figures come from release 1.2's run (run record *Release 1.2*) on a clean checkout of
 commit bd4f378, with the views of commit bc26592. The picture and the worst paths come from that run's
 final database. The second table's figures come from the repaired RTL of commit cba29d5, which later
-commits leave unchanged, and from the trial flow of the flow inputs of that commit (run record *RTL repairs after
-release 1.2*).
+commits leave unchanged, and from the trial flow of the flow inputs of that commit (run records *RTL repairs
+after release 1.2* and *Trial layout of the repaired RTL: hold at the SRAM write-data pins*), judged with the
+sign-off configuration and own checks of commit 54d7bcf.
