@@ -142,6 +142,38 @@ module ondangwa_wis #(
   // The AHB reset is released by the fabric on an hclk edge and is timed as a bus input.
   assign ahb_rst = ~ahb_hresetn;
 
+  // Each line and core reset as seen in hclk, from the raw pin, so that it is true while the domain's
+  // clock is stopped. The counter transfers use it to discard a request that a source raised before its
+  // reset acted (wis_count_xfer). Four stages delay the release by at least three hclk cycles.
+  logic core_rst_seen;
+  logic rx0_rst_seen;
+  logic rx1_rst_seen;
+  logic tx_rst_seen;
+
+  wis_reset_sync #(.STAGES(4)) u_core_reset_seen (
+    .clk        (ahb_clock),
+    .reset_n_in (core_rst_n),
+    .rst        (core_rst_seen)
+  );
+
+  wis_reset_sync #(.STAGES(4)) u_rx0_reset_seen (
+    .clk        (ahb_clock),
+    .reset_n_in (rx_rst0_n),
+    .rst        (rx0_rst_seen)
+  );
+
+  wis_reset_sync #(.STAGES(4)) u_rx1_reset_seen (
+    .clk        (ahb_clock),
+    .reset_n_in (rx_rst1_n),
+    .rst        (rx1_rst_seen)
+  );
+
+  wis_reset_sync #(.STAGES(4)) u_tx_reset_seen (
+    .clk        (ahb_clock),
+    .reset_n_in (tx_rst_n),
+    .rst        (tx_rst_seen)
+  );
+
   // CLOCK MONITORS
 
   logic [1:0] rx_clock_lost;
@@ -597,8 +629,9 @@ module ondangwa_wis #(
   logic                  ahb_settling;
   logic                  count_rst;
 
-  // The hclk sides stay in reset while the register file settles, so a request that a source raised
-  // before its own reset acted is answered without being taken.
+  // The hclk sides stay in reset while the register file settles. After that, each transfer answers
+  // without taking any request that its source raised before its own reset acted, however late that
+  // source's clock starts (wis_count_xfer).
   assign count_rst = ahb_rst | ahb_settling;
 
   assign b1_increment[0] = b1_valid[0] ? b1_errors[0] : 4'd0;
@@ -612,6 +645,7 @@ module ondangwa_wis #(
     .src_increment   (b1_increment[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx0_rst_seen),
     .dst_delta       (count_delta[0][0][3:0]),
     .dst_delta_valid (count_valid[0][0]),
     .dst_accept      (count_accept[0][0])
@@ -624,6 +658,7 @@ module ondangwa_wis #(
     .src_increment   (b2_errors[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx0_rst_seen),
     .dst_delta       (count_delta[0][1][10:0]),
     .dst_delta_valid (count_valid[0][1]),
     .dst_accept      (count_accept[0][1])
@@ -635,6 +670,7 @@ module ondangwa_wis #(
     .src_increment   (b3_increment[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx0_rst_seen),
     .dst_delta       (count_delta[0][2][3:0]),
     .dst_delta_valid (count_valid[0][2]),
     .dst_accept      (count_accept[0][2])
@@ -646,6 +682,7 @@ module ondangwa_wis #(
     .src_increment   (pointer_increment[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx0_rst_seen),
     .dst_delta       (count_delta[0][3][3:0]),
     .dst_delta_valid (count_valid[0][3]),
     .dst_accept      (count_accept[0][3])
@@ -657,6 +694,7 @@ module ondangwa_wis #(
     .src_increment   (pointer_decrement[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx0_rst_seen),
     .dst_delta       (count_delta[0][4][3:0]),
     .dst_delta_valid (count_valid[0][4]),
     .dst_accept      (count_accept[0][4])
@@ -668,6 +706,7 @@ module ondangwa_wis #(
     .src_increment   (pointer_new_data[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx0_rst_seen),
     .dst_delta       (count_delta[0][5][3:0]),
     .dst_delta_valid (count_valid[0][5]),
     .dst_accept      (count_accept[0][5])
@@ -679,6 +718,7 @@ module ondangwa_wis #(
     .src_increment   (rx_frame_dropped[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[0][6][7:0]),
     .dst_delta_valid (count_valid[0][6]),
     .dst_accept      (count_accept[0][6])
@@ -690,6 +730,7 @@ module ondangwa_wis #(
     .src_increment   (rx_frame_errored[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[0][7][7:0]),
     .dst_delta_valid (count_valid[0][7]),
     .dst_accept      (count_accept[0][7])
@@ -701,6 +742,7 @@ module ondangwa_wis #(
     .src_increment   (tx_frame_dropped[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[0][8][7:0]),
     .dst_delta_valid (count_valid[0][8]),
     .dst_accept      (count_accept[0][8])
@@ -712,6 +754,7 @@ module ondangwa_wis #(
     .src_increment   (tx_frame_cut[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[0][9][7:0]),
     .dst_delta_valid (count_valid[0][9]),
     .dst_accept      (count_accept[0][9])
@@ -723,6 +766,7 @@ module ondangwa_wis #(
     .src_increment   (rx_overflow[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx0_rst_seen),
     .dst_delta       (count_delta[0][10][7:0]),
     .dst_delta_valid (count_valid[0][10]),
     .dst_accept      (count_accept[0][10])
@@ -734,6 +778,7 @@ module ondangwa_wis #(
     .src_increment   (tx_underflow[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (tx_rst_seen),
     .dst_delta       (count_delta[0][11][7:0]),
     .dst_delta_valid (count_valid[0][11]),
     .dst_accept      (count_accept[0][11])
@@ -745,6 +790,7 @@ module ondangwa_wis #(
     .src_increment   (rx_idle_inserted[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[0][12][7:0]),
     .dst_delta_valid (count_valid[0][12]),
     .dst_accept      (count_accept[0][12])
@@ -756,6 +802,7 @@ module ondangwa_wis #(
     .src_increment   (tx_idle_deleted[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[0][13][7:0]),
     .dst_delta_valid (count_valid[0][13]),
     .dst_accept      (count_accept[0][13])
@@ -767,6 +814,7 @@ module ondangwa_wis #(
     .src_increment   (tx_idle_inserted[0]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[0][14][7:0]),
     .dst_delta_valid (count_valid[0][14]),
     .dst_accept      (count_accept[0][14])
@@ -778,6 +826,7 @@ module ondangwa_wis #(
     .src_increment   (b1_increment[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx1_rst_seen),
     .dst_delta       (count_delta[1][0][3:0]),
     .dst_delta_valid (count_valid[1][0]),
     .dst_accept      (count_accept[1][0])
@@ -789,6 +838,7 @@ module ondangwa_wis #(
     .src_increment   (b2_errors[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx1_rst_seen),
     .dst_delta       (count_delta[1][1][10:0]),
     .dst_delta_valid (count_valid[1][1]),
     .dst_accept      (count_accept[1][1])
@@ -800,6 +850,7 @@ module ondangwa_wis #(
     .src_increment   (b3_increment[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx1_rst_seen),
     .dst_delta       (count_delta[1][2][3:0]),
     .dst_delta_valid (count_valid[1][2]),
     .dst_accept      (count_accept[1][2])
@@ -811,6 +862,7 @@ module ondangwa_wis #(
     .src_increment   (pointer_increment[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx1_rst_seen),
     .dst_delta       (count_delta[1][3][3:0]),
     .dst_delta_valid (count_valid[1][3]),
     .dst_accept      (count_accept[1][3])
@@ -822,6 +874,7 @@ module ondangwa_wis #(
     .src_increment   (pointer_decrement[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx1_rst_seen),
     .dst_delta       (count_delta[1][4][3:0]),
     .dst_delta_valid (count_valid[1][4]),
     .dst_accept      (count_accept[1][4])
@@ -833,6 +886,7 @@ module ondangwa_wis #(
     .src_increment   (pointer_new_data[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx1_rst_seen),
     .dst_delta       (count_delta[1][5][3:0]),
     .dst_delta_valid (count_valid[1][5]),
     .dst_accept      (count_accept[1][5])
@@ -844,6 +898,7 @@ module ondangwa_wis #(
     .src_increment   (rx_frame_dropped[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[1][6][7:0]),
     .dst_delta_valid (count_valid[1][6]),
     .dst_accept      (count_accept[1][6])
@@ -855,6 +910,7 @@ module ondangwa_wis #(
     .src_increment   (rx_frame_errored[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[1][7][7:0]),
     .dst_delta_valid (count_valid[1][7]),
     .dst_accept      (count_accept[1][7])
@@ -866,6 +922,7 @@ module ondangwa_wis #(
     .src_increment   (tx_frame_dropped[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[1][8][7:0]),
     .dst_delta_valid (count_valid[1][8]),
     .dst_accept      (count_accept[1][8])
@@ -877,6 +934,7 @@ module ondangwa_wis #(
     .src_increment   (tx_frame_cut[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[1][9][7:0]),
     .dst_delta_valid (count_valid[1][9]),
     .dst_accept      (count_accept[1][9])
@@ -888,6 +946,7 @@ module ondangwa_wis #(
     .src_increment   (rx_overflow[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (rx1_rst_seen),
     .dst_delta       (count_delta[1][10][7:0]),
     .dst_delta_valid (count_valid[1][10]),
     .dst_accept      (count_accept[1][10])
@@ -899,6 +958,7 @@ module ondangwa_wis #(
     .src_increment   (tx_underflow[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (tx_rst_seen),
     .dst_delta       (count_delta[1][11][7:0]),
     .dst_delta_valid (count_valid[1][11]),
     .dst_accept      (count_accept[1][11])
@@ -910,6 +970,7 @@ module ondangwa_wis #(
     .src_increment   (rx_idle_inserted[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[1][12][7:0]),
     .dst_delta_valid (count_valid[1][12]),
     .dst_accept      (count_accept[1][12])
@@ -921,6 +982,7 @@ module ondangwa_wis #(
     .src_increment   (tx_idle_deleted[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[1][13][7:0]),
     .dst_delta_valid (count_valid[1][13]),
     .dst_accept      (count_accept[1][13])
@@ -932,6 +994,7 @@ module ondangwa_wis #(
     .src_increment   (tx_idle_inserted[1]),
     .dst_clk         (ahb_clock),
     .dst_rst         (count_rst),
+    .dst_src_reset   (core_rst_seen),
     .dst_delta       (count_delta[1][14][7:0]),
     .dst_delta_valid (count_valid[1][14]),
     .dst_accept      (count_accept[1][14])

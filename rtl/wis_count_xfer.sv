@@ -8,6 +8,7 @@ module wis_count_xfer #(
   input  logic [INC_WIDTH-1:0] src_increment,
   input  logic                 dst_clk,
   input  logic                 dst_rst,
+  input  logic                 dst_src_reset,   // source's raw reset, synchronized into dst_clk
   output logic [ACC_WIDTH-1:0] dst_delta,
   output logic                 dst_delta_valid,
   input  logic                 dst_accept
@@ -78,16 +79,35 @@ module wis_count_xfer #(
   // The delta waits in dst_delta until the register file accepts it, and only then is the
   // request acknowledged, so the source cannot start the next transfer over a pending one. A
   // request that is up while the destination is in reset is acknowledged without being taken.
+  //
+  // After a destination reset, request and hold may still be the source's power-up state, or
+  // come from the cycles before the source's own reset acted, and a source whose clock is not yet
+  // running keeps that state until its clock starts. Such a request is stale: it is acknowledged
+  // without being taken. Stale is set by the destination reset and cleared only in a cycle with
+  // no request seen while the source's raw reset, as seen in dst_clk, is released. A source
+  // reset lasts at least 8 source cycles with its clock running, and a request can rise only in
+  // its first two, so that request is seen before the release is.
   logic take;
   logic taken;
+  logic stale;
+  logic discard;
 
-  assign take = request_seen & ~acknowledge & ~dst_delta_valid & ~dst_rst;
+  always_ff @(posedge dst_clk) begin
+    if (dst_rst) begin
+      stale <= 1'b1;
+    end else if (~request_seen & ~dst_src_reset) begin
+      stale <= 1'b0;
+    end
+  end
+
+  assign discard = dst_rst | stale;
+  assign take = request_seen & ~acknowledge & ~dst_delta_valid & ~discard;
   assign taken = dst_delta_valid & dst_accept;
 
   always_ff @(posedge dst_clk) begin
     if (~request_seen) begin
       acknowledge <= 1'b0;
-    end else if (dst_rst | taken) begin
+    end else if (discard | taken) begin
       acknowledge <= 1'b1;
     end
   end
