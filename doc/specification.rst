@@ -776,8 +776,11 @@ Recovery
   input: at most two frames to reach in frame, three to accept the pointer and up to one more to the next
   J1, where the payload starts, and the FIFO fill and block lock in a few microseconds.
 - After a stopped rx_clkN returns, the port recovers without a reset. If the frame alignment has moved,
-  four frames pass before OOF, then up to two to reach in frame and three to accept a new pointer, so
-  traffic resumes within 10 frames (1.25 ms).
+  four frames pass before OOF, then up to two to reach in frame. A false pointer decoded from the
+  misaligned frames can move the offset, so the interpreter may need up to six more frames (two new
+  pointers, an increment or decrement, three new pointers) and one more to the next J1. Traffic resumes
+  within 13 frames (1.625 ms), and until then blocks read at a false offset can reach the mapper with
+  errors.
 - After a core reset the receive ports regain block lock within 5 us of the flush ending. The transmit
   ports raise map_txN_ready in their first pacer slot after the flush.
 - Configuration values reach the engines within 24 hclk cycles after the later of the core reset and the
