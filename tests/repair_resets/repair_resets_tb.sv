@@ -61,6 +61,8 @@ module repair_resets_tb #(
   real tx_period = 1.60751;
   real hclk_period = 2.5;
   bit tx_running = 1;
+  bit rx0_running = 1;
+  bit rx1_running = 1;
 
   logic core_clk = 0;
   logic rx_clk0 = 0;
@@ -68,17 +70,29 @@ module repair_resets_tb #(
   logic tx_clk = 0;
   logic hclk = 0;
 
-  // A stopped tx_clk halts low.
+  // A stopped line clock halts low.
   initial begin
     fork
       forever #(core_period / 2) core_clk = ~core_clk;
       begin
         #0.137;
-        forever #(rx0_period / 2) rx_clk0 = ~rx_clk0;
+        forever begin
+          #(rx0_period / 2);
+          if (rx0_running || rx_clk0)
+            rx_clk0 = ~rx_clk0;
+          else
+            wait (rx0_running);
+        end
       end
       begin
         #0.911;
-        forever #(rx1_period / 2) rx_clk1 = ~rx_clk1;
+        forever begin
+          #(rx1_period / 2);
+          if (rx1_running || rx_clk1)
+            rx_clk1 = ~rx_clk1;
+          else
+            wait (rx1_running);
+        end
       end
       begin
         #0.523;
@@ -690,6 +704,106 @@ module repair_resets_tb #(
     expect_register(ID, ID_VALUE, "ID after power-up");
   endtask
 
+  // LATE_CLOCKS
+  // As power_up, but the line clocks named by +late stay stopped low from time 0, as a recovered or
+  // synthesized clock that is not yet there. Each starts 1 to 3 us after the running domains' releases,
+  // and its reset, asserted all along, is released after 8 to 12 of its rising edges. The state that such
+  // a domain held before its clock ran must add no count.
+  real released_at [4];
+
+  function automatic bit named_late(string list, string name);
+    for (int n = 0; n + name.len() <= list.len(); n++)
+      if (list.substr(n, n + name.len() - 1) == name)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void set_running(int domain, bit running);
+    case (domain)
+      RX0: rx0_running = running;
+      RX1: rx1_running = running;
+      default: tx_running = running;
+    endcase
+  endfunction
+
+  task automatic wait_rising_edge(int domain);
+    case (domain)
+      RX0: @(posedge rx_clk0);
+      RX1: @(posedge rx_clk1);
+      default: @(posedge tx_clk);
+    endcase
+  endtask
+
+  task automatic release_domain(int domain, bit late, real delay_ns, int edges);
+    #(delay_ns);
+    if (late) begin
+      set_running(domain, 1);
+      repeat (edges) wait_rising_edge(domain);
+      #0.2;
+    end
+    drive_reset(domain, 1);
+    released_at[domain] = $realtime;
+  endtask
+
+  task automatic run_late_clocks();
+    string late_list;
+    bit late [4];
+    real delay_ns [4];
+    int edges [4];
+    real running_release;
+    real last_release;
+    if (!$value$plusargs("late=%s", late_list))
+      late_list = "rx0_rx1_tx";
+    late[CORE] = 0;
+    late[RX0] = named_late(late_list, "rx0");
+    late[RX1] = named_late(late_list, "rx1");
+    late[TX] = named_late(late_list, "tx");
+    for (int domain = RX0; domain <= TX; domain++)
+      if (late[domain])
+        set_running(domain, 0);
+
+    running_release = 0;
+    for (int domain = 0; domain < 4; domain++) begin
+      delay_ns[domain] = random_between(40.0, 60.0);
+      if (!late[domain] && delay_ns[domain] > running_release)
+        running_release = delay_ns[domain];
+    end
+    for (int domain = 0; domain < 4; domain++) begin
+      edges[domain] = 8 + int'(bench_random() % 5);
+      if (late[domain])
+        delay_ns[domain] = running_release + random_between(1000.0, 3000.0);
+    end
+
+    fork
+      begin
+        @(posedge hclk);
+        #0.2;
+        u_ahb.hresetn <= 1;
+      end
+      release_domain(CORE, late[CORE], delay_ns[CORE], edges[CORE]);
+      release_domain(RX0, late[RX0], delay_ns[RX0], edges[RX0]);
+      release_domain(RX1, late[RX1], delay_ns[RX1], edges[RX1]);
+      release_domain(TX, late[TX], delay_ns[TX], edges[TX]);
+    join
+
+    last_release = 0;
+    for (int domain = 0; domain < 4; domain++) begin
+      if (late[domain])
+        $display("%s: clock started at %0.2f ns, reset released at %0.2f ns after %0d edges", domain_name(domain),
+                 delay_ns[domain], released_at[domain], edges[domain]);
+      else
+        $display("%s: clock running, reset released at %0.2f ns", domain_name(domain), released_at[domain]);
+      if (released_at[domain] > last_release)
+        last_release = released_at[domain];
+    end
+
+    #(last_release + 2000.0 - $realtime);
+    for (int port = 0; port < 2; port++)
+      expect_register(port_address(port, ALARM), {25'h0, UNFRAMED}, $sformatf("2 us after the last release: port %0d ALARM", port));
+    expect_counters(released_at[CORE], "2 us after the last release");
+    expect_register(ID, ID_VALUE, "ID after the late clocks");
+  endtask
+
   // RESETS_ALONE
   // From a settled start each reset alone is pulsed at its minimum length. Only the unframed lines and the
   // idles that the transmit engines insert may show.
@@ -825,6 +939,7 @@ module repair_resets_tb #(
     set_up();
     case (test_name)
       "power_up": limit_us = 10;
+      "late_clocks": limit_us = 12;
       "resets_alone": limit_us = 30;
       "line_reset_hold": limit_us = 80;
       "tx_clock_stop": limit_us = 450;
@@ -839,6 +954,7 @@ module repair_resets_tb #(
     join_none
     case (test_name)
       "power_up": run_power_up();
+      "late_clocks": run_late_clocks();
       "resets_alone": run_resets_alone();
       "line_reset_hold": run_line_reset_hold();
       "tx_clock_stop": run_tx_clock_stop();

@@ -19,17 +19,28 @@ for depth in 4 12; do
   }
 done
 
-runs="power_up:1 power_up:2 power_up:3 power_up:4 resets_alone:5 line_reset_hold:6 tx_clock_stop:7"
+# A run is test:seed, or late_clocks:seed:clocks with the line clocks that start late.
+runs="power_up:1 power_up:2 power_up:3 power_up:4 resets_alone:5 line_reset_hold:6 tx_clock_stop:7
+  late_clocks:11:rx0 late_clocks:12:rx1 late_clocks:13:rx0_rx1_tx late_clocks:14:tx
+  late_clocks:15:rx0_rx1 late_clocks:16:rx1_tx late_clocks:17:rx0_rx1_tx late_clocks:18:rx0_tx"
+
+# Sets test, seed, late and name for a run and depth.
+split_run() {
+  test=${1%%:*}
+  rest=${1#*:}
+  seed=${rest%%:*}
+  late=
+  [ "$rest" = "$seed" ] || late=${rest#*:}
+  name="${test}${late:+_$late}_seed${seed}_depth$2"
+}
 
 # Four runs side by side at most.
 status=0
 for depth in 4 12; do
   pids=""
   for run in $runs; do
-    test=${run%%:*}
-    seed=${run##*:}
-    name="${test}_seed${seed}_depth$depth"
-    "$out/depth_$depth/repair_resets_tb" +test="$test" +seed="$seed" \
+    split_run "$run" "$depth"
+    "$out/depth_$depth/repair_resets_tb" +test="$test" +seed="$seed" ${late:+"+late=$late"} \
       +verilator+rand+reset+2 +verilator+seed+"$seed" > "$out/$name.log" 2>&1 &
     pids="$pids $!:$name"
     set -- $pids
@@ -47,9 +58,7 @@ done
 
 for depth in 4 12; do
   for run in $runs; do
-    test=${run%%:*}
-    seed=${run##*:}
-    name="${test}_seed${seed}_depth$depth"
+    split_run "$run" "$depth"
     # Verilator's own report lines start with a dash and follow $finish.
     if [ "$(grep -v '^- ' "$out/$name.log" | tail -n 1)" = "BENCH PASS" ]; then
       echo "PASS $name"

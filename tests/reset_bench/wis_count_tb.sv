@@ -9,10 +9,12 @@ module wis_count_tb;
 
   // CLOCKS
 
-  logic src_clk = 0;
-  logic hclk = 0;
-  int   seed = 1;
-  int   source_period = 1607;
+  logic  src_clk = 0;
+  logic  hclk = 0;
+  int    seed = 1;
+  int    source_period = 1607;
+  string test_case = "traffic";
+  int    source_start_ps = 0;     // a source clock that starts late stays low until then
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -21,12 +23,21 @@ module wis_count_tb;
     if (!$value$plusargs("source_period=%d", source_period)) begin
       source_period = 1607;
     end
+    if (!$value$plusargs("case=%s", test_case)) begin
+      test_case = "traffic";
+    end
     void'($urandom(seed));
+    if (test_case == "late_source") begin
+      source_start_ps = $urandom_range(3_000_000, 1_000_000);
+    end
   end
 
   // Both clocks start after the plusargs have been read
   initial begin
     #1;
+    if (source_start_ps > 0) begin
+      #(source_start_ps);
+    end
     #($urandom_range(source_period - 1));
     forever begin
       #(source_period / 2) src_clk = 1;
@@ -50,12 +61,18 @@ module wis_count_tb;
 
   // Thirty transfers with the widths of the block's counters, all on one source clock so that a
   // burst can make every one of them pending at the same edge.
-  logic              src_rst = 1;
+  logic              source_reset_n = 0;
+  logic              src_rst;
+  logic              source_reset_seen;
   logic              ahb_rst = 1;
+  logic              ahb_settling;
+  logic              count_rst;
   logic [SLOTS-1:0][7:0]  increment = '0;
   logic [SLOTS-1:0]       count_valid;
   logic [SLOTS-1:0][15:0] count_delta;
   logic [SLOTS-1:0]       count_accept;
+  logic [SLOTS-1:0]       source_request;
+  logic [SLOTS-1:0]       source_counting;
 
   function automatic int increment_width(int counter);
     return counter == 1 ? 8 : (counter == 0 || counter == 2) ? 4 : 1;
@@ -70,6 +87,23 @@ module wis_count_tb;
     return counter == 1 ? 16 : (counter == 0 || counter == 2) ? 8 : 1;
   endfunction
 
+  // As in the block, the source reset pin reaches the source side through a two-stage synchronizer
+  // and the hclk side through a four-stage one.
+  wis_reset_sync #(.STAGES(2)) u_source_reset_sync (
+    .clk        (src_clk),
+    .reset_n_in (source_reset_n),
+    .rst        (src_rst)
+  );
+
+  wis_reset_sync #(.STAGES(4)) u_source_reset_seen (
+    .clk        (hclk),
+    .reset_n_in (source_reset_n),
+    .rst        (source_reset_seen)
+  );
+
+  // The hclk sides stay in reset while the register file settles
+  assign count_rst = ahb_rst | ahb_settling;
+
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_slot
     localparam int COUNTER = slot % COUNTERS;
     localparam int INC_WIDTH = increment_width(COUNTER);
@@ -82,13 +116,39 @@ module wis_count_tb;
       .src_rst         (src_rst),
       .src_increment   (increment[slot][INC_WIDTH-1:0]),
       .dst_clk         (hclk),
-      .dst_rst         (ahb_rst),
+      .dst_rst         (count_rst),
+`ifndef COUNT_XFER_WITHOUT_SOURCE_RESET
+      .dst_src_reset   (source_reset_seen),
+`endif
       .dst_delta       (delta),
       .dst_delta_valid (count_valid[slot]),
       .dst_accept      (count_accept[slot])
     );
 
     assign count_delta[slot] = 16'(delta);
+
+    // Power-up state, shown only
+    assign source_request[slot] = u_xfer.request;
+    assign source_counting[slot] = u_xfer.accumulator != '0;
+
+    // Worst power-up state of a source whose clock has not started. Every accumulator and hold
+    // register holds a count, and every other transfer has its request up.
+    initial begin
+      if ($test$plusargs("power_up=worst")) begin
+        u_xfer.request = 1'(slot % 2);
+        u_xfer.accumulator = ACC_WIDTH'(slot % 3 + 1);
+        u_xfer.hold = ACC_WIDTH'(slot % 5 + 1);
+      end
+    end
+  end
+
+  // The source's reset synchronizer powers up released, so the source side runs its power-up state
+  // for two edges before its reset acts.
+  initial begin
+    if ($test$plusargs("power_up=worst")) begin
+      u_source_reset_sync.stage[0].value = 1'b1;
+      u_source_reset_sync.stage[1].value = 1'b1;
+    end
   end
 
   logic        ahb_hsel = 0;
@@ -108,7 +168,7 @@ module wis_count_tb;
     .clk (hclk), .rst (ahb_rst),
     .ahb_hsel (ahb_hsel), .ahb_hwrite (ahb_hwrite), .ahb_hready (1'b1), .ahb_haddr (ahb_haddr),
     .ahb_htrans (ahb_htrans), .ahb_hwdata ('0), .ahb_hrdata (ahb_hrdata), .ahb_hreadyout (ahb_hreadyout),
-    .ahb_hresp (ahb_hresp), .ahb_irq (ahb_irq), .alarm ('0),
+    .ahb_hresp (ahb_hresp), .ahb_irq (ahb_irq), .settling (ahb_settling), .alarm ('0),
     .count_valid (count_valid), .count_delta (count_delta), .count_accept (count_accept),
     .rx_start_fill (start_fill), .tx_max_blocks (max_blocks), .tx_admit_blocks (admit_blocks),
     .tx_target_fill (target_fill)
@@ -172,9 +232,10 @@ module wis_count_tb;
     event_count[slot]--;
   endfunction
 
+  // A delta offered at power-up, while the hclk sides are in reset, is not taken.
   always @(posedge hclk) begin
     for (int slot = 0; slot < SLOTS; slot++) begin
-      if (count_valid[slot] && count_accept[slot]) begin
+      if (count_valid[slot] && count_accept[slot] && !count_rst) begin
         accepted_total[slot] += longint'(count_delta[slot]);
         if (slot % COUNTERS == 1 && int'(count_delta[slot]) > largest_b2_delta) begin
           largest_b2_delta = int'(count_delta[slot]);
@@ -455,16 +516,73 @@ module wis_count_tb;
       event_total[slot] = 0;
       accepted_total[slot] = 0;
       event_count[slot] = 0;
+      event_first[slot] = 0;
     end
   endfunction
 
-  initial begin
-    repeat (4) @(posedge src_clk);
-    src_rst = 0;
+  // LATE SOURCE CLOCK
+
+  // Power-up with the source clock stopped low and both resets asserted. ahb_rst is released
+  // after one hclk edge. The source clock starts 1 to 3 us later, and its reset pin is released
+  // after 8 to 12 of its edges. The source's power-up state must add no count, and transfers must
+  // work once the source has left reset.
+  task automatic late_source();
+    int               edges = $urandom_range(12, 8);
+    longint           released;
+    int               requests_up = 0;
+    int               counts_held = 0;
+    string            power_up = "random";
+    logic [SLOTS-1:0][7:0] amounts;
+
+    step = "late source clock";
+    if ($test$plusargs("power_up=worst")) begin
+      power_up = "worst";
+    end
+    restart_totals();
     @(posedge hclk);
     #200;
     ahb_rst = 0;
-    next_cycle();
+
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      requests_up += int'(source_request[slot]);
+      counts_held += int'(source_counting[slot]);
+    end
+    repeat (edges) @(posedge src_clk);
+    #100;
+    source_reset_n = 1;
+    released = $time;
+    $display("late source, %s power-up: clock started at %0d ps with %0d requests up and %0d accumulators not zero, reset released at %0d ps after %0d edges",
+             power_up, source_start_ps, requests_up, counts_held, released, edges);
+
+    // 2 us after the release
+    repeat (800) next_cycle();
+    check_totals("2 us after the late source's reset");
+
+    step = "events after the late start";
+    restart_totals();
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      amounts[slot] = 8'($urandom_range(largest_increment(slot % COUNTERS), 1));
+    end
+    set_increment_all(amounts);
+    set_increment_all('0);
+    check_totals("after one event on every counter");
+  endtask
+
+  initial begin
+    #1;
+    if (test_case == "late_source") begin
+      late_source();
+      finish_case();
+    end
+    repeat (4) @(posedge src_clk);
+    source_reset_n = 1;
+    wait (!src_rst && !source_reset_seen);
+    @(posedge hclk);
+    #200;
+    ahb_rst = 0;
+    do begin
+      next_cycle();
+    end while (ahb_settling);
 
     step = "burst";
     burst();
@@ -495,6 +613,10 @@ module wis_count_tb;
              seed, source_period, worst_latency_ps, real'(worst_latency_ps) / HCLK_PERIOD, COUNT_BOUND);
     $display("reads in the cycle of their counter's write: %0d", reads_at_write);
     $display("largest B2 delta: %0d", largest_b2_delta);
+    finish_case();
+  end
+
+  task automatic finish_case();
     if (errors == 0) begin
       $display("PASS");
       $finish;
@@ -502,6 +624,6 @@ module wis_count_tb;
       $display("FAIL: %0d errors", errors);
       $fatal(1);
     end
-  end
+  endtask
 
 endmodule
