@@ -11,7 +11,8 @@ Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response plan
 1.2's database, which was reviewed against the requirements and the release 1.2 implementation. That ECO
 is not part of the current RTL, and its patches and scripts run at commit c01f7bc. Rows R39
 to R44 are defects found at the ports of the block built from release 1.2's RTL with the register-file
-patch, each repaired in the RTL. Row R45 comes from the trial layout of the repaired RTL.
+patch, each repaired in the RTL. Row R45 comes from the trial layout of the repaired RTL, and row R46 is a
+defect found at the ports of the repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -470,3 +471,13 @@ patch, each repaired in the RTL. Row R45 comes from the trial layout of the repa
        step placed 18 buffers at 16 pins, but its detailed routing on the trial database did not converge
        (1,014 violations after two iterations, DRT-1231 retried, 10,498 when stopped). Sign-off of the
        database before the step read -4.257 ps at these pins and passed every other check it ran.
+   * - R46
+     - After a power-up in which a line clock started 1 to 3 us late, with its reset released 8 to 12 of its
+       edges later, counters of that domain held counts that never occurred (B2_ERRORS over 1,000,
+       RX_FIFO_OVERFLOWS, TX_FIFO_UNDERFLOWS). The domain kept its power-up request and hold until its clock
+       ran and raised a request before its reset acted, long after the register file's settling window.
+     - High
+     - Each counter transfer keeps a stale flag from ahb_hresetn until it has seen no request while its
+       source's raw reset, brought into hclk by a four-stage wis_reset_sync, is released. A stale request
+       is acknowledged without being taken (specification, Minimum lengths).
+     - repair_resets late_clocks, and the unit reset bench's late source clock case.

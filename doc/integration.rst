@@ -450,7 +450,8 @@ Resets
 ------
 
 core_rst_n, rx_rst0_n, rx_rst1_n and tx_rst_n are asynchronous and active low. Each enters a two-stage
-``wis_reset_sync`` in its own domain and acts as a synchronous reset behind it. ahb_hresetn is released
+``wis_reset_sync`` in its own domain and acts as a synchronous reset behind it. Each also enters a
+four-stage ``wis_reset_sync`` in hclk, read by the counter transfers. ahb_hresetn is released
 by the fabric on an hclk edge, is timed as an AHB input and acts directly as a synchronous reset, so a
 transfer in the first cycle after it is taken.
 

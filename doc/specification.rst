@@ -624,7 +624,7 @@ Crossings
 - FIFO data crosses through the SRAM.
 - Counter and configuration words cross through the request/acknowledge handshake. Each event counter
   accumulates in its own domain, so no event is lost while a transfer is in flight.
-- The four asynchronous resets cross through ``wis_reset_sync``.
+- The four asynchronous resets cross through ``wis_reset_sync``, each into its own domain and into hclk.
 
 Counter transfers
 ~~~~~~~~~~~~~~~~~
@@ -654,9 +654,10 @@ Resets
 ------
 
 Each line and core domain has a separate active-low reset (core_rst_n, rx_rst0_n, rx_rst1_n, tx_rst_n),
-synchronized by a two-stage ``wis_reset_sync`` and then used as a synchronous reset. ahb_hresetn is
-released by the fabric on an hclk edge, timed as an AHB input and used directly as a synchronous reset,
-so a transfer in the first cycle after it is taken.
+synchronized by a two-stage ``wis_reset_sync`` and then used as a synchronous reset. A four-stage
+``wis_reset_sync`` also brings each of them into hclk for the counter transfers (section Minimum lengths).
+ahb_hresetn is released by the fabric on an hclk edge, timed as an AHB input and used directly as a
+synchronous reset, so a transfer in the first cycle after it is taken.
 
 The synchronizer asserts its reset only on the second clock edge, and until then the output stages and
 pacers keep their power-up state. The mapper handshake outputs map_rx0_valid, map_rx1_valid,
@@ -718,8 +719,16 @@ The hclk domain can leave reset before the other domains' resets have acted. Aft
 reset asserted together, a line or core domain keeps its power-up state for up to four of its clock
 edges, and that state needs up to four more hclk cycles to cross. The register file therefore settles
 for 8 hclk cycles after ahb_hresetn rises. In that time ALARM reads 0, no latch is set, and every
-counter transfer is acknowledged without being taken, so an alarm or a count from before those resets
-never reaches the registers.
+counter transfer is acknowledged without being taken.
+
+A line clock may also start long after ahb_hresetn, and its domain keeps its power-up state until then.
+Each counter transfer therefore treats a request as stale from ahb_hresetn until it has seen no request
+while its source's reset is released. It reads that reset from the raw pin, through a four-stage
+``wis_reset_sync`` in hclk, so the reset is seen while the source clock is stopped, and its release is
+seen at least three hclk cycles late. A stale request is acknowledged without being taken. A source
+raises a request only in the first two of the at least 8 clock cycles of its reset, so that request is
+seen before the release is, and no count from before the source's reset reaches the registers, however
+late its clock starts.
 
 The reset must be applied while its clock runs. A reset applied to a stopped clock has no effect. The
 clock monitors cover a stopped line clock.

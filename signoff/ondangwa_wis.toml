@@ -63,9 +63,10 @@ reason = "the widest writable field is TX_MAX_BLOCKS with 11 bits, and bits abov
 scheme = "reset"
 from = ["core_rst_n", "rx_rst0_n", "rx_rst1_n", "tx_rst_n"]
 to = ["u_core_reset_sync.stage[*].value", "u_rx0_reset_sync.stage[*].value", "u_rx1_reset_sync.stage[*].value",
-      "u_tx_reset_sync.stage[*].value"]
+      "u_tx_reset_sync.stage[*].value", "u_core_reset_seen.stage[*].value", "u_rx0_reset_seen.stage[*].value",
+      "u_rx1_reset_seen.stage[*].value", "u_tx_reset_seen.stage[*].value"]
 modes = ["func"]
-reason = "each domain's asynchronous reset enters only its own two-stage wis_reset_sync and is used as a synchronous reset behind it"
+reason = "each asynchronous reset enters only its own domain's two-stage wis_reset_sync, used as a synchronous reset behind it, and a four-stage wis_reset_sync in hclk that the counter transfers read as a level"
 
 [[crossing]]
 scheme = "static"

@@ -76,6 +76,15 @@ module wis_reset_tb;
   wis_reset_sync u_rx_reset_sync (.clk(rx_clk), .reset_n_in(rx_rst_n), .rst(rx_rst));
   wis_reset_sync u_tx_reset_sync (.clk(tx_clk), .reset_n_in(tx_rst_n), .rst(tx_rst));
 
+  // Source resets as the counter transfers see them in hclk
+  logic core_reset_hclk;
+  logic rx_reset_hclk;
+  logic tx_reset_hclk;
+
+  wis_reset_sync #(.STAGES(4)) u_core_reset_seen (.clk(hclk), .reset_n_in(core_rst_n), .rst(core_reset_hclk));
+  wis_reset_sync #(.STAGES(4)) u_rx_reset_seen (.clk(hclk), .reset_n_in(rx_rst_n), .rst(rx_reset_hclk));
+  wis_reset_sync #(.STAGES(4)) u_tx_reset_seen (.clk(hclk), .reset_n_in(tx_rst_n), .rst(tx_reset_hclk));
+
   assign ahb_rst = ~ahb_hresetn;
 
   // DESIGN UNDER TEST
@@ -172,19 +181,19 @@ module wis_reset_tb;
 
   wis_count_xfer #(.INC_WIDTH(8), .ACC_WIDTH(11)) u_count_rx (
     .src_clk (rx_clk), .src_rst (rx_rst), .src_increment (count_rx_increment),
-    .dst_clk (hclk), .dst_rst (count_rst), .dst_delta (count_rx_delta), .dst_delta_valid (count_rx_valid),
+    .dst_clk (hclk), .dst_rst (count_rst), .dst_src_reset (rx_reset_hclk), .dst_delta (count_rx_delta), .dst_delta_valid (count_rx_valid),
     .dst_accept (count_accept[RX_SLOT])
   );
 
   wis_count_xfer #(.ACC_WIDTH(8)) u_count_core (
     .src_clk (core_clk), .src_rst (core_rst), .src_increment (count_core_increment),
-    .dst_clk (hclk), .dst_rst (count_rst), .dst_delta (count_core_delta), .dst_delta_valid (count_core_valid),
+    .dst_clk (hclk), .dst_rst (count_rst), .dst_src_reset (core_reset_hclk), .dst_delta (count_core_delta), .dst_delta_valid (count_core_valid),
     .dst_accept (count_accept[CORE_SLOT])
   );
 
   wis_count_xfer #(.ACC_WIDTH(8)) u_count_tx (
     .src_clk (tx_clk), .src_rst (tx_rst), .src_increment (count_tx_increment),
-    .dst_clk (hclk), .dst_rst (count_rst), .dst_delta (count_tx_delta), .dst_delta_valid (count_tx_valid),
+    .dst_clk (hclk), .dst_rst (count_rst), .dst_src_reset (tx_reset_hclk), .dst_delta (count_tx_delta), .dst_delta_valid (count_tx_valid),
     .dst_accept (count_accept[TX_SLOT])
   );
 
