@@ -136,15 +136,15 @@ foreach mux {u_core_clock_mux u_rx0_clock_mux u_rx1_clock_mux u_tx_clock_mux u_h
 }
 
 # SRAM CLOCK GATES
-# Each SRAM clock gate is fed from the input net of a leaf of its domain's
-# tree, among the leaves that drive registers and lie behind no other clock
-# gate, so the pin sits one gate below the same net as that leaf's registers.
-# Of those nets, the one whose driver is nearest the gate is taken. Chosen by
-# the leaf buffer nearest the macro pin instead, a gate hung 45 um from its
-# feed net's driver, and its write clock came 37 ps after the write-data
-# register's clock at FF. Hung on the leaf itself, a 25 fF pin took seven leaf
-# nets over the 60 ps clock slew limit at TT. A feed net takes two SRAM gates at
-# most, since the core tree has only as many feed nets as it has SRAM gates.
+# Each SRAM clock gate is fed one tree level above the leaf of its domain's
+# tree whose buffer is nearest the macro pin, among the leaves that drive
+# registers and lie behind no other clock gate: from the input net of the
+# buffer that drives that leaf's input net. On the leaf's own input net, with
+# 9 to 13 other loads, the gate's clock came 37 to 45 ps after that of the
+# write-data registers at FF, against the macro's 50 ps hold time, and two
+# receive FIFO pins stayed under zero after the hold ECO. Hung on the leaf
+# itself, a 25 fF pin took seven leaf nets over the 60 ps clock slew limit at
+# TT. The gate stays at the macro's pin edge and drives its pin alone.
 proc leaf_drivers { root_name } {
   set block [ord::get_db_block]
   set pending [list [$block findNet $root_name]]
@@ -182,31 +182,32 @@ foreach entry $sram_clock_pins {
   if { ![dict exists $leaves $root_name] } {
     dict set leaves $root_name [leaf_drivers $root_name]
   }
-  lassign [[$block findInst $gate_name] getLocation] x y
+  lassign [[[$block findInst $inst_name] findITerm $pin] getAvgXY] found x y
   set nearest ""
   foreach driver [dict get $leaves $root_name] {
-    set feed [[[$driver getInst] findITerm A] getNet]
-    if { [$feed getFirstOutput] eq "NULL" } {
+    if { [dict exists $taken [$driver getId]] } {
       continue
     }
-    if { [dict exists $taken [$feed getId]] && [dict get $taken [$feed getId]] >= 2 } {
-      continue
-    }
-    lassign [[[$feed getFirstOutput] getInst] getLocation] dx dy
+    lassign [[$driver getInst] getLocation] dx dy
     set distance [expr { abs($dx - $x) + abs($dy - $y) }]
     if { $nearest eq "" || $distance < $best } {
-      set nearest $feed
+      set nearest $driver
       set best $distance
     }
   }
   if { $nearest eq "" } {
-    error "No leaf feed net of the $root_name tree for $inst_name/$pin."
+    error "No leaf of the $root_name tree for $inst_name/$pin."
   }
-  dict incr taken [$nearest getId]
-  [[$block findInst $gate_name] findITerm CLK] connect $nearest
+  dict set taken [$nearest getId] 1
+  set feed [[[$nearest getInst] findITerm A] getNet]
+  set parent_driver [$feed getFirstOutput]
+  if { $parent_driver ne "NULL" && [string match BUF* [[[$parent_driver getInst] getMaster] getName]] } {
+    set feed [[[$parent_driver getInst] findITerm A] getNet]
+  }
+  [[$block findInst $gate_name] findITerm CLK] connect $feed
   [[[$block findInst $inst_name] findITerm $pin] getNet] setSigType CLOCK
-  puts [format "%s/%s: its gate fed from %s, %.1f um from the net's driver" $inst_name $pin \
-    [$nearest getName] [expr { $best / double($units) }]]
+  puts [format "%s/%s: its gate fed from %s, above the leaf buffer %.1f um away" $inst_name $pin \
+    [$feed getName] [expr { $best / double($units) }]]
 }
 
 # CLOCK DRIVER SIZING
