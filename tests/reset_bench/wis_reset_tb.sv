@@ -181,19 +181,31 @@ module wis_reset_tb;
 
   wis_count_xfer #(.INC_WIDTH(8), .ACC_WIDTH(11)) u_count_rx (
     .src_clk (rx_clk), .src_rst (rx_rst), .src_increment (count_rx_increment),
-    .dst_clk (hclk), .dst_rst (count_rst), .dst_src_reset (rx_reset_hclk), .dst_delta (count_rx_delta), .dst_delta_valid (count_rx_valid),
+    .dst_clk (hclk), .dst_rst (count_rst),
+`ifndef COUNT_XFER_WITHOUT_SOURCE_RESET
+    .dst_src_reset (rx_reset_hclk),
+`endif
+    .dst_delta (count_rx_delta), .dst_delta_valid (count_rx_valid),
     .dst_accept (count_accept[RX_SLOT])
   );
 
   wis_count_xfer #(.ACC_WIDTH(8)) u_count_core (
     .src_clk (core_clk), .src_rst (core_rst), .src_increment (count_core_increment),
-    .dst_clk (hclk), .dst_rst (count_rst), .dst_src_reset (core_reset_hclk), .dst_delta (count_core_delta), .dst_delta_valid (count_core_valid),
+    .dst_clk (hclk), .dst_rst (count_rst),
+`ifndef COUNT_XFER_WITHOUT_SOURCE_RESET
+    .dst_src_reset (core_reset_hclk),
+`endif
+    .dst_delta (count_core_delta), .dst_delta_valid (count_core_valid),
     .dst_accept (count_accept[CORE_SLOT])
   );
 
   wis_count_xfer #(.ACC_WIDTH(8)) u_count_tx (
     .src_clk (tx_clk), .src_rst (tx_rst), .src_increment (count_tx_increment),
-    .dst_clk (hclk), .dst_rst (count_rst), .dst_src_reset (tx_reset_hclk), .dst_delta (count_tx_delta), .dst_delta_valid (count_tx_valid),
+    .dst_clk (hclk), .dst_rst (count_rst),
+`ifndef COUNT_XFER_WITHOUT_SOURCE_RESET
+    .dst_src_reset (tx_reset_hclk),
+`endif
+    .dst_delta (count_tx_delta), .dst_delta_valid (count_tx_valid),
     .dst_accept (count_accept[TX_SLOT])
   );
 

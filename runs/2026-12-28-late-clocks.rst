@@ -1,0 +1,74 @@
+Late line clocks at power-up, and the layout of the repaired RTL
+================================================================
+
+After the six repairs of run record *RTL repairs after release 1.2*, a power-up in which a line clock
+starts late still left counts of events that never occurred (review row R46). This record gives the cause,
+the repair and its bench runs, and then the trial layout of the whole repaired RTL with a new feed for the
+SRAM clock gates (review row R45).
+
+Cause
+-----
+
+``wis_count_xfer`` keeps an unanswered request and its hold register through a reset of its source, so
+that hold never changes while hclk may sample it. After ahb_hresetn, the hclk side took every request it
+saw once the register file's 8-cycle settling window had ended. A source whose clock is stopped at
+power-up keeps its power-up request, hold and accumulator until its clock starts, and for the first two
+edges after that its own reset synchronizer may still read released, so it can raise a request with an
+accumulator that counted nothing real. That request reached hclk microseconds after the window had ended
+and was taken as a delta.
+
+Repair
+------
+
+Each counter transfer now has a stale flag in hclk (RTL of commit 5b65eb5). The hclk reset sets it, and it
+clears only in a cycle in which no request is seen and the source's reset, read from the raw pin through a
+four-stage ``wis_reset_sync`` in hclk, is released. A stale request is acknowledged without being taken.
+The raw pin is true while the source clock is stopped, and a source raises a request only in the first
+two of the at least 8 cycles of its reset, while the four stages delay the release by at least three hclk
+cycles, so the request is seen before the release (specification, Minimum lengths). A source reset in
+normal operation does not set the flag, so a request in flight then is still taken, as before. The four
+synchronizers (``u_core_reset_seen``, ``u_rx0_reset_seen``, ``u_rx1_reset_seen``, ``u_tx_reset_seen``)
+are listed in sign-off's reset crossing.
+
+Bench runs
+----------
+
+"Before" is the RTL of commit dcf9380, compiled by each bench's ``run.sh`` from a copy; "after" is the RTL
+of commit 5b65eb5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Run
+     - Before
+     - After
+   * - repair_resets late_clocks, seeds 11 to 18, IDLE_STAGE_DEPTH 4 and 12 (the late clocks per seed are
+       in the bench's README)
+     - FAIL, 10 of 16: seeds 11, 15, 16, 17 and 18 at both depths, with equal values. Seed 11: port 0
+       B3_ERRORS 14, POINTER_NEW_DATA 14, RX_FIFO_OVERFLOWS 189. Seed 18: port 0 B2_ERRORS 400, B3_ERRORS 8,
+       POINTER_DECREMENTS 8, port 1 TX_FIFO_UNDERFLOWS 72. Seeds 12, 13 and 14 pass.
+     - PASS, 16 of 16
+   * - repair_resets, all 15 runs at both depths
+     - 20 of 30 pass
+     - 30 of 30 pass
+   * - Unit reset bench, late_source from a random and from a worst power-up, seed 1, both synchronizer
+       models
+     - FAIL at the first late_source run (random power-up, ideal synchronizers), where the script stops:
+       counters accepted deltas with no event, for example 139 on port 0 counter 11 and 210 on port 1
+       counter 6. The earlier cases of that seed passed.
+     - PASS
+   * - Unit reset bench, every earlier case, seeds 1 and 2
+     - not compared
+     - PASS
+
+Function sign-off of the RTL of commit 5b65eb5, ``signoff run --only lock,design,bench,coverage,mutants
+-j 4``: lock 3 of 3, design 14 of 14, bench 17 of 17 with bench_line_rate_pct 100, coverage 97.65% of
+lines and 96.92% of branches, and mutants 2 of 2 items, SIGNOFF PARTIAL as asked. Of 30 mutants 28 were
+caught and one proved equivalent, and of 20 control mutants 19 were caught. Two survivors are those of run
+record *RTL repairs after release 1.2*: the read-gate latch stuck at 1, which ``tests/proofs/gate_latch.sh``
+proves to change no output, and ``u_rx_fifo0.line_break`` stuck at 0, which the traffic bench's rx_oof and
+rx_lop catch. The new survivor, ``u_tx_reset_seen.stage[0].value`` stuck at 1, leaves the transfers blind to
+tx_rst_n. The top-level testbench starts tx_clk with the other clocks, so it cannot see that. A copy of the
+RTL with ``u_tx_reset_seen``'s input tied to 1 fails repair_resets late_clocks seed 18 at both depths (port
+1 TX_FIFO_UNDERFLOWS 72) and passes every other run, so the repair bench catches it.
