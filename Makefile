@@ -56,7 +56,11 @@ CTS_HASH := $(PLACE_HASH) $(call hash,$(CTS_INPUTS))
 # mends after extraction (runs/2026-12-25-route-hold.rst).
 ROUTE_HOLD_MARGIN ?= 10
 PORT_HOLD_ALLOWANCE ?= 10
-GRT_HASH := $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(ROUTE_HOLD_MARGIN) $(PORT_HOLD_ALLOWANCE)
+# Extra hold uncertainty in ps at the receive FIFOs' write clock pins for that repair (flow/route_pre.tcl):
+# the extraction took about 22 ps more at FF there than the estimate, on two layouts of the repaired RTL
+# (run record *Late line clocks at power-up, and the layout of the repaired RTL*).
+ROUTE_SRAM_HOLD_EXTRA ?= 25
+GRT_HASH := $(CTS_HASH) $(call hash,$(ROUTE_INPUTS)) $(ROUTE_HOLD_MARGIN) $(PORT_HOLD_ALLOWANCE) $(ROUTE_SRAM_HOLD_EXTRA)
 ROUTE_HASH := $(GRT_HASH)
 FINISH_HASH := $(ROUTE_HASH) $(call hash,$(FINISH_INPUTS))
 ECO_INPUTS := flow/eco_session.tcl flow/eco_timing.tcl flow/eco_pick.tcl flow/eco_setup.tcl flow/eco_apply.tcl \
@@ -103,7 +107,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.want $(STAMPS)/place.done
 	cp $< $@
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.want $(STAMPS)/cts.done
-	$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) PORT_HOLD_ALLOWANCE=$(PORT_HOLD_ALLOWANCE)
+	$(ORFS) do-5_1_grt HOLD_SLACK_MARGIN=$(ROUTE_HOLD_MARGIN) PORT_HOLD_ALLOWANCE=$(PORT_HOLD_ALLOWANCE) \
+	  ROUTE_SRAM_HOLD_EXTRA=$(ROUTE_SRAM_HOLD_EXTRA)
 	cp $< $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.want $(STAMPS)/grt.done

@@ -253,8 +253,9 @@ Clocks
 Each functional clock enters its own clock mux (``wis_clock_mux``) at the root of its tree. With
 test_mode at 1 every mux selects scan_clk instead, so in shift one test clock drives all five trees. The
 SRAM clock pins are sinks of their domain's register tree. From release 1.2 each SRAM clock pin is driven
-by its own clock gate (an ICGx5 at the macro's pin edge, enabled by the bank's write or read enable), and
-the gate is fed from a register leaf.
+by its own clock gate (an ICGx5 at the macro's pin edge, enabled by the bank's write or read enable). In
+release 1.2 the gate was fed from the input net of a register leaf. In the layout of the repaired RTL it
+is fed one tree level above that leaf.
 
 The table comes from our clock-tree report on the frozen-pin trial database after the ECO, one timer
 run for each corner and mode, with parasitics extracted from the routing. Times are late arrivals of the

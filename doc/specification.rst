@@ -609,9 +609,11 @@ Clock trees
 - The scan_clk pin and the five muxes are placed so that each scan_clk leg stays within 100 ps at SS and
   the legs match within 20 ps. All five trees are built to one target below the mux, so their arrivals in
   shift stay close.
-- Each SRAM clock gate is fed from a register leaf of its domain's tree and drives its macro pin alone,
-  so the pin stays a sink of that register tree, one gate below the leaf's registers. The gate is an
-  ICGx5 SLVT placed at the macro's pin edge, sized for the 25 fF pin against the 60 ps clock-pin limit.
+- Each SRAM clock gate is fed one tree level above the register leaf of its domain's tree that is
+  nearest its macro, from the input net of the buffer that drives that leaf's input net, and drives its
+  macro pin alone, so the pin stays a sink of that register tree and its clock comes earlier than the
+  leaf's registers'. The gate is an ICGx5 SLVT placed at the macro's pin edge, sized for the 25 fF pin
+  against the 60 ps clock-pin limit.
 
 The ready path sets the tightest budget. map_rxN_ready arrives 400 ps after core_clk, and the output
 stage must take it at the next edge. With 30 ps uncertainty, 5% derate on a 350 ps tree and the setup of

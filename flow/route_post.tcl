@@ -10,6 +10,8 @@ foreach entry $::port_min_delays {
   eval "set_${kind}_delay $value $rest"
 }
 puts "route_post: [llength $::port_min_delays] minimum port delays restored"
+unset_clock_uncertainty -hold $::sram_hold_pins
+puts "route_post: hold uncertainty of the receive FIFO write clock pins taken off"
 
 # ANTENNAS
 repair_antennas -iterations 5 -ratio_margin 30

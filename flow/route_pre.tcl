@@ -22,3 +22,16 @@ if { ![llength $::port_min_delays] } {
   error "route_pre: no minimum port delay counted from a register in 4_cts.sdc"
 }
 puts "route_pre: [llength $::port_min_delays] minimum port delays $::env(PORT_HOLD_ALLOWANCE) ps tighter for the hold repair"
+
+# RECEIVE FIFO WRITE PINS
+# At the receive FIFOs' write-data pins the extraction took 21.8 to 22.9 ps more hold at FF than this
+# stage's estimate, on two layouts of the repaired RTL with different SRAM gate feeds, and the hold ECO's
+# swaps could not make up for it. The write clock pins of those SRAMs therefore get ROUTE_SRAM_HOLD_EXTRA ps
+# of hold uncertainty on top of the clock's 8 ps for the hold repair alone. route_post.tcl takes it off
+# before the SDC is written.
+set ::sram_hold_pins [get_pins {u_rx_fifo*/gen_bank*.u_sram/u_macro/wclk}]
+if { [llength $::sram_hold_pins] != 4 } {
+  error "route_pre: [llength $::sram_hold_pins] receive FIFO write clock pins, 4 expected"
+}
+set_clock_uncertainty -hold [expr { 8.0 + $::env(ROUTE_SRAM_HOLD_EXTRA) }] $::sram_hold_pins
+puts "route_pre: 4 receive FIFO write clock pins with [expr { 8.0 + $::env(ROUTE_SRAM_HOLD_EXTRA) }] ps of hold uncertainty"
