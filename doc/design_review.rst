@@ -323,8 +323,8 @@ defect found at the ports of the repaired RTL.
        latest bank: 1,421 hold buffers at the SRAM inputs (0.78% of cell area), against 0.64% at release
        1.0.
      - Low
-     - Feed each gate one tree level higher, the gate unchanged and at the pin edge. Not built: it changes
-       R28's tree position and needs a release of its own.
+     - Feed each gate one tree level higher, the gate unchanged and at the pin edge. Built into the flow of
+       the repaired RTL, which needs a layout of its own.
      - Open. Judged at global route on the release 1.2 placement (run record SRAM gate feed study): 583
        macro-pin hold buffers (0.32%), 2.86% of hold buffers in all against 3.42%, skew at SS no worse in
        any domain, setup +207.5 ps. Routed: hold +3.7 ps at FF after the ECO, six SRAM data pins under
@@ -461,16 +461,15 @@ defect found at the ports of the repaired RTL.
        write-data register's. The threshold-voltage swaps of the hold ECO left 2 pins under 0 and 16 under
        its 8 ps target, since every cell on those paths was already RVT.
      - High
-     - The hold ECO gets a buffer step after the swaps: each pin still under the ECO's margin, and every
-       other pin of its net under the target, gets BUFx2 cells of its own at the pin, placed with every
-       other cell locked, and only the changed nets lose their wires before incremental global and
-       detailed routing. Slowing the launch clock instead (the write-data registers' clock gate and first
-       buffer swapped to RVT) raised the pins by 5.8 ps but took hold into those registers to -1.4 ps, so
-       it was not taken.
-     - Open. Run record *Trial layout of the repaired RTL: hold at the SRAM write-data pins*: the buffer
-       step placed 18 buffers at 16 pins, but its detailed routing on the trial database did not converge
-       (1,014 violations after two iterations, DRT-1231 retried, 10,498 when stopped). Sign-off of the
-       database before the step read -4.257 ps at these pins and passed every other check it ran.
+     - Each SRAM gate is fed one tree level higher (R32), and global route's hold repair gives the four
+       receive FIFO write clock pins 25 ps more hold uncertainty, taken off before the SDC is written. The
+       hold ECO also has a buffer step after the swaps for pins still under its margin, placed with every
+       other cell locked and routed incrementally.
+     - Open. Run records *Trial layout of the repaired RTL: hold at the SRAM write-data pins* and *Late line
+       clocks at power-up, and the layout of the repaired RTL*: with the higher feed alone the swaps again
+       left -4.26 ps at FF. The buffer step's detailed routing did not converge on the first trial (1,014
+       violations after two iterations, DRT-1231 retried, 10,498 when stopped) and has not been seen to
+       work.
    * - R46
      - After a power-up in which a line clock started 1 to 3 us late, with its reset released 8 to 12 of its
        edges later, counters of that domain held counts that never occurred (B2_ERRORS over 1,000,

@@ -72,3 +72,40 @@ rx_lop catch. The new survivor, ``u_tx_reset_seen.stage[0].value`` stuck at 1, l
 tx_rst_n. The top-level testbench starts tx_clk with the other clocks, so it cannot see that. A copy of the
 RTL with ``u_tx_reset_seen``'s input tied to 1 fails repair_resets late_clocks seed 18 at both depths (port
 1 TX_FIFO_UNDERFLOWS 72) and passes every other run, so the repair bench catches it.
+
+Trial layout: the SRAM gate feed
+--------------------------------
+
+The trial of run record *Trial layout of the repaired RTL: hold at the SRAM write-data pins* left hold at
+-4.3 ps at FF on two receive FIFO write-data pins after the ECO's swaps. Three flows of the RTL of commit
+5b65eb5 ran in the main working tree at 8 flow threads (``make eco``), each from the stage that its change
+touched. Synthesis and placement ran once.
+
+- Feed net chosen by the nearest driver (commit 6078288). The tree stage took, for each SRAM gate, the leaf
+  feed net whose driver lay nearest the gate. The receive registers sit in the west strip and the SRAMs
+  near the centre, so the nearest receive feed driver lay 57.5 to 62.0 um from each write gate, against
+  about 47 um on the trial. The run was stopped in global route, untimed, since the gates hung further out
+  than before.
+- Feed one level above the leaf (commit 859ebb8 onward), as judged in run record *SRAM gate feed study*.
+  The tree stage inserted 3,406 hold buffers, global route 1,350, with no overflow. Detailed routing ended
+  with 0 violations after 1 h 23 min 43 s (30.3 GB). The hold ECO's first timing read, at FF in both modes,
+  -11.8 ps and 42 register endpoints under 5 ps, all but two at receive FIFO write-data pins, and its swaps
+  left 27 under the 8 ps target, the worst at -4.26 ps (u_rx_fifo0 bank 0 ``wdata_in[63]``), with every
+  cell of those paths already RVT. The run was stopped before the buffer step.
+
+Trial layout: extra hold margin at the receive FIFO write pins
+--------------------------------------------------------------
+
+On both layouts of the repaired RTL, global route's hold repair had left every receive FIFO write-data pin
+at 10 ps or more on its estimate, and the extraction read -12.9 and -11.8 ps at FF before the swaps, a
+difference of about 22 ps, while the other SRAM pins kept their margin. Global route's repair therefore gives
+the four receive FIFO write clock pins 25 ps more hold uncertainty (33 ps in place of the clock's 8 ps)
+through ``set_clock_uncertainty -hold`` on those pins, and takes it off again before the SDC is written
+(``ROUTE_SRAM_HOLD_EXTRA``, commit 5769fe1). A session on the routed database above, at FF in func, read
+-11.8 ps at ``wdata_in[63]`` of u_rx_fifo0 bank 0, -28.8 ps with 25 ps on the pin's clock, and -11.8 ps
+again once it was taken off, so OpenSTA applies a pin's uncertainty in place of its clock's and the
+repair sees it. The flow ran again from global route on the same tree.
+
+- Global route inserted 1,741 hold buffers, against 1,350 without the margin, with no overflow (19 min 39 s).
+- ``scripts/hold_buffers.tcl`` on its database: 5,686 hold buffers, 3.13% of 13,257.3 um2 of standard
+  cells (release 1.2: 3.42%), of which 1,047 at SRAM pins (0.58%, release 1.2: 0.78%).

@@ -15,15 +15,16 @@ green, M4 red, M5 yellow. The SRAMs are the dark blocks, and the southwest keep-
 
 ## Status
 
-The RTL carries six repairs since release 1.2 (review rows R39 to R44, run record *RTL repairs after
-release 1.2*), so the current RTL has no signed-off layout yet. Release 1.2's database (commit bd4f378) is
-the last one signed off, and the first table gives its figures. The second table gives what has been
-measured on the repaired RTL. Its layout is a trial flow run whose hold ECO left -4.3 ps at FF on two SRAM
-write-data pins, and sign-off of that database failed on those two pins alone among the checks it ran.
-The hold ECO now has a buffer step for such pins (review row R45, run record *Trial layout of the repaired
-RTL: hold at the SRAM write-data pins*), but its detailed routing on the trial database did not converge
-and was stopped, so no database of the repaired RTL meets hold yet. The next release is one unbroken `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout, which has not been started.
+The RTL carries seven repairs since release 1.2 (review rows R39 to R44, run record *RTL repairs after
+release 1.2*, and R46, run record *Late line clocks at power-up, and the layout of the repaired RTL*), so
+the current RTL has no signed-off layout yet. Release 1.2's database (commit bd4f378) is the last one
+signed off, and the first table gives its figures. The second table gives what has been measured on the
+repaired RTL. Two trial layouts of it routed clean, but after extraction hold at FF missed at receive FIFO
+write-data pins that global route's estimate had repaired, and the hold ECO's swaps left -4.3 ps on both
+(review row R45). Global route's hold repair now gives those SRAMs' write clock pins 25 ps more hold
+uncertainty (`flow/route_pre.tcl`); a flow with it had not yet been judged when these figures were written.
+The next release is one unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout, which has not
+been started.
 
 Release 1.3, the AHB-Lite ERROR response as an ECO on release 1.2's database, was not released. Its
 change is not in the repaired RTL, since the top-level testbench reads ID 0x4F570001 and expects OKAY at
@@ -66,60 +67,71 @@ The limits are the specification's (`signoff/ondangwa_wis.limits.toml`, the powe
 grid*) and the sign-off command's bars. The hold buffers by cause are in the integration notes, section
 *Hold closure*, from the frozen-pin trial's database, which release 1.2 rebuilt exactly. Release 1.2's
 gate-level runs used the testbench of that time, which released ahb_hresetn after eight hclk edges at
-power-up. The testbench now releases it after one, the specification's minimum, and the locked pending list
-names gatesim until a layout of the repaired RTL passes it.
+power-up. The testbench now releases it after one, the specification's minimum, so the next release's
+gatesim runs with the one-edge reset.
 
 ### Repaired RTL
 
-Figures on the RTL of commit cba29d5 (unchanged since), from run records *RTL repairs after release 1.2*
-(*RTL repairs*) and *Trial layout of the repaired RTL: hold at the SRAM write-data pins* (*Trial hold*).
+Figures on the repaired RTL, from run records *RTL repairs after release 1.2* (*RTL repairs*, RTL of
+commit cba29d5), *Trial layout of the repaired RTL: hold at the SRAM write-data pins* (*Trial hold*, the
+same RTL) and *Late line clocks at power-up, and the layout of the repaired RTL* (*Late clocks*, RTL of
+commit 5b65eb5, unchanged since). A row run on the RTL of cba29d5 has not been repeated on 5b65eb5 unless
+it says so.
 
 | Target | Limit | Repaired RTL | Run, commit |
 |---|---|---|---|
-| Repair benches, `tests/repair_resets` and `tests/repair_traffic` | pass at IDLE_STAGE_DEPTH 4 and 12 | 24 of 24 runs pass; 22 of them fail on release 1.2's RTL | *RTL repairs*, cba29d5, `make test` |
-| Function sign-off: lock, design, bench, coverage, mutants | pass | lock 3 of 3, design 14 of 14, bench 17 of 17 with bench_line_rate_pct 100, coverage 97.65% of lines and 96.90% of branches, mutants 29 of 30 and 19 of 20 | *RTL repairs*, aef2a81, `signoff run --only` |
-| Gate-level simulation, ahb_hresetn after one edge | every run from three random starts and all ones | synthesized netlist 36 of 36 runs; synthesized and final netlist of the swap-only trial 18 of 18 items | *RTL repairs*, cba29d5, and *Trial hold*, `signoff run --only gatesim` |
-| Four-state, synthesized netlist | no unknown output after reset | pass, 399 samples of 9 control outputs | *RTL repairs*, cba29d5, `scripts/four_state_sim.sh` |
-| Synthesized cells | about 50,000 | 58,071 (57,839 at release 1.2) | *RTL repairs*, cba29d5, `make synth` |
-| Trial flow to the hold ECO by swaps alone, sign-off without the function checks | SIGNOFF PASS | SIGNOFF FAIL on slack: hold -4.3 ps at FF in both modes at 2 receive FIFO write-data pins; setup +263.9 ps at SS, hold +13.5 ps at TT and +15.2 ps at SS; drc, lvs, routing, clocks (slew 54.1 ps), power 50.15 mW, IR 0.88% and 16 more pass; rebuilt, goals and record fail only because the views are release 1.2's, bench was not run and the record is release 1.2's | *Trial hold*, cba29d5 flow, 54d7bcf sign-off configuration |
-| Own checks on that database | pass | all pass: insertion 298.8 and 329.5 ps, skew 59.3 ps, hold buffers 3.42% (0.72% at SRAM inputs), SLVT 21.72% of 70,503 cells, utilization 53.28% and 58.56%, scan shift 0 of 10,765 bits wrong | *Trial hold*, `scripts/own_checks.sh` |
-| Hold ECO with the buffer step | no violation | 18 buffers at 16 pins placed; detailed routing 1,051 and 1,014 violations in its first two iterations, DRT-1231 retried, then 10,498 violations when stopped; not timed | *Trial hold*, 54d7bcf, by hand |
+| Repair benches, `tests/repair_resets` and `tests/repair_traffic` | pass at IDLE_STAGE_DEPTH 4 and 12 | repair_resets 30 of 30 runs pass on 5b65eb5, of which late_clocks fails 10 of 16 on the RTL before it; the traffic bench passes in `make test` | *Late clocks*, 5b65eb5, `tests/repair_resets/run.sh`, `make test` |
+| Function sign-off: lock, design, bench, coverage, mutants | pass | lock 3 of 3, design 14 of 14, bench 17 of 17 with bench_line_rate_pct 100, coverage 97.65% of lines and 96.92% of branches, mutants 28 of 30 (one equivalent) and 19 of 20 | *Late clocks*, 5b65eb5, `signoff run --only` |
+| Gate-level simulation, ahb_hresetn after one edge | every run from three random starts and all ones | synthesized netlist 36 of 36 runs; synthesized and final netlist of the swap-only trial 18 of 18 items; not yet run on 5b65eb5 | *RTL repairs*, cba29d5, and *Trial hold*, `signoff run --only gatesim` |
+| Four-state, synthesized netlist | no unknown output after reset | pass, 399 samples of 9 control outputs; not yet run on 5b65eb5 | *RTL repairs*, cba29d5, `scripts/four_state_sim.sh` |
+| Trial flow to the hold ECO by swaps alone, sign-off without the function checks | SIGNOFF PASS | SIGNOFF FAIL on slack: hold -4.3 ps at FF in both modes at 2 receive FIFO write-data pins; setup +263.9 ps at SS; drc, lvs, routing, clocks (slew 54.1 ps), power 50.15 mW, IR 0.88% and 16 more pass | *Trial hold*, cba29d5 flow, 54d7bcf sign-off configuration |
+| Trial flow with each SRAM gate fed one tree level higher, to the hold ECO's swaps | no violation | routed with 0 violations; before the swaps -11.8 ps at FF and 42 endpoints under 5 ps, after them -4.26 ps and 27 under 8 ps, all but two at receive FIFO write-data pins; stopped before the buffer step | *Late clocks*, 859ebb8 flow |
+| Trial flow with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route's repair | no violation | global route 1,741 hold buffers, no overflow, hold buffers 3.13% of cell area (0.58% at SRAM pins); the routed result is given in the run record | *Late clocks*, 5769fe1 flow |
+| Hold ECO with the buffer step | no violation | on the first trial 18 buffers at 16 pins placed; detailed routing 1,051 and 1,014 violations in its first two iterations, DRT-1231 retried, then 10,498 violations when stopped; not timed | *Trial hold*, 54d7bcf, by hand |
 
 ## Closed and open
 
 Closed:
 
 - Release 1.2 is signed off, as above, and release 1.0 before it (run record *Release 1.0*).
-- Six RTL repairs, each with a run in the repair benches that fails on release 1.2's RTL and passes on the
-  repaired RTL (review rows R39 to R44): no phantom count or latch after a power-up at the minimum reset
-  lengths, faults that begin inside a frame reach the far side in both directions, a break of the receive
-  payload is never joined across, a held line reset keeps the ports closed, no stale transmit payload
-  after a clock stop, and every receive drop is counted.
+- Seven RTL repairs, each with a run in the repair benches that fails on the RTL before it and passes on
+  the repaired RTL (review rows R39 to R44 and R46): no phantom count or latch after a power-up at the
+  minimum reset lengths, no phantom count when a line clock starts after power-up, faults that begin
+  inside a frame reach the far side in both directions, a break of the receive payload is never joined
+  across, a held line reset keeps the ports closed, no stale transmit payload after a clock stop, and every
+  receive drop is counted.
 - The top-level testbench releases ahb_hresetn just after the first hclk edge at power-up, as its locked
   copy does, and the RTL passes it from random power-up states.
-- Specification, interface, integration notes and the review table with rows R1 to R44 (`doc/`).
+- Specification, interface, integration notes and the review table with rows R1 to R46 (`doc/`). The
+  specification's recovery time after a stopped receive clock returns with the frame alignment moved is
+  13 frames (1.625 ms), since a false pointer decoded from the misaligned frames can move the offset.
 - Reference model, full RTL, testbench, unit and repair benches, constraints for both modes, the flow to
   GDS with its ECO, and the hand-off views built by `make signoff`.
 
 Open:
 
-- The layout of the repaired RTL and its sign-off in every mode and corner. The trial's hold ECO leaves
-  hold -4.3 ps at FF on 2 receive FIFO write-data pins, whose SRAM gate sits at the far end of a long clock
-  feed net (review row R45). The buffer step added to the hold ECO picks them, but its detailed routing on
-  the routed block did not converge (1,014 violations after two iterations, DRT-1231, then 10,498), so the
-  step is not yet seen to work and a release run with it could stop there. The remedies left to judge are
-  in run record *Trial layout of the repaired RTL: hold at the SRAM write-data pins*.
-- Gate-level simulation of the final netlist with ahb_hresetn at its one-edge minimum passed on the trial
-  database (18 of 18 items), but the locked pending list names gatesim until a release database passes.
+- The layout of the repaired RTL and its sign-off in every mode and corner. On two trial layouts the
+  extraction read about 22 ps more hold at FF at the receive FIFO write-data pins than global route's
+  estimate, and the hold ECO's swaps left -4.3 ps (review row R45). Global route's repair now gives those
+  SRAMs' write clock pins 25 ps more hold uncertainty; its routed result is in run record *Late line
+  clocks at power-up, and the layout of the repaired RTL*. The hold ECO's buffer step has not been seen
+  to converge in detailed routing, so a release run that needs it could stop there.
+- Gate-level simulation with ahb_hresetn at its one-edge minimum passed on the last trial database (18 of
+  18 items) but has not run on the RTL of 5b65eb5. The release run must pass it; the locked pending list
+  no longer names it.
+- Four-state simulation of the synthesized netlist has not run on the RTL of 5b65eb5.
+- After a power-up with a late line clock, ALARM_LATCH is not checked by the repair bench: the clock
+  monitors rightly latch the stopped clock, and whether alarm levels from the stopped domain's power-up
+  state also reach the latch was not measured.
 - After a stopped tx_clk returns, a payload word that the builder held when the clock stopped can still
   reach the line before the zeros (specification, Flush), and the repair bench does not check the first 8
   tx_clk cycles after the return.
 - A line reset applied while its line clock is stopped still lets the core side of the FIFO finish its
   flush alone and reopen the port while the line logic is held (specification, Flush).
 - R32: hold buffers at the SRAM inputs take 0.78% of cell area at release 1.2, against 0.64% at release
-  1.0. Feeding each SRAM gate one tree level higher gave 0.32% at global route (run record *SRAM gate feed
-  study*), but it moves the gate from its tree position in review row R28, so it is left for a later
-  release.
+  1.0. The flow of the repaired RTL feeds each SRAM gate one tree level higher (run record *SRAM gate feed
+  study*); on its global route database they take 0.58%, with the receive FIFO write pins' extra margin.
+  No release has it yet.
 - Release 1.3 was not released, and release 1.1 was not made (run records *Trial of release 1.3* and
   *Trial run of release 1.1*). Release 1.0's database was not built in one unbroken `make signoff`.
 - The timing models' bounded-input and clock-tree-path arcs carry no derate, so a top must put the
@@ -142,7 +154,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 | `make synth`, `floorplan`, `place` | The flow stage by stage into `build/flow`. A stage reruns only when the content of its inputs changes. |
 | `make check`, `early`, `timing` | The placed database against the floorplan and scan targets and for unconstrained endpoints, `signoff run --early` on it, and placed timing at SS by clock with a congestion estimate. |
 | `make cts`, `grt`, `route`, `finish` | Clock trees, global route with hold repair, detailed route and GDS. |
-| `make eco` | The slew and hold ECO, each mode timed alone at each corner: threshold-voltage swaps for slew within 2% of its limit and for hold under 5 ps, brought to 8 ps unless setup at SS falls under 30 ps; then BUFx2 cells at each pin still under 5 ps (and the other pins of its net under 8 ps), placed and routed incrementally (its routing has not yet converged on this block: run record *Trial layout of the repaired RTL: hold at the SRAM write-data pins*). |
+| `make eco` | The slew and hold ECO, each mode timed alone at each corner: threshold-voltage swaps for slew within 2% of its limit and for hold under 5 ps, brought to 8 ps unless setup at SS falls under 30 ps; then BUFx2 cells at each pin still under 5 ps (and the other pins of its net under 8 ps), placed and routed incrementally (its routing has not been seen to converge on this block: review row R45). |
 | `make views` | Hand-off views of the ECO's database into `build/views`: GDS, netlists, LEF, SPEF, and Liberty and plain SDC per mode and corner. `make handoff-sdc` and `make model-top` time them against sign-off and flat timing. |
 | `make signoff` | From a clean checkout: the flow to GDS, its hold ECO, views, full `signoff run` in both modes at every corner and the own checks beside it. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. `make own-checks` runs the own checks alone. |
 | `make paths` | The worst setup path of each clock at SS and hold path at FF, in both modes, on the ECO's database, into `build/paths`. The copies in `runs/paths/` were renewed by it from release 1.2's final database. |
@@ -172,7 +184,8 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 
 The first table's figures come from release 1.2's run (run record *Release 1.2*) on a clean checkout of
 commit bd4f378, with the views of commit bc26592. The picture and the worst paths come from that run's
-final database. The second table's figures come from the repaired RTL of commit cba29d5, which later
-commits leave unchanged, and from the trial flow of the flow inputs of that commit (run records *RTL repairs
-after release 1.2* and *Trial layout of the repaired RTL: hold at the SRAM write-data pins*), judged with the
-sign-off configuration and own checks of commit 54d7bcf.
+final database. The second table's figures come from the RTL of commit cba29d5 and its trial flow (run
+records *RTL repairs after release 1.2* and *Trial layout of the repaired RTL: hold at the SRAM write-data
+pins*, sign-off configuration and own checks of commit 54d7bcf), and from the RTL of commit 5b65eb5 with
+the flows of commits 859ebb8 and 5769fe1 (run record *Late line clocks at power-up, and the layout of the
+repaired RTL*), as each row names.
