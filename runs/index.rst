@@ -321,6 +321,26 @@ Records of the runs that decided something are beside this table.
      - not finished
      - not run
      - repaired-trial-hold
+   * - repaired RTL with the late-clock repair, SRAM gates fed one tree level higher, to the ECO's swaps
+     - 859ebb8
+     - hold ECO swaps (extracted, one mode and corner a session)
+     - +251.1 (func, after the swaps)
+     - not read
+     - -4.26 (FF, both modes, after the swaps)
+     - 0 (global route)
+     - 0
+     - not read
+     - late-clocks
+   * - the same with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route
+     - 5769fe1
+     - global route (routing under way when this row was written)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 13,257.3 standard cells
+     - late-clocks
 
 `Release history <history.rst>`_ keeps the status tables and comparisons of release 1.0, the trial of
 release 1.1 and the trials of release 1.2, and lists the landing runs of ``.ci/run`` with their times.
