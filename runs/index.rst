@@ -339,7 +339,7 @@ Records of the runs that decided something are beside this table.
      - not read
      - 0
      - not run
-     - 13,257.3 standard cells
+     - 17,751 (13,257.3 of standard cells)
      - late-clocks
 
 `Release history <history.rst>`_ keeps the status tables and comparisons of release 1.0, the trial of
