@@ -467,7 +467,9 @@ defect found at the ports of the repaired RTL.
        other cell locked and routed incrementally.
      - Open. Run records *Trial layout of the repaired RTL: hold at the SRAM write-data pins* and *Late line
        clocks at power-up, and the layout of the repaired RTL*: with the higher feed alone the swaps again
-       left -4.26 ps at FF. The buffer step's detailed routing did not converge on the first trial (1,014
+       left -4.26 ps at FF. With the extra uncertainty as well, the ECO read +2.2 ps before its swaps and
+       +5.0 ps after one swap, at FF in both modes, and the buffer step did not run; sign-off of that
+       database has not run. The buffer step's detailed routing did not converge on the first trial (1,014
        violations after two iterations, DRT-1231 retried, 10,498 when stopped) and has not been seen to
        work.
    * - R46

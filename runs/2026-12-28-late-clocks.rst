@@ -109,3 +109,15 @@ repair sees it. The flow ran again from global route on the same tree.
 - Global route inserted 1,741 hold buffers, against 1,350 without the margin, with no overflow (19 min 39 s).
 - ``scripts/hold_buffers.tcl`` on its database: 5,686 hold buffers, 3.13% of 13,257.3 um2 of standard
   cells (release 1.2: 3.42%), of which 1,047 at SRAM pins (0.58%, release 1.2: 0.78%).
+- Detailed routing ended with 0 violations after 1 h 5 min 6 s (30.3 GB).
+- The hold ECO's first timing, one mode and corner a session on the flow's extraction, read at FF in both
+  modes a worst hold of +2.2 ps, with one register endpoint under 5 ps (``wen_in`` of u_tx_fifo0 bank 0),
+  and no receive FIFO write-data pin under 5 ps. At SS hold was +22.0 ps (func) and setup +243.6 ps; at TT
+  hold +13.7 ps.
+- One swap (``u_tx_fifo0/sram_write[0]`` to RVT) took that pin to 12.2 ps. After the swaps the worst hold
+  at FF was +5.0 ps in both modes, 52 endpoints in func and 53 in shift lay under the 8 ps target, and no
+  pin was under the 5 ps margin, so the buffer step did not run. No pin was over its slew limit at SS or
+  its clock-pin limit at TT.
+
+These are the ECO's own figures. Sign-off of this database and its views had not run when this record
+was written.

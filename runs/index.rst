@@ -333,13 +333,13 @@ Records of the runs that decided something are beside this table.
      - late-clocks
    * - the same with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route
      - 5769fe1
-     - global route (routing under way when this row was written)
+     - hold ECO swaps (extracted, one mode and corner a session)
+     - +243.6 (func)
      - not read
-     - not read
-     - not read
+     - +5.0 (FF, both modes, after one swap; +2.2 before)
+     - 0 (global route)
      - 0
-     - not run
-     - 17,751 (13,257.3 of standard cells)
+     - 17,751 (13,257.3 of standard cells, global route)
      - late-clocks
 
 `Release history <history.rst>`_ keeps the status tables and comparisons of release 1.0, the trial of

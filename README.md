@@ -22,9 +22,9 @@ signed off, and the first table gives its figures. The second table gives what h
 repaired RTL. Two trial layouts of it routed clean, but after extraction hold at FF missed at receive FIFO
 write-data pins that global route's estimate had repaired, and the hold ECO's swaps left -4.3 ps on both
 (review row R45). Global route's hold repair now gives those SRAMs' write clock pins 25 ps more hold
-uncertainty (`flow/route_pre.tcl`); a flow with it had not yet been judged when these figures were written.
-The next release is one unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout, which has not
-been started.
+uncertainty (`flow/route_pre.tcl`). The third trial, with it, routed clean and its hold ECO reads +5.0 ps
+at FF after one swap, with no buffer step, but its sign-off has not run yet. The next release is one
+unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout, which has not been started.
 
 Release 1.3, the AHB-Lite ERROR response as an ECO on release 1.2's database, was not released. Its
 change is not in the repaired RTL, since the top-level testbench reads ID 0x4F570001 and expects OKAY at
@@ -86,7 +86,7 @@ it says so.
 | Four-state, synthesized netlist | no unknown output after reset | pass, 399 samples of 9 control outputs; not yet run on 5b65eb5 | *RTL repairs*, cba29d5, `scripts/four_state_sim.sh` |
 | Trial flow to the hold ECO by swaps alone, sign-off without the function checks | SIGNOFF PASS | SIGNOFF FAIL on slack: hold -4.3 ps at FF in both modes at 2 receive FIFO write-data pins; setup +263.9 ps at SS; drc, lvs, routing, clocks (slew 54.1 ps), power 50.15 mW, IR 0.88% and 16 more pass | *Trial hold*, cba29d5 flow, 54d7bcf sign-off configuration |
 | Trial flow with each SRAM gate fed one tree level higher, to the hold ECO's swaps | no violation | routed with 0 violations; before the swaps -11.8 ps at FF and 42 endpoints under 5 ps, after them -4.26 ps and 27 under 8 ps, all but two at receive FIFO write-data pins; stopped before the buffer step | *Late clocks*, 859ebb8 flow |
-| Trial flow with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route's repair | no violation | global route 1,741 hold buffers, no overflow, hold buffers 3.13% of cell area (0.58% at SRAM pins); the routed result is given in the run record | *Late clocks*, 5769fe1 flow |
+| Trial flow with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route's repair | no violation | global route 1,741 hold buffers, no overflow, hold buffers 3.13% of cell area (0.58% at SRAM pins); routed with 0 violations; hold ECO before the swaps +2.2 ps at FF (one pin under 5 ps), after one swap +5.0 ps at FF, +13.7 ps at TT, +22.0 ps at SS, setup +243.6 ps at SS, no pin over a slew limit; sign-off not yet run | *Late clocks*, 5769fe1 flow, the ECO's own timing |
 | Hold ECO with the buffer step | no violation | on the first trial 18 buffers at 16 pins placed; detailed routing 1,051 and 1,014 violations in its first two iterations, DRT-1231 retried, then 10,498 violations when stopped; not timed | *Trial hold*, 54d7bcf, by hand |
 
 ## Closed and open
@@ -112,10 +112,10 @@ Open:
 
 - The layout of the repaired RTL and its sign-off in every mode and corner. On two trial layouts the
   extraction read about 22 ps more hold at FF at the receive FIFO write-data pins than global route's
-  estimate, and the hold ECO's swaps left -4.3 ps (review row R45). Global route's repair now gives those
-  SRAMs' write clock pins 25 ps more hold uncertainty; its routed result is in run record *Late line
-  clocks at power-up, and the layout of the repaired RTL*. The hold ECO's buffer step has not been seen
-  to converge in detailed routing, so a release run that needs it could stop there.
+  estimate, and the hold ECO's swaps left -4.3 ps (review row R45). With 25 ps more hold uncertainty at
+  those SRAMs' write clock pins in global route's repair, the third trial's hold ECO reads +5.0 ps at FF,
+  but that database has not been signed off, and its views are not committed. The hold ECO's buffer step
+  has not been seen to converge in detailed routing, so a release run that needs it could stop there.
 - Gate-level simulation with ahb_hresetn at its one-edge minimum passed on the last trial database (18 of
   18 items) but has not run on the RTL of 5b65eb5. The release run must pass it; the locked pending list
   no longer names it.
