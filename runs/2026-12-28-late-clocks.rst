@@ -119,5 +119,16 @@ repair sees it. The flow ran again from global route on the same tree.
   pin was under the 5 ps margin, so the buffer step did not run. No pin was over its slew limit at SS or
   its clock-pin limit at TT.
 
-These are the ECO's own figures. Sign-off of this database and its views had not run when this record
-was written.
+Sign-off of the ECO's database, in two runs side by side with ``make views`` (``signoff run --only``, its
+own ``--out`` each), with the sign-off configuration of this record's commit:
+
+- ``--only slack,clocks,electrical,routing,parasitics,corners -j 8``: all 6 passed (slack 36 of 36, clocks
+  22 of 22, electrical 13 of 13, routing 6 of 6, parasitics 3 of 3, corners 11 of 11), with setup slack
+  0.24363 ns and hold slack 0.005041 ns, SIGNOFF PARTIAL as asked.
+- ``--only size,equiv,rtl,structure,crossings,placement,macros,grid,antenna,sdc,constrained,exceptions -j
+  4``: placement 4 of 4, size 2 of 2, structure 7 of 7, equiv 6 of 6, crossings 10 of 10 (the four hclk
+  reset synchronizers under the reset scheme), grid 7 of 7, macros 7 of 7, exceptions 3 of 3, sdc 25 of
+  25, constrained 19 of 19 and rtl 6 of 6 passed, antenna not applicable, SIGNOFF PARTIAL as asked.
+
+Not run on this database: drc, lvs, power, ir, gatesim, the function checks (run on the RTL above),
+rebuilt, goals and record, and the own checks. It is a trial, not the release run.

@@ -1,8 +1,8 @@
 # Written by flow/views_sdc.tcl (make views) for func at SS from constraints/views/ondangwa_wis_func.sdc,
 # with its pieces inlined, on eco/6_final.odb of the flow.
 # Port budgets count from the register that sign-off picks as reference in this mode at this corner:
-#   core_clk  mean arrival 249.92 ps, u_tx_engine1/u_packer/coarse[55]$_DFFE_PP_/CLK
-#   hclk      mean arrival 206.26 ps, u_regs/counter[0][163]$_DFFE_PP_/CLK
+#   core_clk  mean arrival 245.50 ps, u_rx_fifo0/gen_bank[1].u_sram/read_data[9]$_DFFE_PP_/CLK
+#   hclk      mean arrival 193.58 ps, u_regs/tx_max_blocks[7]$_SDFF_PP0_/CLK
 # FUNCTIONAL MODE FOR THE TIMING VIEWS
 # The mode's own pieces, without the port drivers and loads. write_timing_model adds the delay of a port's
 # driving cell to every arc from that port, the clock ports included, and the top drives them itself.
@@ -53,17 +53,17 @@ set_output_delay -clock tx_clk -min 0.0 [get_ports xsbi_tx*_data*]
 
 # MAPPER
 # Budgets count from the mean arrival of core_clk at the registers.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tx_engine1/u_packer/coarse[55]$_DFFE_PP_/CLK}] -max 400.0 [get_ports {map_rx*_ready map_tx*_data* map_tx*_valid}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tx_engine1/u_packer/coarse[55]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {map_rx*_ready map_tx*_data* map_tx*_valid}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tx_engine1/u_packer/coarse[55]$_DFFE_PP_/CLK}] -max 450.0 [get_ports {map_rx*_data* map_rx*_valid map_tx*_ready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tx_engine1/u_packer/coarse[55]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {map_rx*_data* map_rx*_valid map_tx*_ready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_rx_fifo0/gen_bank[1].u_sram/read_data[9]$_DFFE_PP_/CLK}] -max 400.0 [get_ports {map_rx*_ready map_tx*_data* map_tx*_valid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_rx_fifo0/gen_bank[1].u_sram/read_data[9]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {map_rx*_ready map_tx*_data* map_tx*_valid}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_rx_fifo0/gen_bank[1].u_sram/read_data[9]$_DFFE_PP_/CLK}] -max 450.0 [get_ports {map_rx*_data* map_rx*_valid map_tx*_ready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_rx_fifo0/gen_bank[1].u_sram/read_data[9]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {map_rx*_data* map_rx*_valid map_tx*_ready}]
 
 # AHB-LITE
 # ahb_hresetn is released by the fabric on an hclk edge and is timed like any other AHB input.
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs/counter[0][163]$_DFFE_PP_/CLK}] -max 1300.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs/counter[0][163]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs/counter[0][163]$_DFFE_PP_/CLK}] -max 1250.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs/counter[0][163]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs/tx_max_blocks[7]$_SDFF_PP0_/CLK}] -max 1300.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs/tx_max_blocks[7]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs/tx_max_blocks[7]$_SDFF_PP0_/CLK}] -max 1250.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs/tx_max_blocks[7]$_SDFF_PP0_/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
 
 # CLOCK DOMAIN CROSSINGS
 # Every crossing goes through a synchronizer, a qualified handshake or the SRAM, so each is bounded by the

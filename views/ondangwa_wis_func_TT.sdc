@@ -1,8 +1,8 @@
 # Written by flow/views_sdc.tcl (make views) for func at TT from constraints/views/ondangwa_wis_func.sdc,
 # with its pieces inlined, on eco/6_final.odb of the flow.
 # Port budgets count from the register that sign-off picks as reference in this mode at this corner:
-#   core_clk  mean arrival 197.76 ps, u_tx_engine1/select_block[21]$_SDFFCE_PN0P_/CLK
-#   hclk      mean arrival 160.06 ps, u_regs/counter[0][166]$_DFFE_PP_/CLK
+#   core_clk  mean arrival 193.46 ps, u_rx_engine1/u_gearbox/coarse[32]$_DFFE_PP_/CLK
+#   hclk      mean arrival 149.66 ps, u_regs/counter[1][184]$_DFFE_PP_/CLK
 # FUNCTIONAL MODE FOR THE TIMING VIEWS
 # The mode's own pieces, without the port drivers and loads. write_timing_model adds the delay of a port's
 # driving cell to every arc from that port, the clock ports included, and the top drives them itself.
@@ -53,17 +53,17 @@ set_output_delay -clock tx_clk -min 0.0 [get_ports xsbi_tx*_data*]
 
 # MAPPER
 # Budgets count from the mean arrival of core_clk at the registers.
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tx_engine1/select_block[21]$_SDFFCE_PN0P_/CLK}] -max 400.0 [get_ports {map_rx*_ready map_tx*_data* map_tx*_valid}]
-set_input_delay -clock core_clk -reference_pin [get_pins {u_tx_engine1/select_block[21]$_SDFFCE_PN0P_/CLK}] -min 0.0 [get_ports {map_rx*_ready map_tx*_data* map_tx*_valid}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tx_engine1/select_block[21]$_SDFFCE_PN0P_/CLK}] -max 450.0 [get_ports {map_rx*_data* map_rx*_valid map_tx*_ready}]
-set_output_delay -clock core_clk -reference_pin [get_pins {u_tx_engine1/select_block[21]$_SDFFCE_PN0P_/CLK}] -min 0.0 [get_ports {map_rx*_data* map_rx*_valid map_tx*_ready}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_rx_engine1/u_gearbox/coarse[32]$_DFFE_PP_/CLK}] -max 400.0 [get_ports {map_rx*_ready map_tx*_data* map_tx*_valid}]
+set_input_delay -clock core_clk -reference_pin [get_pins {u_rx_engine1/u_gearbox/coarse[32]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {map_rx*_ready map_tx*_data* map_tx*_valid}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_rx_engine1/u_gearbox/coarse[32]$_DFFE_PP_/CLK}] -max 450.0 [get_ports {map_rx*_data* map_rx*_valid map_tx*_ready}]
+set_output_delay -clock core_clk -reference_pin [get_pins {u_rx_engine1/u_gearbox/coarse[32]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {map_rx*_data* map_rx*_valid map_tx*_ready}]
 
 # AHB-LITE
 # ahb_hresetn is released by the fabric on an hclk edge and is timed like any other AHB input.
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs/counter[0][166]$_DFFE_PP_/CLK}] -max 1300.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs/counter[0][166]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs/counter[0][166]$_DFFE_PP_/CLK}] -max 1250.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs/counter[0][166]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][184]$_DFFE_PP_/CLK}] -max 1300.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][184]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ahb_hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][184]$_DFFE_PP_/CLK}] -max 1250.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs/counter[1][184]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp ahb_irq}]
 
 # CLOCK DOMAIN CROSSINGS
 # Every crossing goes through a synchronizer, a qualified handshake or the SRAM, so each is bounded by the

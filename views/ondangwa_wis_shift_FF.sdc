@@ -1,7 +1,7 @@
 # Written by flow/views_sdc.tcl (make views) for shift at FF from constraints/views/ondangwa_wis_shift.sdc,
 # with its pieces inlined, on eco/6_final.odb of the flow.
 # Port budgets count from the register that sign-off picks as reference in this mode at this corner:
-#   scan_clk  mean arrival 176.80 ps, u_rx_term0/fifo_data[33]$_DFFE_PP_/CLK
+#   scan_clk  mean arrival 178.45 ps, u_tx_build1/u_b2_ring/bank[82]$_DFF_P_/CLK
 # SCAN SHIFT MODE FOR THE TIMING VIEWS
 # The mode's own pieces, without the port drivers and loads. write_timing_model adds the delay of a port's
 # driving cell to every arc from that port, the clock ports included, and the top drives them itself.
@@ -28,10 +28,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # SCAN PORTS
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_rx_term0/fifo_data[33]$_DFFE_PP_/CLK}] -max 2500.0 [get_ports scan_in*]
-set_input_delay -clock scan_clk -reference_pin [get_pins {u_rx_term0/fifo_data[33]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_in*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_rx_term0/fifo_data[33]$_DFFE_PP_/CLK}] -max 2500.0 [get_ports scan_out*]
-set_output_delay -clock scan_clk -reference_pin [get_pins {u_rx_term0/fifo_data[33]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_out*]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_tx_build1/u_b2_ring/bank[82]$_DFF_P_/CLK}] -max 2500.0 [get_ports scan_in*]
+set_input_delay -clock scan_clk -reference_pin [get_pins {u_tx_build1/u_b2_ring/bank[82]$_DFF_P_/CLK}] -min 0.0 [get_ports scan_in*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_tx_build1/u_b2_ring/bank[82]$_DFF_P_/CLK}] -max 2500.0 [get_ports scan_out*]
+set_output_delay -clock scan_clk -reference_pin [get_pins {u_tx_build1/u_b2_ring/bank[82]$_DFF_P_/CLK}] -min 0.0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS IN SHIFT
 # The tester holds the functional interfaces still while it shifts, so their ports have no clock here and are

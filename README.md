@@ -23,7 +23,9 @@ repaired RTL. Two trial layouts of it routed clean, but after extraction hold at
 write-data pins that global route's estimate had repaired, and the hold ECO's swaps left -4.3 ps on both
 (review row R45). Global route's hold repair now gives those SRAMs' write clock pins 25 ps more hold
 uncertainty (`flow/route_pre.tcl`). The third trial, with it, routed clean and its hold ECO reads +5.0 ps
-at FF after one swap, with no buffer step, but its sign-off has not run yet. The next release is one
+at FF after one swap, with no buffer step. Sign-off of its database passed every check that was run on
+it (slack, clocks, electrical, routing, crossings, equiv, rtl and 10 more), but drc, lvs, power, ir and
+gatesim have not run on it, and its views are committed without a full sign-off. The next release is one
 unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout, which has not been started.
 
 Release 1.3, the AHB-Lite ERROR response as an ECO on release 1.2's database, was not released. Its
@@ -86,7 +88,7 @@ it says so.
 | Four-state, synthesized netlist | no unknown output after reset | pass, 399 samples of 9 control outputs; not yet run on 5b65eb5 | *RTL repairs*, cba29d5, `scripts/four_state_sim.sh` |
 | Trial flow to the hold ECO by swaps alone, sign-off without the function checks | SIGNOFF PASS | SIGNOFF FAIL on slack: hold -4.3 ps at FF in both modes at 2 receive FIFO write-data pins; setup +263.9 ps at SS; drc, lvs, routing, clocks (slew 54.1 ps), power 50.15 mW, IR 0.88% and 16 more pass | *Trial hold*, cba29d5 flow, 54d7bcf sign-off configuration |
 | Trial flow with each SRAM gate fed one tree level higher, to the hold ECO's swaps | no violation | routed with 0 violations; before the swaps -11.8 ps at FF and 42 endpoints under 5 ps, after them -4.26 ps and 27 under 8 ps, all but two at receive FIFO write-data pins; stopped before the buffer step | *Late clocks*, 859ebb8 flow |
-| Trial flow with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route's repair | no violation | global route 1,741 hold buffers, no overflow, hold buffers 3.13% of cell area (0.58% at SRAM pins); routed with 0 violations; hold ECO before the swaps +2.2 ps at FF (one pin under 5 ps), after one swap +5.0 ps at FF, +13.7 ps at TT, +22.0 ps at SS, setup +243.6 ps at SS, no pin over a slew limit; sign-off not yet run | *Late clocks*, 5769fe1 flow, the ECO's own timing |
+| Trial flow with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route's repair | no violation | global route 1,741 hold buffers, no overflow, hold buffers 3.13% of cell area (0.58% at SRAM pins); routed with 0 violations; hold ECO before the swaps +2.2 ps at FF (one pin under 5 ps), after one swap +5.0 ps at FF, +13.7 ps at TT, +22.0 ps at SS, setup +243.6 ps at SS, no pin over a slew limit; sign-off not yet run ; sign-off --only slack (36 of 36, hold +5.041 ps, setup +243.63 ps), clocks 22 of 22, electrical, routing, parasitics, corners, size, equiv, rtl, structure, crossings 10 of 10, placement, macros, grid, sdc, constrained, exceptions pass; drc, lvs, power, ir, gatesim not run | *Late clocks*, 5769fe1 flow, the ECO's own timing and `signoff run --only` |
 | Hold ECO with the buffer step | no violation | on the first trial 18 buffers at 16 pins placed; detailed routing 1,051 and 1,014 violations in its first two iterations, DRT-1231 retried, then 10,498 violations when stopped; not timed | *Trial hold*, 54d7bcf, by hand |
 
 ## Closed and open
@@ -114,7 +116,8 @@ Open:
   extraction read about 22 ps more hold at FF at the receive FIFO write-data pins than global route's
   estimate, and the hold ECO's swaps left -4.3 ps (review row R45). With 25 ps more hold uncertainty at
   those SRAMs' write clock pins in global route's repair, the third trial's hold ECO reads +5.0 ps at FF,
-  but that database has not been signed off, and its views are not committed. The hold ECO's buffer step
+  and every sign-off check run on it passed, but drc, lvs, power, ir and gatesim have not run on it, and
+  its views are committed from it without a full sign-off. The hold ECO's buffer step
   has not been seen to converge in detailed routing, so a release run that needs it could stop there.
 - Gate-level simulation with ahb_hresetn at its one-edge minimum passed on the last trial database (18 of
   18 items) but has not run on the RTL of 5b65eb5. The release run must pass it; the locked pending list
@@ -175,7 +178,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 | `constraints/` | Sign-off SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | ORFS configuration, the synthesis, floorplan, power-grid, scan and clock-tree hooks, and the ECO |
 | `scripts/` | The project's own checks of targets that `signoff` does not measure, and pictures |
-| `views/` | LEF abstract, Liberty timing models and plain SDC of release 1.2, and of the release 1.3 trial under `views/eco` (not built since commit c01f7bc) |
+| `views/` | LEF abstract, Liberty timing models and plain SDC of the third trial layout of the repaired RTL (flow of commit 5769fe1, not signed off), and of the release 1.3 trial under `views/eco` (not built since commit c01f7bc) |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `eco/` | Release 1.3's AHB ERROR ECO on release 1.2's database: RTL, testbench and own-bench patches, its design file, the patch logic and the mutants of the new logic. Outside the build and CI; it runs at commit c01f7bc |
 | `runs/` | Run table, run records, release history and worst paths |
