@@ -88,7 +88,7 @@ it says so.
 | Four-state, synthesized netlist | no unknown output after reset | pass, 399 samples of 9 control outputs; not yet run on 5b65eb5 | *RTL repairs*, cba29d5, `scripts/four_state_sim.sh` |
 | Trial flow to the hold ECO by swaps alone, sign-off without the function checks | SIGNOFF PASS | SIGNOFF FAIL on slack: hold -4.3 ps at FF in both modes at 2 receive FIFO write-data pins; setup +263.9 ps at SS; drc, lvs, routing, clocks (slew 54.1 ps), power 50.15 mW, IR 0.88% and 16 more pass | *Trial hold*, cba29d5 flow, 54d7bcf sign-off configuration |
 | Trial flow with each SRAM gate fed one tree level higher, to the hold ECO's swaps | no violation | routed with 0 violations; before the swaps -11.8 ps at FF and 42 endpoints under 5 ps, after them -4.26 ps and 27 under 8 ps, all but two at receive FIFO write-data pins; stopped before the buffer step | *Late clocks*, 859ebb8 flow |
-| Trial flow with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route's repair | no violation | global route 1,741 hold buffers, no overflow, hold buffers 3.13% of cell area (0.58% at SRAM pins); routed with 0 violations; hold ECO before the swaps +2.2 ps at FF (one pin under 5 ps), after one swap +5.0 ps at FF, +13.7 ps at TT, +22.0 ps at SS, setup +243.6 ps at SS, no pin over a slew limit; sign-off not yet run ; sign-off --only slack (36 of 36, hold +5.041 ps, setup +243.63 ps), clocks 22 of 22, electrical, routing, parasitics, corners, size, equiv, rtl, structure, crossings 10 of 10, placement, macros, grid, sdc, constrained, exceptions pass; drc, lvs, power, ir, gatesim not run | *Late clocks*, 5769fe1 flow, the ECO's own timing and `signoff run --only` |
+| Trial flow with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route's repair | no violation | global route 1,741 hold buffers, no overflow, hold buffers 3.13% of cell area (0.58% at SRAM pins); routed with 0 violations; hold ECO before the swaps +2.2 ps at FF (one pin under 5 ps), after one swap +5.0 ps at FF, +13.7 ps at TT, +22.0 ps at SS, setup +243.6 ps at SS, no pin over a slew limit; sign-off --only slack (36 of 36, hold +5.041 ps, setup +243.63 ps), clocks 22 of 22, electrical, routing, parasitics, corners, size, equiv, rtl, structure, crossings 10 of 10, placement, macros, grid, sdc, constrained, exceptions pass; drc, lvs, power, ir, gatesim not run | *Late clocks*, 5769fe1 flow, the ECO's own timing and `signoff run --only` |
 | Hold ECO with the buffer step | no violation | on the first trial 18 buffers at 16 pins placed; detailed routing 1,051 and 1,014 violations in its first two iterations, DRT-1231 retried, then 10,498 violations when stopped; not timed | *Trial hold*, 54d7bcf, by hand |
 
 ## Closed and open
