@@ -2,29 +2,38 @@ Ondangwa-WIS integration notes
 ==============================
 
 Ondangwa-WIS goes to the top as one flat hard block, ``ondangwa_wis``, of 178.578 x 178.740 um in ASAP7.
-It holds 16 two-clock SRAMs and 70,312 cells after routing. It takes five mutually asynchronous functional
+It holds 16 two-clock SRAMs and 70,231 cells after routing. It takes five mutually asynchronous functional
 clocks and one scan clock, routes its signals on M1 to M7 and joins the top's supply on M8 and M9. The
 ports, registers and handshakes are specified in the interface note and the design behind them in the
 specification. These notes give what the top needs to place, power, clock and time the block.
 
-Unless a table says otherwise, the measured tables and figures in these notes come from
-the frozen-pin trial database, its views, its full sign-off run and our own checks on it. This is the
-second trial of release 1.2 (run record *Trial run of release 1.2 with frozen pins*), built by one
-unbroken ``make signoff`` from a clean checkout of commit f53a71f at 8 flow threads. Its floorplan places
-every pin at its release 1.0 rectangle. The views committed under ``views/`` (LEF, Liberty and SDC) were
-written by the same run, so the tables and the views describe one database. It has the gated SRAM clock
-pins, the M9 grid with a strap pair in every 5 um and the clock drivers sized against the clock-pin slew
-limit. Its sign-off run ended in SIGNOFF FAIL on rebuilt alone, which compared the views committed before
-the run with the run's own. With the run's views committed, rebuilt passes 7 of 7 on the same database.
+Unless a table says otherwise, the measured tables and figures in these notes come from the third trial
+layout of the repaired RTL (run record *Late line clocks at power-up, and the layout of the repaired RTL*,
+section *Trial layout: extra hold margin at the receive FIFO write pins*), called the third trial database
+below, from its views, its sign-off runs and our own checks on it. It is the RTL of commit 5b65eb5 built
+by the flow of commit 5769fe1 at 8 flow threads. Synthesis, placement and the clock tree are those of the
+second trial layout (same run record, section *Trial layout: the SRAM gate feed*), and global route,
+detailed routing and the hold ECO ran again on them. Its floorplan places every pin at its release 1.0
+rectangle. The views committed under ``views/`` (LEF, Liberty and SDC) were written from the same database
+by ``make views``, so the tables and the views describe one database. It has the gated SRAM clock pins fed
+one tree level above the register leaf, the extra hold margin at the receive FIFO write clock pins in
+global route's repair, the M9 grid with a strap pair in every 5 um and the clock drivers sized against the
+clock-pin slew limit.
 
-Release 1.2's own run (run record *Release 1.2*, ``make signoff`` from a clean checkout of commit
-bd4f378, SIGNOFF PASS, and ``signoff run --release`` on its database, SIGNOFF PASS) rebuilt the
-frozen-pin trial database exactly: the same DEF, a SPEF that differs
-only in its date line, the same LEF and Liberty views (its SDC differ only in comment lines), and the same clock-tree, hold-buffer and sign-off figures. The
-notes therefore describe the release database. The first trial of release 1.2 (run record *Trial run of release 1.2*) placed
-the pins itself and is cited only for comparison. Figures of release 1.0 (``make signoff`` of
-commit f1112e7 to GDS and of commit 1a5ee81 from the ECO on, run record *Release 1.0*, SIGNOFF PASS) are
-kept only where they are compared, and are marked as such.
+Sign-off ran on the third trial database in three parts with ``signoff run --only``. The timing part
+(slack, clocks, electrical, routing, parasitics and corners), the logic and layout part (size, equiv, rtl,
+structure, crossings, placement, macros, grid, sdc, constrained and exceptions, with antenna not
+applicable) and the part with drc, lvs, power, ir and gatesim all passed. Rebuilt, frozen, levels, goals,
+faults and record did not run on it, and the function checks ran on the RTL of commit 5b65eb5. Our own
+checks passed on it. The hand-off SDC comparison, which reads a sign-off report, ran on its own after
+them (see Port budgets).
+
+Release 1.2 (run record *Release 1.2*, ``make signoff`` from a clean checkout of commit bd4f378 and
+``signoff run --release`` on its database, both SIGNOFF PASS) rebuilt the frozen-pin trial database of
+release 1.2 exactly and is the last release signed off in full. Figures of release 1.2, of its two
+trials and of release 1.0 (``make signoff`` of commit f1112e7 to GDS and of commit 1a5ee81 from the ECO
+on, run record *Release 1.0*, SIGNOFF PASS) are kept only where they are compared, and are marked as
+such.
 
 Hand-off views
 --------------
@@ -101,36 +110,36 @@ without its reference pins, which lie inside the block, and before any clock is 
 counts from the clock at the block's pin. The same SDC is read on the block's final netlist with its SPEF,
 the block being the top, for flat timing. Each port group is timed for setup at SS and hold at FF, one mode
 and one corner per session. The check fails on a missing figure and on any port whose model slack is above
-flat timing or more than 2 ps below it. The table below was measured on the frozen-pin trial database
-with the views that its run wrote, and every row passed. Slacks are the worst of the group, and every
+flat timing or more than 2 ps below it. The table below was measured on the third trial database with
+its views, and every row passed. Slacks are the worst of the group, and every
 port's model slack lies within 0.001 ps of its flat slack. Ports without a path in either timing (the
 three ahb_hsize inputs, ahb_htrans[0], 21 ahb_hwdata and 2 ahb_haddr inputs, ahb_hreadyout and
 ahb_hresp) are left out of the count. The hold slacks of the mapper, AHB-Lite and scan inputs are negative
 because their 0 ps minimum budget counts here from the clock at the pin, not from the mean arrival at the
 registers. They compare the two timings and are no hold figure of the block.
 
-.. csv-table:: Worst slack per port group through the models and flat on the frozen-pin trial database (ps)
+.. csv-table:: Worst slack per port group through the models and flat on the third trial database (ps)
    :header: "Mode", "Check", "Port group", "Ports", "Model", "Flat", "Model less flat"
    :widths: 8 14 20 8 12 12 14
 
-   "func", "setup, SS", "XSBI rx0 inputs", "16", "542.83", "542.83", "0.00"
-   "func", "setup, SS", "XSBI rx1 inputs", "16", "437.82", "437.82", "0.00"
-   "func", "setup, SS", "XSBI tx outputs", "32", "493.88", "493.88", "0.00"
-   "func", "setup, SS", "Mapper inputs", "136", "594.42", "594.42", "0.00"
-   "func", "setup, SS", "Mapper outputs", "136", "24.37", "24.37", "0.00"
-   "func", "setup, SS", "AHB-Lite inputs", "26", "450.57", "450.57", "0.00"
-   "func", "setup, SS", "AHB-Lite outputs", "33", "822.72", "822.72", "0.00"
-   "func", "hold, FF", "XSBI rx0 inputs", "16", "25.11", "25.11", "0.00"
-   "func", "hold, FF", "XSBI rx1 inputs", "16", "37.62", "37.62", "0.00"
-   "func", "hold, FF", "XSBI tx outputs", "32", "179.68", "179.68", "0.00"
-   "func", "hold, FF", "Mapper inputs", "136", "-141.16", "-141.16", "0.00"
-   "func", "hold, FF", "Mapper outputs", "136", "188.79", "188.79", "0.00"
-   "func", "hold, FF", "AHB-Lite inputs", "26", "-115.95", "-115.95", "0.00"
-   "func", "hold, FF", "AHB-Lite outputs", "33", "163.75", "163.75", "0.00"
-   "shift", "setup, SS", "scan_in", "40", "7,206.45", "7,206.45", "0.00"
-   "shift", "setup, SS", "scan_out", "40", "6,589.78", "6,589.78", "0.00"
-   "shift", "hold, FF", "scan_in", "40", "-149.39", "-149.39", "0.00"
-   "shift", "hold, FF", "scan_out", "40", "218.83", "218.83", "0.00"
+   "func", "setup, SS", "XSBI rx0 inputs", "16", "489.83", "489.83", "0.00"
+   "func", "setup, SS", "XSBI rx1 inputs", "16", "432.81", "432.81", "0.00"
+   "func", "setup, SS", "XSBI tx outputs", "32", "480.90", "480.90", "0.00"
+   "func", "setup, SS", "Mapper inputs", "136", "563.57", "563.57", "0.00"
+   "func", "setup, SS", "Mapper outputs", "136", "40.72", "40.72", "0.00"
+   "func", "setup, SS", "AHB-Lite inputs", "26", "492.46", "492.46", "0.00"
+   "func", "setup, SS", "AHB-Lite outputs", "33", "830.57", "830.57", "0.00"
+   "func", "hold, FF", "XSBI rx0 inputs", "16", "24.21", "24.21", "0.00"
+   "func", "hold, FF", "XSBI rx1 inputs", "16", "35.88", "35.88", "0.00"
+   "func", "hold, FF", "XSBI tx outputs", "32", "187.67", "187.67", "0.00"
+   "func", "hold, FF", "Mapper inputs", "136", "-133.58", "-133.58", "0.00"
+   "func", "hold, FF", "Mapper outputs", "136", "186.69", "186.69", "0.00"
+   "func", "hold, FF", "AHB-Lite inputs", "26", "-106.58", "-106.58", "0.00"
+   "func", "hold, FF", "AHB-Lite outputs", "33", "164.44", "164.44", "0.00"
+   "shift", "setup, SS", "scan_in", "40", "7,204.77", "7,204.77", "0.00"
+   "shift", "setup, SS", "scan_out", "40", "6,602.84", "6,602.84", "0.00"
+   "shift", "hold, FF", "scan_in", "40", "-146.31", "-146.31", "0.00"
+   "shift", "hold, FF", "scan_out", "40", "225.77", "225.77", "0.00"
 
 On the release 1.0 database, the models of release 1.0 as first committed, without the derates, failed
 14 of the 18 rows. Their inputs read 9.3 to 47.6 ps optimistic (xsbi_rx1 setup at SS by 41.7 ps, ahb
@@ -148,13 +157,14 @@ Outline and pins
 The die is 178.578 x 178.740 um, fixed at RTL freeze (commit fd57e14). The pins are frozen to the
 abstract (``ondangwa_wis.lef``) that ``make views`` wrote from the release 1.0 database. The floorplan
 places every pin at the centre of its release 1.0 rectangle, which it reads from the pin table
-``flow/pins.txt``. The abstract of the frozen-pin trial database has all 516 signal pins at exactly these
-positions, with none moved against release 1.0's abstract, so the table below holds for both. The pins
+``flow/pins.txt``. The abstract of the third trial database is the file that the frozen-pin trial of
+release 1.2 wrote, and our view pin check finds all 516 of its signal pins on their table rectangles,
+with none moved against release 1.0's abstract, so the table below holds for both. The pins
 of each edge were counted by a short script. Every pin has one rectangle on the die edge, 0.084 x 0.024
 um on M4 and 0.024 x 0.084 um on M5, and neighbouring pins stand at least 0.192 um apart. The first trial
 of release 1.2, whose floorplan still placed the pins itself, had moved 129 of them by up to 0.240 um.
 
-.. csv-table:: Pins by edge in the abstract of release 1.0, equal to that of the frozen-pin trial database (pin centres along the edge, um)
+.. csv-table:: Pins by edge in the abstract of release 1.0, equal to that of the third trial database (pin centres along the edge, um)
    :header: "Edge", "Layer", "Pins", "Interface", "Position"
    :widths: 8 8 7 47 30
 
@@ -179,13 +189,13 @@ of release 1.2, whose floorplan still placed the pins itself, had moved 129 of t
 Power hookup
 ------------
 
-The abstract gives VDD and VSS on M8 and M9 only. The straps of the frozen-pin trial database are
-listed below. M9 carries a VDD and a VSS strap in every 5 um over the whole core, which is ten pairs in
-each 50 um bump pitch. Below M8, sparse M7 straps carry the via stacks down to the M5 and M6 straps and the
-M1 and M2 rails. Each SRAM has denser M5 to M7 straps of its own that join its M4 supply stripes. A strap
-that spans less than three quarters of the core is listed as local.
+The abstract gives VDD and VSS on M8 and M9 only. The straps of the third trial database are listed below,
+as ``scripts/integration_tables.sh`` counts them. M9 carries a VDD and a VSS strap in every 5 um over the
+whole core, which is ten pairs in each 50 um bump pitch. Below M8, sparse M7 straps carry the via stacks
+down to the M5 and M6 straps and the M1 and M2 rails. Each SRAM has denser M5 to M7 straps of its own that
+join its M4 supply stripes. A strap that spans less than three quarters of the core is listed as local.
 
-.. csv-table:: Supply straps on M9, M8 and M7 of the frozen-pin trial database (um)
+.. csv-table:: Supply straps on M9, M8 and M7 of the third trial database, ``scripts/integration_tables.sh`` (um)
    :header: "Layer", "Rail", "Direction", "Reach", "Straps", "Width", "Pitch", "Centres", "Span", "Gap to the other rail"
    :widths: 7 7 10 12 7 7 9 14 14 13
 
@@ -201,12 +211,12 @@ that spans less than three quarters of the core is listed as local.
 For comparison, release 1.0 had 17 VDD and 17 VSS straps of 1.6 um on M9, one pair in every 10 um, with
 the same M7 straps and the same M8 strap positions.
 
-The IR analysis in the sign-off run of the frozen-pin trial database fed each rail from bumps on a
+The IR analysis in the sign-off run of the third trial database fed each rail from bumps on a
 50 um pitch, with the VSS grid shifted by half a pitch both ways from the VDD grid. Each bump is modelled
 by the points of the M9 straps under a 16 um pad. The grid was chosen so that a VDD and a VSS bump land
 on each port's SRAM block.
 
-.. csv-table:: Bumps assumed by the IR analysis of the frozen-pin trial database
+.. csv-table:: Bumps assumed by the IR analysis of the third trial database
    :header: "Rail", "Bumps", "Centres x (um)", "Centres y (um)", "Feed points on M9"
    :widths: 10 10 25 25 30
 
@@ -216,12 +226,12 @@ on each port's SRAM block.
 A top with other bump positions must repeat the analysis. The drop below was measured with ideal
 supplies at these points, so the top's own drop from the bumps to them adds to it.
 
-.. csv-table:: Static IR drop at TT, sign-off of the frozen-pin trial database
+.. csv-table:: Static IR drop at TT, sign-off of the third trial database
    :header: "Rail", "Drop", "Worst point"
    :widths: 10 25 65
 
-   "VDD", "0.79% (5.6 mV)", "clkbuf_4_8__f_core_clock_regs, at (106.812, 123.39) um"
-   "VSS", "0.71% (5.0 mV)", "clkbuf_4_8__f_core_clock_regs, at (106.812, 123.12) um"
+   "VDD", "0.77% (5.4 mV)", "clkbuf_leaf_16_core_clock_regs, at (106.812, 171.45) um"
+   "VSS", "0.62% (4.4 mV)", "clkbuf_4_13__f_tx_clock_regs, at (86.454, 130.14) um"
 
 The specification's limit is 2% per rail, and the supply at TT is 0.7 V. Release 1.0, with M9 pairs every
 10 um (63 feed points on VDD and 72 on VSS at the same bumps) and ungated SRAM clocks, read 1.82% (12.7 mV)
@@ -229,23 +239,23 @@ on VDD and 1.44% (10.1 mV) on VSS, both at wclk drivers of transmit FIFO SRAMs.
 
 The same run measured the power below at TT on the testbench's workload, with 1.2 mW for each SRAM
 counted on top of its Liberty, and the table gives release 1.0's sign-off run beside it. Leakage accounts
-for 2.46 mW of the total on the frozen-pin trial database. Power and drop are estimates, since the
-SRAM's power is a stated figure.
+for 2.46 mW of the total on the third trial database. Power and drop are estimates, since the SRAM's
+power is a stated figure.
 
 .. csv-table:: Power at TT on the workload (mW)
-   :header: "Group", "Sign-off of release 1.0", "Sign-off of the frozen-pin trial database"
+   :header: "Group", "Sign-off of release 1.0", "Sign-off of the third trial database"
    :widths: 40 20 20
 
    "SRAMs (16)", "91.10", "23.18"
-   "Sequential cells", "13.20", "13.19"
+   "Sequential cells", "13.20", "13.25"
    "Clock network", "11.69", "11.13"
-   "Combinational cells", "2.59", "2.61"
-   "Total", "118.58", "50.10"
+   "Combinational cells", "2.59", "2.56"
+   "Total", "118.58", "50.11"
 
-The SRAM clock gates of release 1.2 take the SRAMs from 91.10 to 23.18 mW, of which 19.2 mW is their
-stated power. On the workload the 32 SRAM clock pins see 704.1 rising edges per us against 25,953 on
-their ungated clocks, 2.71% (``scripts/sram_clock_activity.py`` on the activity of the sign-off run of
-the frozen-pin trial database).
+The SRAM clock gates, built from release 1.2 on, take the SRAMs from 91.10 to 23.18 mW, of which 19.2 mW
+is their stated power. On the workload the 32 SRAM clock pins see 704.1 rising edges per us against
+25,953 on their ungated clocks, 2.71% (``scripts/sram_clock_activity.py`` on the activity of the sign-off
+run of the third trial database).
 
 Clocks
 ------
@@ -254,74 +264,76 @@ Each functional clock enters its own clock mux (``wis_clock_mux``) at the root o
 test_mode at 1 every mux selects scan_clk instead, so in shift one test clock drives all five trees. The
 SRAM clock pins are sinks of their domain's register tree. From release 1.2 each SRAM clock pin is driven
 by its own clock gate (an ICGx5 at the macro's pin edge, enabled by the bank's write or read enable). In
-release 1.2 the gate was fed from the input net of a register leaf. In the layout of the repaired RTL it
-is fed one tree level above that leaf.
+release 1.2 the gate was fed from the input net of a register leaf. In the current flow, and on the
+third trial database, it is fed one tree level above that leaf.
 
-The table comes from our clock-tree report on the frozen-pin trial database after the ECO, one timer
+The table comes from our clock-tree report on the third trial database after the ECO, one timer
 run for each corner and mode, with parasitics extracted from the routing. Times are late arrivals of the
 rising edge with the mode's derates, counted from the arrival at the block's clock pin behind the assumed
 BUFx4 driver. The pin is the domain's own clock pin in func and scan_clk in shift. Insertion runs from the
 pin to the earliest and to the latest sink. Skew is the latest less the earliest sink of the domain. The
-trees below the muxes are the same in both modes, so skew and sinks do not change with the mode. The ECO
-moves no cell and changes no wire, and on this database it swapped no clock cell (see Hold closure).
+trees below the muxes are the same in both modes, so skew and sinks do not change with the mode. The
+ECO's swaps move no cell and change no wire, its buffer step did not run on this database, and it swapped
+no clock cell (see Hold closure). The earliest insertion is the latest less the skew, both as the report
+rounds them to 0.1 ps.
 
-.. csv-table:: Clock trees per domain, our clock-tree report on the frozen-pin trial database (ps)
+.. csv-table:: Clock trees per domain, our clock-tree report on the third trial database (ps)
    :header: "Domain", "Corner", "Sinks", "Pin to mux, func / shift", "Insertion, func", "Insertion, shift", "Skew"
    :widths: 11 8 8 19 19 19 8
 
-   "core_clk", "SS", "5,781", "54.8 / 95.1", "246.8 to 295.4", "287.1 to 335.7", "48.6"
-   "core_clk", "TT", "5,781", "39.8 / 69.9", "195.5 to 235.4", "225.7 to 265.6", "39.9"
-   "core_clk", "FF", "5,781", "32.1 / 57.1", "169.1 to 205.0", "194.2 to 230.1", "35.9"
-   "rx_clk0", "SS", "3,877", "63.6 / 95.4", "216.4 to 275.4", "248.2 to 307.2", "59.0"
-   "rx_clk0", "TT", "3,877", "45.9 / 70.5", "165.5 to 215.7", "190.1 to 240.3", "50.2"
-   "rx_clk0", "FF", "3,877", "36.9 / 57.7", "140.0 to 185.9", "160.8 to 206.7", "45.9"
-   "rx_clk1", "SS", "3,877", "73.5 / 95.5", "224.1 to 283.3", "246.0 to 305.2", "59.2"
-   "rx_clk1", "TT", "3,877", "53.3 / 70.2", "175.0 to 226.9", "191.8 to 243.7", "51.9"
-   "rx_clk1", "FF", "3,877", "43.3 / 57.4", "150.2 to 199.7", "164.2 to 213.7", "49.5"
-   "tx_clk", "SS", "7,563", "66.2 / 95.2", "235.5 to 286.8", "264.4 to 315.7", "51.3"
-   "tx_clk", "TT", "7,563", "47.5 / 69.9", "182.9 to 223.2", "205.3 to 245.6", "40.3"
-   "tx_clk", "FF", "7,563", "38.0 / 57.1", "156.3 to 191.2", "175.5 to 210.4", "34.9"
-   "hclk", "SS", "1,657", "53.8 / 95.8", "203.7 to 238.9", "245.7 to 280.9", "35.2"
-   "hclk", "TT", "1,657", "39.1 / 70.5", "159.0 to 187.0", "190.4 to 218.4", "28.0"
-   "hclk", "FF", "1,657", "31.6 / 57.7", "136.0 to 160.8", "162.1 to 186.9", "24.8"
+   "core_clk", "SS", "5,797", "55.3 / 95.3", "239.5 to 286.0", "279.5 to 326.0", "46.5"
+   "core_clk", "TT", "5,797", "40.1 / 70.1", "187.6 to 225.4", "217.6 to 255.4", "37.8"
+   "core_clk", "FF", "5,797", "32.3 / 57.3", "160.7 to 198.0", "185.6 to 222.9", "37.3"
+   "rx_clk0", "SS", "3,883", "61.5 / 95.5", "218.7 to 260.5", "252.8 to 294.6", "41.8"
+   "rx_clk0", "TT", "3,883", "44.5 / 70.5", "168.4 to 207.6", "194.5 to 233.7", "39.2"
+   "rx_clk0", "FF", "3,883", "35.8 / 57.8", "143.1 to 182.1", "165.1 to 204.1", "39.0"
+   "rx_clk1", "SS", "3,883", "74.2 / 95.7", "233.7 to 279.6", "255.2 to 301.1", "45.9"
+   "rx_clk1", "TT", "3,883", "53.8 / 70.4", "181.4 to 216.6", "198.1 to 233.3", "35.2"
+   "rx_clk1", "FF", "3,883", "43.5 / 57.6", "155.3 to 191.1", "169.4 to 205.2", "35.8"
+   "tx_clk", "SS", "7,563", "65.5 / 95.5", "254.9 to 297.0", "284.9 to 327.0", "42.1"
+   "tx_clk", "TT", "7,563", "47.1 / 70.2", "197.1 to 235.8", "220.2 to 258.9", "38.7"
+   "tx_clk", "FF", "7,563", "37.8 / 57.4", "166.4 to 205.5", "186.1 to 225.2", "39.1"
+   "hclk", "SS", "1,707", "54.2 / 96.0", "195.7 to 231.2", "237.5 to 273.0", "35.5"
+   "hclk", "TT", "1,707", "39.3 / 70.6", "150.0 to 185.1", "181.2 to 216.3", "35.1"
+   "hclk", "FF", "1,707", "31.7 / 57.7", "125.8 to 161.9", "151.8 to 187.9", "36.1"
 
-- Every domain meets the specification's 350 ps of insertion at SS in both modes (at most 295.4 ps in
-  func and 335.7 ps in shift, both core_clk) and 80 ps of skew at every corner (at most 59.2 ps,
-  rx_clk1 at SS).
-- The scan_clk legs to the muxes take 95.1 to 95.8 ps at SS, within the 100 ps allocation. They differ
-  by at most 0.7 ps at SS, 0.6 ps at TT and 0.6 ps at FF. Every tree takes at most 240.6 ps below its mux
-  (core_clk) against 250.
+- Every domain meets the specification's 350 ps of insertion at SS in both modes (at most 297.0 ps in
+  func and 327.0 ps in shift, both tx_clk) and 80 ps of skew at every corner (at most 46.5 ps,
+  core_clk at SS).
+- The scan_clk legs to the muxes take 95.3 to 96.0 ps at SS, within the 100 ps allocation. They differ
+  by at most 0.7 ps at SS, 0.5 ps at TT and 0.5 ps at FF. Every tree takes at most 231.5 ps below its mux
+  (tx_clk) against 250.
 - In shift the five trees hang on one pin, so the top sees their spread as one tree. At SS the sinks of
-  scan_clk arrive between 245.7 ps (hclk) and 335.7 ps (core_clk).
-- The worst slew at any pin of the trees is 113.3 ps at SS, 109.4 ps at TT and 110.5 ps at FF, each at
-  the input of the leaf buffer clkbuf_leaf_73_rx0_clock_regs, and the SDC sets no slew limit on clock
-  paths. Sign-off holds the register clock pins to 60 ps at TT, where the worst of them reads 52.59 ps
+  scan_clk arrive between 237.5 ps (hclk) and 327.0 ps (tx_clk).
+- The worst slew at any pin of the trees is 101.4 ps at SS, 97.5 ps at TT and 98.2 ps at FF, each at
+  the input of the leaf buffer clkbuf_leaf_72_rx0_clock_regs, and the SDC sets no slew limit on clock
+  paths. Sign-off holds the register clock pins to 60 ps at TT, where the worst of them reads 53.51 ps
   (an hclk register of the register file, ``u_regs/counter[0][457]``).
 
 A top timer that reads the models sees the clock trees through their clock-tree-path arcs instead. These
 carry no derate and were written without a driver on the clock pin, so they read lower than the table.
 
-.. csv-table:: Clock-tree-path arcs of the timing models of the frozen-pin trial database, rising edge, min to max (ps)
+.. csv-table:: Clock-tree-path arcs of the timing models of the third trial database, rising edge, min to max, ``scripts/integration_tables.sh`` (ps)
    :header: "Clock", "SS", "TT", "FF"
    :widths: 19 27 27 27
 
-   "core_clk", "212.1 to 270.4", "170.7 to 214.9", "149.4 to 186.5"
-   "rx_clk0", "178.1 to 241.9", "140.1 to 191.0", "120.6 to 169.6"
-   "rx_clk1", "180.9 to 243.4", "146.3 to 200.7", "128.3 to 181.5"
-   "tx_clk", "193.6 to 254.4", "154.4 to 201.6", "134.4 to 174.8"
-   "hclk", "170.8 to 217.7", "135.1 to 172.2", "116.9 to 149.1"
-   "scan_clk (shift)", "200.9 to 302.2", "158.8 to 239.7", "137.3 to 207.8"
+   "core_clk", "201.7 to 261.3", "161.0 to 207.9", "139.7 to 183.9"
+   "rx_clk0", "180.9 to 232.4", "142.8 to 188.4", "123.3 to 167.0"
+   "rx_clk1", "189.9 to 245.7", "152.2 to 194.7", "133.0 to 174.5"
+   "tx_clk", "210.3 to 264.9", "165.6 to 213.9", "142.2 to 188.6"
+   "hclk", "162.3 to 210.2", "126.9 to 170.2", "108.0 to 150.1"
+   "scan_clk (shift)", "192.3 to 293.7", "150.5 to 236.0", "128.2 to 207.2"
 
 The same models give the clock pins the loads below.
 
-.. csv-table:: Clock pin capacitance at SS in the timing models of the frozen-pin trial database (fF)
+.. csv-table:: Clock pin capacitance at SS in the timing models of the third trial database, ``scripts/integration_tables.sh`` (fF)
    :header: "Clock", "Capacitance"
    :widths: 30 20
 
-   "core_clk", "4.2"
-   "rx_clk0", "7.1"
-   "rx_clk1", "9.8"
-   "tx_clk", "8.1"
+   "core_clk", "4.3"
+   "rx_clk0", "6.4"
+   "rx_clk1", "10.1"
+   "tx_clk", "7.7"
    "hclk", "3.7"
    "scan_clk (shift)", "6.0"
 
@@ -358,13 +370,13 @@ path should therefore add the mean arrival below to the clock's arrival at the b
 check must read the SDC again on the final database, because sign-off can pick another reference register
 on the routed tree than the flow fixed at the tree stage (run record *Hold gap and the hold ECO*).
 
-.. csv-table:: Mean clock arrival at the registers, sign-off of the frozen-pin trial database (ps)
+.. csv-table:: Mean clock arrival at the registers, timing sign-off of the third trial database, ``scripts/integration_tables.sh`` (ps)
    :header: "Clock", "SS", "TT", "FF", "Farthest port register from the mean, SS"
    :widths: 14 12 12 12 50
 
-   "core_clk", "249.9", "197.8", "171.2", "20.7 (272 port registers, limit 50)"
-   "hclk", "206.3", "160.1", "136.5", "18.7 (1,269 port registers, limit 125)"
-   "scan_clk", "264.7", "206.3", "176.8", "40.7 (80 port registers, limit 500)"
+   "core_clk", "245.5", "193.5", "167.0", "17.3 (272 port registers, limit 50)"
+   "hclk", "193.6", "149.7", "127.4", "14.0 (1,303 port registers, limit 125)"
+   "scan_clk", "267.9", "208.5", "178.5", "43.1 (80 port registers, limit 500)"
 
 The block's own SDC calls ``at_mean_arrival`` from the SDC library of the sign-off command. The hand-off
 SDC is plain SDC, with one file per mode and corner like the timing models, and a top must read the SDC
@@ -376,59 +388,61 @@ scan budget of that mode and corner as ``-clock CLOCK -reference_pin [get_pins {
 a call of the library is left. The header of each file names the script and the database and lists the
 mean arrival and the register of each clock.
 
-On the frozen-pin trial database sign-off picked another register at SS, TT and FF for every one of
-the three clocks, so no single file can serve all corners:
+On the third trial database sign-off picked another register at SS, TT and FF for every one of the
+three clocks, so no single file can serve all corners:
 
-.. csv-table:: Reference registers of the hand-off SDC of the frozen-pin trial database (clock pin CLK of each)
+.. csv-table:: Reference registers of the hand-off SDC of the third trial database (clock pin CLK of each)
    :header: "Clock", "SS", "TT", "FF"
    :widths: 10 30 30 30
 
-   "core_clk", "``u_tx_engine1/u_packer/coarse[55]$_DFFE_PP_``", "``u_tx_engine1/select_block[21]$_SDFFCE_PN0P_``", "``u_tx_engine0/u_staging/entry[3][45]$_DFFE_PP_``"
-   "hclk", "``u_regs/counter[0][163]$_DFFE_PP_``", "``u_regs/counter[0][166]$_DFFE_PP_``", "``u_regs/counter[1][197]$_DFFE_PP_``"
-   "scan_clk", "``u_rx_term1/u_b2_check/bank[1][1]$_DFF_P_``", "``u_rx_term1/u_b2_check/bank[2][501]$_DFF_P_``", "``u_rx_term0/fifo_data[33]$_DFFE_PP_``"
+   "core_clk", "``u_rx_fifo0/gen_bank[1].u_sram/read_data[9]$_DFFE_PP_``", "``u_rx_engine1/u_gearbox/coarse[32]$_DFFE_PP_``", "``u_tx_engine1/u_staging/entry[2][30]$_DFFE_PP_``"
+   "hclk", "``u_regs/tx_max_blocks[7]$_SDFF_PP0_``", "``u_regs/counter[1][184]$_DFFE_PP_``", "``u_regs/counter[0][305]$_DFFE_PP_``"
+   "scan_clk", "``u_tx_build1/u_b2_ring/ring[36]$_DFF_P_``", "``u_tx_engine1/admit_room$_SDFF_PP0_``", "``u_tx_build1/u_b2_ring/bank[82]$_DFF_P_``"
 
 Registers with the same mean arrival differ in their early and late arrival, and a budget's hold check
-counts from the early one, its setup check from the late one. The scan_clk registers of SS and TT sit in
-the rx_clk1 tree and that of FF in the rx_clk0 tree. A file of one corner read at another can therefore
+counts from the early one, its setup check from the late one. The scan_clk registers of SS and FF sit in
+the tx_clk tree and that of TT in the core_clk tree. A file of one corner read at another can therefore
 be off by several picoseconds. A top that loads several corners in one timer session holds one reference
 pin per budget, so it should check the block's port budgets in one session per corner.
 
 ``make handoff-sdc`` (``tests/handoff_sdc``, also run by ``scripts/own_checks.sh`` after sign-off) reads
 the views' netlist and SPEF in OpenSTA without the sign-off library, one mode and one corner per session
 with the SDC of that mode and corner, the libraries as the timing models were written and the drivers
-and loads in the table below. It fails if any worst slack is more than 1 ps from sign-off's. In the run
-of the frozen-pin trial database the check started before the sign-off report existed and failed. It ran
-again alone on the same database, with the finished report of its full sign-off run and the views of
-the same run. Every figure came within 0.04 ps:
+and loads in the table below. It fails if any worst slack is more than 1 ps from sign-off's. On the third
+trial database it ran on its own, with the report of the timing part of sign-off and the views written
+from the database, and passed. Every figure came within 0.04 ps, and differences under 0.005 ps are
+shown as +0.00:
 
-.. csv-table:: Worst slack at registers, sign-off against the plain hand-off SDC on the frozen-pin trial database (ps)
+.. csv-table:: Worst slack at registers, sign-off against the plain hand-off SDC on the third trial database (ps)
    :header: "Mode", "Corner", "Setup, sign-off", "Setup, plain SDC", "Difference", "Hold, sign-off", "Hold, plain SDC", "Difference"
    :widths: 8 8 14 14 12 14 14 12
 
-   "func", "SS", "225.63", "225.63", "+0.00", "23.19", "23.19", "+0.00"
-   "func", "TT", "389.54", "389.54", "+0.00", "13.27", "13.27", "+0.00"
-   "func", "FF", "424.64", "424.64", "+0.00", "5.11", "5.11", "+0.00"
-   "shift", "SS", "6,926.60", "6,926.57", "-0.03", "23.19", "23.19", "+0.00"
-   "shift", "TT", "7,021.60", "7,021.59", "-0.01", "13.27", "13.27", "+0.00"
-   "shift", "FF", "7,073.70", "7,073.69", "-0.01", "5.11", "5.11", "+0.00"
+   "func", "SS", "243.63", "243.63", "+0.00", "22.00", "22.01", "+0.00"
+   "func", "TT", "374.99", "374.98", "-0.01", "13.71", "13.71", "+0.00"
+   "func", "FF", "414.42", "414.42", "+0.00", "5.04", "5.04", "+0.00"
+   "shift", "SS", "6,924.30", "6,924.29", "-0.01", "22.00", "22.01", "+0.00"
+   "shift", "TT", "7,018.50", "7,018.46", "-0.04", "13.71", "13.71", "+0.00"
+   "shift", "FF", "7,057.10", "7,057.07", "-0.03", "5.04", "5.04", "+0.00"
 
-.. csv-table:: Worst slack at output ports, sign-off against the plain hand-off SDC on the frozen-pin trial database (ps)
+.. csv-table:: Worst slack at output ports, sign-off against the plain hand-off SDC on the third trial database (ps)
    :header: "Mode", "Corner", "Setup, sign-off", "Setup, plain SDC", "Difference", "Hold, sign-off", "Hold, plain SDC", "Difference"
    :widths: 8 8 14 14 12 14 14 12
 
-   "func", "SS", "264.39", "264.40", "+0.01", "90.74", "90.74", "+0.00"
-   "func", "TT", "333.07", "333.07", "+0.00", "59.61", "59.61", "+0.00"
-   "func", "FF", "375.67", "375.67", "+0.00", "41.24", "41.24", "+0.00"
-   "shift", "SS", "6,850.00", "6,849.97", "-0.03", "138.10", "138.10", "+0.00"
-   "shift", "TT", "6,931.90", "6,931.86", "-0.04", "95.31", "95.31", "+0.00"
-   "shift", "FF", "6,979.60", "6,979.56", "-0.04", "68.09", "68.09", "+0.00"
+   "func", "SS", "263.59", "263.59", "+0.00", "91.49", "91.49", "+0.00"
+   "func", "TT", "335.87", "335.87", "+0.00", "60.99", "60.99", "+0.00"
+   "func", "FF", "378.63", "378.63", "+0.00", "42.87", "42.87", "+0.00"
+   "shift", "SS", "6,864.70", "6,864.67", "-0.03", "144.26", "144.26", "+0.00"
+   "shift", "TT", "6,950.40", "6,950.40", "+0.00", "99.79", "99.79", "+0.00"
+   "shift", "FF", "7,002.70", "7,002.67", "-0.03", "74.77", "74.77", "+0.00"
 
 The sign-off report gives five significant figures, so a shift setup slack of about 7 ns only to 0.1 ps,
-which covers the shift differences. Note that the worst func setup at registers at SS is an AHB-Lite
-input path (ahb_haddr[3] to ``u_regs/counter[1][468]``), so at that corner the comparison reaches an
-AHB-Lite budget. The paths of the other worst figures were not traced. On the release 1.0 database the
-check was seen to fail with the FF shift SDC counting from the SS register (setup -5.31 ps, output
-setup +5.24 ps and output hold -4.79 ps off at FF).
+which covers the shift differences. The worst func setup at registers is a core_clk path from the core
+reset synchronizer at SS (``u_core_reset_sync/stage[1].value`` to ``u_tx_engine0/u_packer/held[25]``) and
+a path from the mapper input map_rx0_ready at TT and FF. The worst func output setup at every corner is
+the bounded path from core_rst_n to map_tx1_ready, and the worst shift setup runs from scan_in or to
+scan_out. The comparison therefore reaches the mapper and scan budgets, but no AHB-Lite budget. On the
+release 1.0 database the check was seen to fail with the FF shift SDC counting from the SS register (setup
+-5.31 ps, output setup +5.24 ps and output hold -4.79 ps off at FF).
 
 The block was timed with the drivers and loads below. A top that drives a port with a weaker cell or
 loads an output more must time the block again.
@@ -494,31 +508,31 @@ Scan is full mux-D scan, and every clock gate has its SE driven by scan_en.
   simulation follows this sequence (implementation checks, section Mode change simulation).
 
 The 40 chains run from scan_in[i] to scan_out[i]. A chain never leaves its domain. The chains were
-reordered by clock-tree leaf after the tree was built. The table is taken from the chain list that the tree
-stage of the frozen-pin trial database wrote. A full load takes 581 scan_clk cycles, 5.81 us at
-100 MHz. The chain list is not among the views, but the chains can be traced in the netlist from each scan_in
-through the SI and QN pins.
+reordered by clock-tree leaf after the tree was built. ``scripts/integration_tables.sh`` takes the table
+from the chain list that the tree stage of the third trial database wrote. A full load takes 581
+scan_clk cycles, 5.81 us at 100 MHz. The chain list is not among the views, but the chains can be traced
+in the netlist from each scan_in through the SI and QN pins.
 
-.. csv-table:: Scan chains of the frozen-pin trial database
+.. csv-table:: Scan chains of the third trial database
    :header: "Figure", "Value"
    :widths: 20 80
 
    "Chains", "40"
-   "Flops", "22,723"
-   "Shortest", "552 flops, 2 chains (2, 11)"
-   "Longest", "581 flops, 11 chains (13, 15, 17, 20, 22, 24, 25, 28, 32, 35, 38)"
-   "Odd length", "23 chains (0, 3, 5, 7, 8, 10, 13, 15, 17, 18, 20, 21, 22, 24, 25, 27, 28, 30, 32, 34, 35, 36, 38)"
+   "Flops", "22,801"
+   "Shortest", "554 flops, 8 chains (14, 16, 23, 26, 32, 34, 38, 39)"
+   "Longest", "581 flops, 11 chains (13, 15, 17, 20, 21, 24, 25, 28, 30, 33, 36)"
+   "Odd length", "21 chains (2, 5, 7, 11, 13, 15, 17, 18, 20, 21, 22, 24, 25, 27, 28, 30, 31, 33, 35, 36, 37)"
 
 The scan flop (SDFHx1) has only a QN output, so every stage inverts, and the stitching adds no inverter.
 In every chain the tracer counts exactly as many inversions as flops. A bit shifted into a chain of odd
 length therefore appears at scan_out complemented, one chain length later, and a bit shifted into a
 chain of even length appears true.
 
-Our scan shift simulation of the final netlist of the frozen-pin trial database ran the chains for
-837 cycles of scan_clk with the functional clocks running, and compared 10,797 bits with 0 wrong.
+Our scan shift simulation of the final netlist of the third trial database ran the chains for 837
+cycles of scan_clk with the functional clocks running, and compared 10,719 bits with 0 wrong.
 
 Our mode change simulation of the same netlist ran traffic on both ports in both directions, entered
-shift with every clock stopped low, shifted 837 cycles through every chain (10,797 bits, 0 wrong),
+shift with every clock stopped low, shifted 837 cycles through every chain (10,719 bits, 0 wrong),
 returned to func, applied every reset at its minimum length and checked traffic again. Every frame sent
 after the change arrived whole and in order (63 frames over the four streams), and the run passed.
 
@@ -538,9 +552,13 @@ Hold closure
 
 Hold is closed in two steps (run records *Hold gap and the hold ECO* and *Hold at global route*). Global
 route's hold repair reads every port budget that counts from a register 10 ps tighter, because sign-off
-chooses the reference register again on the routed tree. The ECO stage then times each mode alone at each
-corner as sign-off does and swaps cells to another threshold flavour of the same size and pins, so no
-cell moves and no wire changes. It mends slew before hold:
+chooses the reference register again on the routed tree. It also gives the write clock pins of the four
+receive FIFO SRAMs 25 ps of hold uncertainty on top of the clock's 8 ps, and takes it off again before
+the SDC is written. On both earlier layouts of the repaired RTL the extraction read about 22 ps less hold
+slack at FF than the repair's estimate at those write-data pins, and the ECO's swaps could not make it up
+(review row R45). The ECO stage then times each mode alone at each corner as sign-off does and swaps
+cells to another threshold flavour of the same size and pins, so no cell moves and no wire changes. It
+mends slew before hold:
 
 - The driver of every net within 2% of its slew limit at SS gets a faster flavour.
 - The driver of every clock net whose register clock pins come within 2% of sign-off's clock-pin slew
@@ -549,91 +567,79 @@ cell moves and no wire changes. It mends slew before hold:
 - The cells on the worst path of each register pin under 5 ps of hold get the flavour that raises the
   pin most.
 
-On the frozen-pin trial database the ECO made the 8 swaps below, the same 8 cells in both modes. Its
-slew steps found no clock pin within 2% of the clock-pin limit at TT and no pin within 2% of its limit at
-SS. Register pins under 5 ps of hold were found only at FF, 8 in each mode, the worst at +1.0 ps, and
-after the swaps none of them was under the ECO's 8 ps target.
+A pin still under 5 ps after the swaps would get a chain of BUFx2 cells of its own, and so would the
+other pins of its net under 8 ps. Only the new cells are placed and their nets routed again. This buffer
+step has not yet been seen to complete (see Open items).
 
-.. csv-table:: ECO swaps on the frozen-pin trial database
+On the third trial database the ECO made the one swap below, the same cell in both modes. Its slew steps
+found no clock pin within 2% of the clock-pin limit at TT and no pin within 2% of its limit at SS.
+Register pins under 5 ps of hold were found only at FF, one in each mode, and no receive FIFO write-data
+pin was among them. After the swap no pin was under 5 ps, so the buffer step did not run, and 52 register
+endpoints in func and 53 in shift stayed under the ECO's 8 ps target.
+
+.. csv-table:: ECO swaps on the third trial database
    :header: "Step", "Swaps", "Cells", "Flavour"
    :widths: 14 8 58 20
 
    "Data slew", "0", "", ""
    "Clock slew", "0", "", ""
-   "Hold", "8", "Scan flops (SDFHx1): 5 driving SRAM inputs, 3 in the B2 parity rings", "LVT to RVT"
-   "Total", "8", "", ""
+   "Hold", "1", "Scan flop (SDFHx1) driving the write enable of u_tx_fifo0 bank 0", "LVT to RVT"
+   "Total", "1", "", ""
 
-The worst pin before the ECO was wdata_in[27] of u_tx_fifo0 bank 5 at +0.97 ps, launched by
-``u_tx_fifo0/sram_write_data[27]``. Swapping that register to RVT raised the pin to +11.79 ps in the
-ECO's timing. Bank 4's wdata_in[27] (+1.89 ps), launched by the same register, passed the target with it
-and needed no swap of its own.
+The worst pin before the ECO was wen_in of u_tx_fifo0 bank 0 at +2.17 ps in both modes, launched by
+``u_tx_fifo0/sram_write[0]``. Swapping that register to RVT raised the pin to +12.20 ps in the ECO's
+timing, and the worst setup stayed at +243.6 ps at SS.
 
 For comparison, the ECO of release 1.0 made 35 swaps: 4 for data slew, 9 for clock slew on the register
 file's split clock gates, whose register clock pins read up to 62.2 ps at TT before it, and 22 for hold.
+That of release 1.2 made 8 hold swaps and no slew swap.
 
-After the ECO, sign-off of the frozen-pin trial database reads the worst slacks below.
+After the ECO, sign-off of the third trial database reads the worst slacks below.
 
-.. csv-table:: Worst slack in sign-off of the frozen-pin trial database (ps)
+.. csv-table:: Worst slack in sign-off of the third trial database (ps)
    :header: "Mode", "Setup, SS", "Hold, SS", "Hold, TT", "Hold, FF"
    :widths: 12 16 16 16 16
 
-   "func", "+225.6", "+23.2", "+13.3", "+5.1"
-   "shift", "+6,850.0", "+23.2", "+13.3", "+5.1"
+   "func", "+243.6", "+22.0", "+13.7", "+5.0"
+   "shift", "+6,864.7", "+22.0", "+13.7", "+5.0"
 
-Hold at FF is +5.1 ps in both modes in the B2 parity ring of u_tx_build0, from ``ring[1038]`` to
-``ring[1022]``. That pin was not under 5 ps before the ECO, so the ECO did not pick it, and it stays
+Hold at FF is +5.0 ps in both modes in the descrambler of u_tx_engine0, from ``state[2]`` to
+``out_block[4]``. That pin was not under 5 ps before the ECO, so the ECO did not pick it, and it stays
 under the 8 ps target. Sign-off requires 0 ps.
 
 A top that sees the block through its Liberty models times it as described under Hand-off views.
 
-The hold buffers of the frozen-pin trial database take 3.42% of its 13,231.6 um2 of standard cells,
-against the specification's limit of 10%.
+The hold buffers of the third trial database take 3.13% of its 13,257.3 um2 of standard cells, against
+the specification's limit of 10% and 3.42% on release 1.2.
 
-.. csv-table:: Hold buffers by cause, ``scripts/hold_buffers.tcl`` on the frozen-pin trial database
+.. csv-table:: Hold buffers by cause, ``scripts/hold_buffers.tcl`` on the third trial database
    :header: "Cause", "Buffers", "Area (um2)", "Share of cell area (%)"
    :widths: 34 14 18 24
 
-   "Domain crossing", "362", "26.39", "0.20"
-   "Macro pin", "1,421", "103.59", "0.78"
-   "Scan stitch", "1,838", "133.99", "1.01"
-   "B2 parity ring", "939", "68.45", "0.52"
-   "XSBI input port", "522", "38.05", "0.29"
-   "Other input port", "661", "48.19", "0.36"
-   "Other", "471", "34.34", "0.26"
-   "Total", "6,214", "453.00", "3.42"
+   "Domain crossing", "442", "32.22", "0.24"
+   "Macro pin", "1,047", "76.33", "0.58"
+   "Scan stitch", "1,805", "131.58", "0.99"
+   "B2 parity ring", "843", "61.45", "0.46"
+   "XSBI input port", "547", "39.88", "0.30"
+   "Other input port", "719", "52.42", "0.40"
+   "Other", "283", "20.63", "0.16"
+   "Total", "5,686", "414.51", "3.13"
 
-The buffers at the SRAM inputs (macro pin) take 0.78% (1,421 buffers) on the frozen-pin trial database,
-against 0.64% at release 1.0 and 0.65% on the first trial of release 1.2.
+The buffers at the SRAM inputs (macro pin) take 0.58% (1,047 buffers) on the third trial database,
+against 0.78% (1,421 buffers) on release 1.2 and 0.64% at release 1.0.
 
-This rise was traced in OpenSTA at FF in func, on the final database of each trial with its SPEF and one
-corner loaded. Counted back from the pins, the buffers on wdata_in rose from 354 on the first trial to
-530 on the frozen-pin trial database and those on waddr_in from 52 to 78, at six banks: u_tx_fifo1
-banks 2 and 3 (+47 and +46 on wdata_in), u_tx_fifo0 banks 2 and 3 (+28 and +30) and u_rx_fifo1 banks 0
-and 1 (+13 and +18), with +3 to +7 on waddr_in of each. The data must outlast the macro's 50 ps hold
-time after its gated write clock, which lags the clock of the write-data register
-(``sram_write_data[0]``) by 29.6 to 35.0 ps in u_tx_fifo1 on the first trial and by 41.1 to 46.5 ps on
-the frozen-pin trial database, and at u_rx_fifo1 bank 1 by 56.9 ps against 40.1 ps. At u_tx_fifo0 banks
-2 and 3 the lag fell slightly (42.8 and 40.9 ps against 45.2 and 43.5 ps).
+Release 1.2 fed each SRAM gate from the input net of the register leaf nearest its macro, which has 9 to
+11 other loads. There the ICGx5 took 33 to 53 ps at FF, and the gated write clock lagged the clock of the
+write-data register by 40.9 to 56.9 ps on the pins read. Each write-data bit reaches every bank of its
+FIFO through one buffer tree, which the latest-clocked bank sets (run record *SRAM gate feed study*,
+review row R32). These are release 1.2's figures, and the lag was not measured again on the third trial
+database.
 
-Two causes were measured on the release database (run record *SRAM gate feed study*):
-
-- Each SRAM gate is fed from the input net of the register leaf nearest its macro, which has 9 to 11
-  other loads. Its slew sets the ICGx5's delay at FF, 33 to 53 ps on the pins read, against 14 to 22
-  ps for the leaf buffers on the registers' clock paths, so the lag follows where the tree stage put
-  that leaf and how loaded its net is.
-- Each write-data bit reaches all six banks of a transmit FIFO (two of a receive FIFO) through one
-  buffer tree. The latest-clocked bank sets the delay of the shared part, and an earlier bank keeps the
-  surplus (+35.8 ps at FF on wdata_in[0] of u_tx_fifo0 bank 2). A count back from one bank's pins also
-  counts buffers that another bank needs, which is a likely reason for the rise at u_tx_fifo0; it was
-  not traced buffer by buffer.
-
-Fed one tree level higher, with the same gate at the same place, the study's tree and global route on
-the release placement had 583 macro-pin hold buffers (0.32%) against 1,421 (0.78%), and 2.86% of hold
-buffers in all against 3.42%, with skew at SS no worse in any domain and setup at +207.5 ps at global
-route. Routed in a scratch tree, its ECO left hold at FF at +3.7 ps, with six SRAM data pins under the
-ECO's 8 ps target where the release had none. Every own check passed, and its sign-off run failed only
-rebuilt, which compares with release 1.2's views. It moves the gate from the tree position that review
-row R28 gives it, so it is not built into the flow.
+The flow now feeds each gate one tree level higher, with the same gate at the macro's pin edge. In the
+study on the release 1.2 placement this alone took the macro-pin buffers to 583 (0.32%) at global route.
+On the same tree as the third trial database, global route inserted 1,350 hold buffers without the extra
+receive FIFO margin and 1,741 with it (run record *Late line clocks at power-up, and the layout of the
+repaired RTL*).
 
 Release 1.0, where each SRAM clock pin was a plain sink of its tree, had 3.24% of 13,192.5 um2. Its
 table is kept for comparison.
@@ -656,11 +662,10 @@ Open items
 
 - The timing models' arcs of the bounded inputs and their clock-tree-path arcs carry no derate, and a
   top must put the mode's cell derate on the block instance (see Hand-off views).
-- The hold buffers at the SRAM inputs (0.78%, against 0.64% at release 1.0) follow the delay of the SRAM
-  gates on their loaded leaf nets, and the latest bank of each FIFO sets the shared write-data buffers
-  (see Hold closure). Feeding the gates one level higher took the share to 0.32% at global route in a study,
-  and is not built.
-- The routed count is 70,312 cells against the planned 50,000, with the staging depth at 4, its minimum.
+- The hold ECO's buffer step did not run on the third trial database, and on the first trial layout of
+  the repaired RTL its detailed routing did not converge (review row R45). It has not been seen to
+  complete.
+- The routed count is 70,231 cells against the planned 50,000, with the staging depth at 4, its minimum.
   No function was cut, and the planned size is corrected to the measured one.
 - The floorplan's proportions moved from the plan. The SRAM blocks sit near the centre, the SONET logic
   takes about 40% of the width, and the engines and register file take a 46 um east strip.
