@@ -11,8 +11,8 @@ Rows R33 to R38 come from the review of release 1.3, the AHB ERROR response plan
 1.2's database, which was reviewed against the requirements and the release 1.2 implementation. That ECO
 is not part of the current RTL, and its patches and scripts run at commit c01f7bc. Rows R39
 to R44 are defects found at the ports of the block built from release 1.2's RTL with the register-file
-patch, each repaired in the RTL. Row R45 comes from the trial layout of the repaired RTL, and row R46 is a
-defect found at the ports of the repaired RTL.
+patch, each repaired in the RTL. Row R45 comes from the trial layout of the repaired RTL, and rows R46 and
+R47 are defects found at the ports of the repaired RTL.
 
 .. list-table::
    :header-rows: 1
@@ -482,3 +482,18 @@ defect found at the ports of the repaired RTL.
        source's raw reset, brought into hclk by a four-stage wis_reset_sync, is released. A stale request
        is acknowledged without being taken (specification, Minimum lengths).
      - repair_resets late_clocks, and the unit reset bench's late source clock case.
+   * - R47
+     - In four of five power-ups in which rx_clk0 started 1 to 3 us late, with its reset released 8 to 12 of its
+       edges later, ALARM_LATCH of port 0 also held LOF, AIS-P or both, for example 0x3F where LOS and the
+       unframed alarms (0x2B) were expected. The line resets are sampled as data, so in the first edges
+       after the late start the framer and pointer interpreter step from their power-up state. In the run
+       traced, AIS-P rose at the first rx_clk0 edge and fell 3.2 ns later, and the alarm synchronizers
+       into hclk carried the pulse to the latch. The runs with only rx_clk1 late passed, and the cause of
+       that difference was not traced.
+     - Medium
+     - Not repaired. One fix, neither built nor tested, holds a port's line alarms at 0 in hclk while that
+       port's raw line reset, as u_rx0_reset_seen and u_rx1_reset_seen already bring it into hclk, is
+       asserted. It changes the RTL and needs a layout of its own.
+     - Open. repair_resets late_clocks with ``+latch`` (``LATCH_CHECK=1``), a known miss outside ``make
+       test``: seeds 11, 13, 15 and 17 fail at both depths. Seed 18, which also starts rx_clk0 late, and the
+       seeds without a late rx_clk0 pass.

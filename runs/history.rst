@@ -464,6 +464,155 @@ failed only rebuilt, which compares with release 1.2's views (power 50.03 mW). I
 input from the tree position that review row R28 gives it, so it is left for a later release. Review row
 R32 records it.
 
+Release 1.2's status table
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Until release 1.4 the README gave these figures of release 1.2. Each comes from run record *Release 1.2*
+(commit bd4f378), either from its full ``signoff run --record`` (sign-off), its ``scripts/own_checks.sh``
+(own checks) or its ``signoff run --release`` (release bars), or from ``runs/signoff.csv`` as that run
+wrote it (committed in 649b332).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - Run, commit
+   * - Sign-off verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 29 checks passed; frozen, antenna, levels, faults and record not applicable
+     - *Release 1.2*, bd4f378, sign-off
+   * - Release bars
+     - SIGNOFF PASS with ``--release``
+     - SIGNOFF PASS, 30 checks passed, record 16 of 16, nothing open
+     - *Release 1.2*, bd4f378, release bars
+   * - Throughput, ``bench_line_rate_pct``
+     - at least 100
+     - 100
+     - *Release 1.2*, bd4f378, ``runs/signoff.csv``
+   * - Setup at SS, hold at SS, TT and FF, extracted, 5% OCV
+     - no violation
+     - setup +225.6 ps (func); hold +5.1 ps at FF (both modes), +13.3 ps at TT, +23.2 ps at SS
+     - *Release 1.2*, bd4f378, sign-off
+   * - Clock-pin slew at TT
+     - at most 60 ps
+     - 52.6 ps
+     - *Release 1.2*, bd4f378, sign-off
+   * - Insertion delay at SS, func and shift
+     - at most 350 ps
+     - 295.4 and 335.7 ps (core_clk)
+     - *Release 1.2*, bd4f378, own checks
+   * - Skew, worst domain and corner
+     - at most 80 ps
+     - 59.2 ps (rx_clk1, SS)
+     - *Release 1.2*, bd4f378, own checks
+   * - scan_clk legs at SS
+     - within 100 ps, matched within 20 ps
+     - 95.1 to 95.8 ps, within 0.7 ps
+     - *Release 1.2*, bd4f378, own checks
+   * - Hold buffers
+     - under 10% of cell area
+     - 3.42%, of which 0.78% at SRAM inputs (1,421 buffers)
+     - *Release 1.2*, bd4f378, own checks
+   * - SLVT share
+     - at most 25% of cells
+     - 21.64% of 70,312 cells
+     - *Release 1.2*, bd4f378, own checks
+   * - Utilization
+     - 53% at the start
+     - 53.16% at the floorplan, 58.47% routed
+     - *Release 1.2*, bd4f378, own checks
+   * - Outline
+     - die area at most 31,920 um2
+     - die 31,919 um2, core 31,151.9 um2
+     - *Release 1.2*, bd4f378, ``runs/signoff.csv``
+   * - Static IR drop at TT, 1.2 mW per SRAM
+     - 2% per rail
+     - VDD 0.79%, VSS 0.71%
+     - *Release 1.2*, bd4f378, sign-off
+   * - Power on the workload at TT
+     - at most 60 mW
+     - 50.10 mW: SRAMs 23.18, sequential 13.19, clock network 11.13, combinational 2.61 mW
+     - *Release 1.2*, bd4f378, sign-off
+   * - Routing, DRC and LVS
+     - signals on M1 to M7, no DRC or LVS error
+     - routing 6 of 6, drc 3 of 3, lvs 7 of 7 items passed
+     - *Release 1.2*, bd4f378, release bars
+   * - Mutants caught (all, control), coverage (lines, branches), gate-level simulation
+     - 26 of 30, 14 of 20; 90%, 90%; pass
+     - 29 of 30, 19 of 20, both survivors proved to change no output; 98.60%, 97.74%; 18 of 18 items
+     - *Release 1.2*, bd4f378, sign-off
+   * - Cells
+     - about 50,000
+     - 70,312 routed, 57,839 synthesized, 13,231.6 um2
+     - *Release 1.2*, bd4f378, sign-off
+   * - SRAM clock gates, floorplan, view pins
+     - pass
+     - 32 of 32, 9 of 9, 516 pins on their rectangles
+     - *Release 1.2*, bd4f378, own checks
+   * - Scan shift, four-state, mode change
+     - every bit, no unknown output, frames whole
+     - 0 of 10,797 bits wrong, no unknown output, 63 frames after the change
+     - *Release 1.2*, bd4f378, own checks
+   * - Timing models at a test top, hand-off SDC
+     - 18 port groups, within 1 ps of sign-off
+     - 18 of 18, 24 of 24 within 1 ps
+     - *Release 1.2*, bd4f378, own checks
+
+Release 1.2's gate-level runs used the testbench of that time, which released ahb_hresetn after eight hclk
+edges at power-up. The hold buffers by cause on that database are in the section above.
+
+Trials of the repaired RTL
+--------------------------
+
+The RTL repairs after release 1.2 (review rows R39 to R44 and R46) were laid out in three trials before
+release 1.4, from run records *RTL repairs after release 1.2* (*RTL repairs*, RTL of commit cba29d5),
+*Trial layout of the repaired RTL: hold at the SRAM write-data pins* (*Trial hold*, the same RTL) and
+*Late line clocks at power-up, and the layout of the repaired RTL* (*Late clocks*, RTL of commit 5b65eb5).
+Until release 1.4 the README gave these figures. A row run on the RTL of cba29d5 was not repeated on
+5b65eb5 unless it says so. Release 1.4 is the third trial's flow from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Repaired RTL
+     - Run, commit
+   * - Repair benches, ``tests/repair_resets`` and ``tests/repair_traffic``
+     - pass at IDLE_STAGE_DEPTH 4 and 12
+     - repair_resets 30 of 30 runs pass on 5b65eb5, of which late_clocks fails 10 of 16 on the RTL before it; the traffic bench passes in ``make test``
+     - *Late clocks*, 5b65eb5, ``tests/repair_resets/run.sh``, ``make test``
+   * - Function sign-off: lock, design, bench, coverage, mutants
+     - pass
+     - lock 3 of 3, design 14 of 14, bench 17 of 17 with bench_line_rate_pct 100, coverage 97.65% of lines and 96.92% of branches, mutants 28 of 30 (one equivalent) and 19 of 20
+     - *Late clocks*, 5b65eb5, ``signoff run --only``
+   * - Gate-level simulation, ahb_hresetn after one edge
+     - every run from three random starts and all ones
+     - synthesized netlist 36 of 36 runs; synthesized and final netlist of the swap-only trial 18 of 18 items; not yet run on 5b65eb5
+     - *RTL repairs*, cba29d5, and *Trial hold*, ``signoff run --only gatesim``
+   * - Four-state, synthesized netlist
+     - no unknown output after reset
+     - pass, 399 samples of 9 control outputs; not yet run on 5b65eb5
+     - *RTL repairs*, cba29d5, ``scripts/four_state_sim.sh``
+   * - Trial flow to the hold ECO by swaps alone, sign-off without the function checks
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on slack: hold -4.3 ps at FF in both modes at 2 receive FIFO write-data pins; setup +263.9 ps at SS; drc, lvs, routing, clocks (slew 54.1 ps), power 50.15 mW, IR 0.88% and 16 more pass
+     - *Trial hold*, cba29d5 flow, 54d7bcf sign-off configuration
+   * - Trial flow with each SRAM gate fed one tree level higher, to the hold ECO's swaps
+     - no violation
+     - routed with 0 violations; before the swaps -11.8 ps at FF and 42 endpoints under 5 ps, after them -4.26 ps and 27 under 8 ps, all but two at receive FIFO write-data pins; stopped before the buffer step
+     - *Late clocks*, 859ebb8 flow
+   * - Trial flow with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route's repair
+     - no violation
+     - global route 1,741 hold buffers, no overflow, hold buffers 3.13% of cell area (0.58% at SRAM pins); routed with 0 violations; hold ECO before the swaps +2.2 ps at FF (one pin under 5 ps), after one swap +5.0 ps at FF, +13.7 ps at TT, +22.0 ps at SS, setup +243.6 ps at SS, no pin over a slew limit; sign-off --only slack (36 of 36, hold +5.041 ps, setup +243.63 ps), clocks 22 of 22, electrical, routing, parasitics, corners, size, equiv, rtl, structure, crossings 10 of 10, placement, macros, grid, sdc, constrained, exceptions pass; drc, lvs, power, ir, gatesim not run
+     - *Late clocks*, 5769fe1 flow, the ECO's own timing and ``signoff run --only``
+   * - Hold ECO with the buffer step
+     - no violation
+     - on the first trial 18 buffers at 16 pins placed; detailed routing 1,051 and 1,014 violations in its first two iterations, DRT-1231 retried, then 10,498 violations when stopped; not timed
+     - *Trial hold*, 54d7bcf, by hand
+
 Items closed by release 1.0
 ---------------------------
 
