@@ -144,7 +144,8 @@ module ondangwa_wis #(
 
   // Each line and core reset as seen in hclk, from the raw pin, so that it is true while the domain's
   // clock is stopped. The counter transfers use it to discard a request that a source raised before its
-  // reset acted (wis_count_xfer). Four stages delay the release by at least three hclk cycles.
+  // reset acted (wis_count_xfer), and the alarms read their reset values while it is set (ALARMS). Four stages
+  // delay the release by at least three hclk cycles.
   logic core_rst_seen;
   logic rx0_rst_seen;
   logic rx1_rst_seen;
@@ -614,8 +615,27 @@ module ondangwa_wis #(
     .data_out (tx_clock_lost_ahb)
   );
 
-  assign alarm[0] = {tx_clock_lost_ahb, ~core_alarms_ahb[0][1], line_alarms_ahb[0], core_alarms_ahb[0][0]};
-  assign alarm[1] = {tx_clock_lost_ahb, ~core_alarms_ahb[1][1], line_alarms_ahb[1], core_alarms_ahb[1][0]};
+  // A domain whose clock starts after ahb_hresetn keeps its power-up alarm state until that clock runs, and
+  // steps from it in the first edges before its own reset acts. While the domain's reset is seen in hclk (from
+  // the raw pin, released at least three hclk cycles after it), its alarms therefore read their reset values:
+  // OOF and LOP-P set, LOF, AIS-P, LOS, block lock and tx clock lost clear. A reset lasts at least 8 edges of a
+  // running clock, so the domain's alarm flops hold their reset values before the pin is released, and the
+  // synchronizer carries them, or what follows them, by the time the release is seen. No state from before a
+  // domain's reset reaches ALARM or a latch, however late its clock starts.
+  localparam logic [3:0] LINE_ALARMS_RESET = 4'b0101;   // AIS-P, LOP-P, LOF, OOF
+
+  logic [1:0][3:0] line_alarms_live;
+  logic [1:0][1:0] core_alarms_live;
+  logic            tx_clock_lost_live;
+
+  assign line_alarms_live[0] = rx0_rst_seen ? LINE_ALARMS_RESET : line_alarms_ahb[0];
+  assign line_alarms_live[1] = rx1_rst_seen ? LINE_ALARMS_RESET : line_alarms_ahb[1];
+  assign core_alarms_live[0] = core_rst_seen ? 2'b00 : core_alarms_ahb[0];
+  assign core_alarms_live[1] = core_rst_seen ? 2'b00 : core_alarms_ahb[1];
+  assign tx_clock_lost_live  = ~core_rst_seen & tx_clock_lost_ahb;
+
+  assign alarm[0] = {tx_clock_lost_live, ~core_alarms_live[0][1], line_alarms_live[0], core_alarms_live[0][0]};
+  assign alarm[1] = {tx_clock_lost_live, ~core_alarms_live[1][1], line_alarms_live[1], core_alarms_live[1][0]};
 
   // COUNTERS
 

@@ -800,13 +800,12 @@ module repair_resets_tb #(
     #(last_release + 2000.0 - $realtime);
     for (int port = 0; port < 2; port++)
       expect_register(port_address(port, ALARM), {25'h0, UNFRAMED}, $sformatf("2 us after the last release: port %0d ALARM", port));
-    // With +latch, ALARM_LATCH must hold only the unframed alarms and the clock losses that really occurred:
-    // LOS on a port whose rx_clk started late, and tx clock lost on both ports if tx_clk started late.
-    if ($test$plusargs("latch"))
-      for (int port = 0; port < 2; port++)
-        expect_register(port_address(port, ALARM_LATCH),
-                        {25'h0, UNFRAMED | 7'(late[port == 0 ? RX0 : RX1]) << LOS | 7'(late[TX]) << TX_LOST},
-                        $sformatf("2 us after the last release: port %0d ALARM_LATCH", port));
+    // ALARM_LATCH must hold only the unframed alarms and the clock losses that really occurred: LOS on a port
+    // whose rx_clk started late, and tx clock lost on both ports if tx_clk started late.
+    for (int port = 0; port < 2; port++)
+      expect_register(port_address(port, ALARM_LATCH),
+                      {25'h0, UNFRAMED | 7'(late[port == 0 ? RX0 : RX1]) << LOS | 7'(late[TX]) << TX_LOST},
+                      $sformatf("2 us after the last release: port %0d ALARM_LATCH", port));
     expect_counters(released_at[CORE], "2 us after the last release");
     expect_register(ID, ID_VALUE, "ID after the late clocks");
   endtask

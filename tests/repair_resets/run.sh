@@ -4,13 +4,6 @@ cd "$(dirname "$0")/../.."
 
 rtl_root=${1:-.}
 out=build/repair_resets
-# LATCH_CHECK=1 runs only late_clocks, with +latch, which also checks ALARM_LATCH (a known miss, outside make
-# test: see README.rst).
-latch=
-if [ "${LATCH_CHECK:-0}" = 1 ]; then
-  out=build/repair_resets_latch
-  latch=+latch
-fi
 mkdir -p "$out"
 
 # Random power-up needs unique X values at build time and rand-reset 2 at run time.
@@ -29,8 +22,8 @@ done
 # A run is test:seed, or late_clocks:seed:clocks with the line clocks that start late.
 runs="power_up:1 power_up:2 power_up:3 power_up:4 resets_alone:5 line_reset_hold:6 tx_clock_stop:7
   late_clocks:11:rx0 late_clocks:12:rx1 late_clocks:13:rx0_rx1_tx late_clocks:14:tx
-  late_clocks:15:rx0_rx1 late_clocks:16:rx1_tx late_clocks:17:rx0_rx1_tx late_clocks:18:rx0_tx"
-[ -z "$latch" ] || runs=$(echo $runs | tr ' ' '\n' | grep '^late_clocks:')
+  late_clocks:15:rx0_rx1 late_clocks:16:rx1_tx late_clocks:17:rx0_rx1_tx late_clocks:18:rx0_tx
+  late_clocks:27:rx1 late_clocks:35:rx0_rx1 late_clocks:42:rx1"
 
 # Sets test, seed, late and name for a run and depth.
 split_run() {
@@ -48,7 +41,7 @@ for depth in 4 12; do
   pids=""
   for run in $runs; do
     split_run "$run" "$depth"
-    "$out/depth_$depth/repair_resets_tb" +test="$test" +seed="$seed" ${late:+"+late=$late"} $latch \
+    "$out/depth_$depth/repair_resets_tb" +test="$test" +seed="$seed" ${late:+"+late=$late"} \
       +verilator+rand+reset+2 +verilator+seed+"$seed" > "$out/$name.log" 2>&1 &
     pids="$pids $!:$name"
     set -- $pids
