@@ -483,17 +483,15 @@ R47 are defects found at the ports of the repaired RTL.
        is acknowledged without being taken (specification, Minimum lengths).
      - repair_resets late_clocks, and the unit reset bench's late source clock case.
    * - R47
-     - In four of five power-ups in which rx_clk0 started 1 to 3 us late, with its reset released 8 to 12 of its
-       edges later, ALARM_LATCH of port 0 also held LOF, AIS-P or both, for example 0x3F where LOS and the
-       unframed alarms (0x2B) were expected. The line resets are sampled as data, so in the first edges
-       after the late start the framer and pointer interpreter step from their power-up state. In the run
-       traced, AIS-P rose at the first rx_clk0 edge and fell 3.2 ns later, and the alarm synchronizers
-       into hclk carried the pulse to the latch. The runs with only rx_clk1 late passed, and the cause of
-       that difference was not traced.
+     - After a power-up in which a receive clock started 1 to 3 us late, with its reset released 8 to 12 of
+       its edges later, ALARM_LATCH of that port also held LOF, AIS-P or both, for example 0x3F where LOS and
+       the unframed alarms (0x2B) were expected. A domain whose clock has not started keeps its power-up
+       alarm state, and in its first edges it steps from that state before its synchronized reset acts; the
+       register file masked the alarms only in its settling window after ahb_hresetn, long before.
      - Medium
-     - Not repaired. One fix, neither built nor tested, holds a port's line alarms at 0 in hclk while that
-       port's raw line reset, as u_rx0_reset_seen and u_rx1_reset_seen already bring it into hclk, is
-       asserted. It changes the RTL and needs a layout of its own.
-     - Open. repair_resets late_clocks with ``+latch`` (``LATCH_CHECK=1``), a known miss outside ``make
-       test``: seeds 11, 13, 15 and 17 fail at both depths. Seed 18, which also starts rx_clk0 late, and the
-       seeds without a late rx_clk0 pass.
+     - While a domain's reset is seen in hclk (the four-stage wis_reset_sync from the raw pin that the
+       counter transfers use), its alarms read their reset values: OOF and LOP-P set, LOF and AIS-P clear
+       for a receive domain, LOS, block lock and tx clock lost clear for the core domain (interface, Alarm
+       and interrupt behaviour; specification, Minimum lengths).
+     - repair_resets late_clocks, which checks ALARM_LATCH in every run: on the RTL of commit 53fd45b, seeds
+       11, 13, 15 and 17 fail on port 0 and seeds 27, 35 and 42 on port 1, at both depths.

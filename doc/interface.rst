@@ -476,6 +476,11 @@ Alarm and interrupt behaviour
 - In the 8 hclk cycles after ahb_hresetn rises, ALARM reads 0 and no latch is set, because the
   synchronizers can still carry state from before the other domains' resets. An alarm that is still
   present after that is latched.
+- While a domain's reset pin is asserted, and for at least 3 hclk cycles after its release, the alarms from
+  that domain read their reset values in ALARM and in the latches: OOF and LOP-P of port N read 1 and LOF
+  and AIS-P 0 while rx_rstN_n is asserted, and LOS, no block lock and tx clock lost read 0, 1 and 0 while
+  core_rst_n is asserted. A line clock that starts after ahb_hresetn therefore sets no latch from the
+  power-up state of its domain.
 - An ALARM_LATCH bit is set in each hclk cycle in which its ALARM bit is 1. A write of 1 clears it only if
   its ALARM bit is 0 in that cycle, so the latch of an alarm that is still present stays set. Writing 0
   has no effect.

@@ -732,6 +732,13 @@ raises a request only in the first two of the at least 8 clock cycles of its res
 seen before the release is, and no count from before the source's reset reaches the registers, however
 late its clock starts.
 
+The alarms follow the same rule. While the reset of a domain is seen in hclk through its four-stage
+``wis_reset_sync``, the alarms from that domain read their reset values: OOF and LOP-P set, LOF and AIS-P
+clear for a line domain, and LOS, block lock and tx clock lost clear for the core domain. The domain's
+alarm flops take their reset values within the first four of the at least 8 clock cycles of its reset, so the
+alarm synchronizers carry those values, or what follows them, by the time the release is seen, and no
+alarm from before the domain's reset reaches ALARM or a latch.
+
 The reset must be applied while its clock runs. A reset applied to a stopped clock has no effect. The
 clock monitors cover a stopped line clock.
 
