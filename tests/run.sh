@@ -21,5 +21,8 @@ echo "== repair benches"
 sh tests/repair_resets/run.sh
 sh tests/repair_traffic/run.sh
 
+echo "== survivor tests"
+sh tests/survivors/run.sh
+
 echo "== lock, design, bench"
 signoff run signoff/ondangwa_wis.toml --only lock,design,bench --out build/test/function

@@ -3,11 +3,12 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 rtl_root=${1:-.}
-out=build/repair_resets
+out=${REPAIR_RESETS_OUT:-build/repair_resets}
+depths=${REPAIR_RESETS_DEPTHS:-4 12}
 mkdir -p "$out"
 
 # Random power-up needs unique X values at build time and rand-reset 2 at run time.
-for depth in 4 12; do
+for depth in $depths; do
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --x-assign unique --x-initial unique \
     -Itb -GIDLE_STAGE_DEPTH=$depth --top-module repair_resets_tb \
@@ -24,6 +25,7 @@ runs="power_up:1 power_up:2 power_up:3 power_up:4 resets_alone:5 line_reset_hold
   late_clocks:11:rx0 late_clocks:12:rx1 late_clocks:13:rx0_rx1_tx late_clocks:14:tx
   late_clocks:15:rx0_rx1 late_clocks:16:rx1_tx late_clocks:17:rx0_rx1_tx late_clocks:18:rx0_tx
   late_clocks:27:rx1 late_clocks:35:rx0_rx1 late_clocks:42:rx1"
+runs=${REPAIR_RESETS_RUNS:-$runs}
 
 # Sets test, seed, late and name for a run and depth.
 split_run() {
@@ -37,7 +39,7 @@ split_run() {
 
 # Four runs side by side at most.
 status=0
-for depth in 4 12; do
+for depth in $depths; do
   pids=""
   for run in $runs; do
     split_run "$run" "$depth"
@@ -57,7 +59,7 @@ for depth in 4 12; do
   done
 done
 
-for depth in 4 12; do
+for depth in $depths; do
   for run in $runs; do
     split_run "$run" "$depth"
     # Verilator's own report lines start with a dash and follow $finish.

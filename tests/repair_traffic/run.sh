@@ -4,10 +4,10 @@ set -eu
 cd "$(dirname "$0")/../.."
 
 rtl_root=${1:-.}
-out=build/repair_traffic
+out=${REPAIR_TRAFFIC_OUT:-build/repair_traffic}
 seed=${SEED:-1}
-tests="rx_lop rx_oof rx_fault rx_drop_count tx_fault"
-depths="4 12"
+tests=${REPAIR_TRAFFIC_TESTS:-rx_lop rx_oof rx_fault rx_drop_count tx_fault}
+depths=${REPAIR_TRAFFIC_DEPTHS:-4 12}
 mkdir -p "$out"
 
 for depth in $depths; do
