@@ -613,6 +613,22 @@ Until release 1.4 the README gave these figures. A row run on the RTL of cba29d5
      - on the first trial 18 buffers at 16 pins placed; detailed routing 1,051 and 1,014 violations in its first two iterations, DRT-1231 retried, then 10,498 violations when stopped; not timed
      - *Trial hold*, 54d7bcf, by hand
 
+Release 1.4
+-----------
+
+Release 1.4 laid out the seven RTL repairs of review rows R39 to R44 and R46 with the third trial's flow.
+One unbroken ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from a clean clone of commit 439bc0e
+took 4 h 16 min and rebuilt the third trial's database byte for byte (DEF, netlists, LEF and Liberty; SPEF
+and GDS apart from their dates). Its full sign-off ended in SIGNOFF PASS with 28 checks passed, gatesim
+at the one-edge ahb_hresetn among them, and every own check passed. No locked limits stood beside the
+clone, so lock was not applicable and nothing was compared with the locked copy, and ``signoff run
+--release`` did not run. Before it could, the alarm latches were found to keep LOF or AIS-P after a
+power-up with a late receive clock (review row R47), and its repair changed the RTL. The figures of that
+database are those of the third trial in the table above. Drc (3 of 3), lvs (7 of 7), power (7 of 7,
+50.115 mW), ir (2 of 2) and gatesim (18 of 18), which the trial's partial sign-off had left out, passed
+in this run and in a separate ``signoff run --only`` on the trial database.
+The run record is *Release 1.4*.
+
 Items closed by release 1.0
 ---------------------------
 

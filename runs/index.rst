@@ -341,6 +341,16 @@ Records of the runs that decided something are beside this table.
      - 0
      - 17,751 (13,257.3 of standard cells, global route)
      - late-clocks
+   * - release 1.4, clean checkout, one unbroken make signoff
+     - 439bc0e
+     - sign-off (extracted, each mode and corner alone)
+     - +243.6 (func)
+     - 0
+     - +5.0 (FF, both modes)
+     - 0 (global route)
+     - 0
+     - 17,751 (13,257.3 of standard cells, 70,231 cells)
+     - release-1.4
 
 `Release history <history.rst>`_ keeps the status tables and comparisons of release 1.0, the trial of
 release 1.1 and the trials of release 1.2, and lists the landing runs of ``.ci/run`` with their times.
