@@ -294,8 +294,63 @@ estimate_parasitics -placement
 set worst_after [tcl::mathfunc::max {*}[lmap pin $clock_pins { pin_slew $pin }]]
 puts [format "Clock drivers sized: %d of %d over %.0f ps, worst clock-pin slew %.1f ps before and %.1f ps after" \
   $sized [dict size $drivers] $clock_slew_limit $worst_before $worst_after]
+
+# FAR SINKS
+# The tree builder can hang a register on a leaf far from it, and no driver size then brings its pin under
+# the limit (one rx1 register 96 um from its leaf buffer read 72.2 ps here and 63.3 ps extracted at TT). A
+# pin still over the limit moves to the nearest leaf buffer of the same tree, and the stage stops if any pin
+# stays over.
 if { [llength $unmet] } {
   puts "Clock drivers that no size or flavour brings under $clock_slew_limit ps: $unmet"
+  set moved 0
+  foreach pin $clock_pins {
+    if { [pin_slew $pin] <= $clock_slew_limit } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if { ![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    set best 0
+    foreach other [$block getNets] {
+      if { $other eq $net || ![regexp "^clknet_leaf_\\d+_${tree}\$" [$other getName]] } {
+        continue
+      }
+      foreach driver [$other getITerms] {
+        if { [$driver isOutputSignal] } {
+          lassign [$driver getAvgXY] found driver_x driver_y
+          set distance [expr { abs($x - $driver_x) + abs($y - $driver_y) }]
+          if { $nearest eq "" || $distance < $best } {
+            set nearest $other
+            set best $distance
+          }
+        }
+      }
+    }
+    if { $nearest eq "" } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $nearest
+    incr moved
+    puts [format "  %s: from %s to %s, %.1f um from its buffer" [get_full_name $pin] [$net getName] \
+      [$nearest getName] [expr { double($best) / $units }]]
+  }
+  estimate_parasitics -placement
+  set over {}
+  foreach pin $clock_pins {
+    if { [pin_slew $pin] > $clock_slew_limit } {
+      lappend over [format "%s %.1f ps" [get_full_name $pin] [pin_slew $pin]]
+    }
+  }
+  set worst_after [tcl::mathfunc::max {*}[lmap pin $clock_pins { pin_slew $pin }]]
+  puts [format "Far sinks moved to a nearer leaf: %d, worst clock-pin slew %.1f ps" $moved $worst_after]
+  if { [llength $over] } {
+    error "Clock pins over $clock_slew_limit ps after sizing and moving far sinks: [join $over {, }]"
+  }
 }
 
 # DELAY BUFFER TRIM
