@@ -18,7 +18,9 @@ rectangle. The views committed under ``views/`` (LEF, Liberty and SDC) were writ
 by ``make views``, so the tables and the views describe one database. It has the gated SRAM clock pins fed
 one tree level above the register leaf, the extra hold margin at the receive FIFO write clock pins in
 global route's repair, the M9 grid with a strap pair in every 5 um and the clock drivers sized against the
-clock-pin slew limit.
+clock-pin slew limit. Release 1.4's clean run rebuilt this database exactly (run record *Release 1.4*).
+Its RTL precedes the repair of review row R47, which changes the alarm logic of the register file, and
+no layout of the current RTL has been signed off yet.
 
 Sign-off ran on the third trial database in three parts with ``signoff run --only``. The timing part
 (slack, clocks, electrical, routing, parasitics and corners), the logic and layout part (size, equiv, rtl,

@@ -351,6 +351,16 @@ Records of the runs that decided something are beside this table.
      - 0
      - 17,751 (13,257.3 of standard cells, 70,231 cells)
      - release-1.4
+   * - release 1.5, clean checkout, one unbroken make signoff
+     - 0fa0b29
+     - hold ECO, clock slew step (stopped)
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - 0
+     - not read
+     - release-1.5
 
 `Release history <history.rst>`_ keeps the status tables and comparisons of release 1.0, the trial of
 release 1.1 and the trials of release 1.2, and lists the landing runs of ``.ci/run`` with their times.

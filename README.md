@@ -15,18 +15,25 @@ green, M4 red, M5 yellow. The SRAMs are the dark blocks, and the southwest keep-
 
 ## Status
 
-The RTL carries seven repairs since release 1.2 (review rows R39 to R44, run record *RTL repairs after
-release 1.2*, and R46, run record *Late line clocks at power-up, and the layout of the repaired RTL*), so
-the current RTL has no signed-off layout yet. Release 1.2's database (commit bd4f378) is the last one
-signed off, and the first table gives its figures. The second table gives what has been measured on the
-repaired RTL. Two trial layouts of it routed clean, but after extraction hold at FF missed at receive FIFO
-write-data pins that global route's estimate had repaired, and the hold ECO's swaps left -4.3 ps on both
-(review row R45). Global route's hold repair now gives those SRAMs' write clock pins 25 ps more hold
-uncertainty (`flow/route_pre.tcl`). The third trial, with it, routed clean and its hold ECO reads +5.0 ps
-at FF after one swap, with no buffer step. Sign-off of its database passed every check that was run on
-it (slack, clocks, electrical, routing, crossings, equiv, rtl and 10 more), but drc, lvs, power, ir and
-gatesim have not run on it, and its views are committed without a full sign-off. The next release is one
-unbroken `make signoff SIGNOFF_ARGS=--record` from a clean checkout, which has not been started.
+The RTL carries eight repairs since release 1.2 (review rows R39 to R44, run record *RTL repairs after
+release 1.2*; R46, run record *Late line clocks at power-up, and the layout of the repaired RTL*; and R47,
+run record *Release 1.5*). Release 1.2 (commit bd4f378) is the last release that passed the release bars,
+and the first table gives its figures.
+
+Release 1.4 laid out the seven repairs before R47. One unbroken `make signoff SIGNOFF_ARGS=--record` from a
+clean checkout of commit 439bc0e rebuilt the third trial of the repaired RTL exactly, and its full sign-off
+ended in SIGNOFF PASS with 28 checks passed, gatesim at the one-edge ahb_hresetn among them. Every own
+check passed. No locked limits stood beside its checkout, so the lock was not compared, and its release
+bars were not run, because the repair of R47 changed the RTL (run record *Release 1.4*). The second table
+gives its figures.
+
+Release 1.5, the layout of the current RTL, is not signed off. Its unbroken `make signoff` from a clean
+checkout of commit 0fa0b29 routed with no violation, but the hold ECO's clock slew step stopped it. The
+tree builder had hung one rx1 register on a leaf 96 um away, and its clock pin read 63.26 ps at TT against
+the 60 ps limit. The tree stage had reported that leaf (72.2 ps against its 68 ps estimate) and gone on. It
+now moves such a register to the nearest leaf of its own tree and stops if any clock pin stays over
+(commit e0a2ea7). The run was restarted from the tree stage in the same checkout with that commit, and
+its tree stage moved that register to a leaf 4 um away (worst clock-pin estimate 67.9 ps). The run had not reached global route when this README was written, and a layout of the current RTL has not been signed off.
 
 Release 1.3, the AHB-Lite ERROR response as an ECO on release 1.2's database, was not released. Its
 change is not in the repaired RTL, since the top-level testbench reads ID 0x4F570001 and expects OKAY at
@@ -66,45 +73,67 @@ bars), or from `runs/signoff.csv`, which that run wrote (committed in 649b332).
 | Timing models at a test top, hand-off SDC | 18 port groups, within 1 ps of sign-off | 18 of 18, 24 of 24 within 1 ps | *Release 1.2*, bd4f378, own checks |
 
 The limits are the specification's (`signoff/ondangwa_wis.limits.toml`, the power limit in section *Power
-grid*) and the sign-off command's bars. The hold buffers by cause are in the integration notes, section
-*Hold closure*, from the frozen-pin trial's database, which release 1.2 rebuilt exactly. Release 1.2's
-gate-level runs used the testbench of that time, which released ahb_hresetn after eight hclk edges at
-power-up. The testbench now releases it after one, the specification's minimum, so the next release's
-gatesim runs with the one-edge reset.
+grid*) and the sign-off command's bars. Release 1.2's gate-level runs used the testbench of that time,
+which released ahb_hresetn after eight hclk edges at power-up. The testbench now releases it after one, the
+specification's minimum, and release 1.4's gatesim ran with it.
 
-### Repaired RTL
+### Release 1.4 and the current RTL
 
-Figures on the repaired RTL, from run records *RTL repairs after release 1.2* (*RTL repairs*, RTL of
-commit cba29d5), *Trial layout of the repaired RTL: hold at the SRAM write-data pins* (*Trial hold*, the
-same RTL) and *Late line clocks at power-up, and the layout of the repaired RTL* (*Late clocks*, RTL of
-commit 5b65eb5, unchanged since). A row run on the RTL of cba29d5 has not been repeated on 5b65eb5 unless
-it says so.
+Release 1.4's figures come from run record *Release 1.4* (clean checkout of commit 439bc0e, the RTL before
+the repair of R47), either from its full `signoff run --record` (sign-off, with no lock comparison) or its
+`scripts/own_checks.sh` (own checks). Its database is byte for byte the third trial's, and the figures
+agree with those that the trial's own runs gave. The last rows give what was measured on the current RTL.
 
-| Target | Limit | Repaired RTL | Run, commit |
+| Target | Limit | Release 1.4 | Run, commit |
 |---|---|---|---|
-| Repair benches, `tests/repair_resets` and `tests/repair_traffic` | pass at IDLE_STAGE_DEPTH 4 and 12 | repair_resets 30 of 30 runs pass on 5b65eb5, of which late_clocks fails 10 of 16 on the RTL before it; the traffic bench passes in `make test` | *Late clocks*, 5b65eb5, `tests/repair_resets/run.sh`, `make test` |
-| Function sign-off: lock, design, bench, coverage, mutants | pass | lock 3 of 3, design 14 of 14, bench 17 of 17 with bench_line_rate_pct 100, coverage 97.65% of lines and 96.92% of branches, mutants 28 of 30 (one equivalent) and 19 of 20 | *Late clocks*, 5b65eb5, `signoff run --only` |
-| Gate-level simulation, ahb_hresetn after one edge | every run from three random starts and all ones | synthesized netlist 36 of 36 runs; synthesized and final netlist of the swap-only trial 18 of 18 items; not yet run on 5b65eb5 | *RTL repairs*, cba29d5, and *Trial hold*, `signoff run --only gatesim` |
-| Four-state, synthesized netlist | no unknown output after reset | pass, 399 samples of 9 control outputs; not yet run on 5b65eb5 | *RTL repairs*, cba29d5, `scripts/four_state_sim.sh` |
-| Trial flow to the hold ECO by swaps alone, sign-off without the function checks | SIGNOFF PASS | SIGNOFF FAIL on slack: hold -4.3 ps at FF in both modes at 2 receive FIFO write-data pins; setup +263.9 ps at SS; drc, lvs, routing, clocks (slew 54.1 ps), power 50.15 mW, IR 0.88% and 16 more pass | *Trial hold*, cba29d5 flow, 54d7bcf sign-off configuration |
-| Trial flow with each SRAM gate fed one tree level higher, to the hold ECO's swaps | no violation | routed with 0 violations; before the swaps -11.8 ps at FF and 42 endpoints under 5 ps, after them -4.26 ps and 27 under 8 ps, all but two at receive FIFO write-data pins; stopped before the buffer step | *Late clocks*, 859ebb8 flow |
-| Trial flow with 25 ps more hold uncertainty at the receive FIFO write clock pins in global route's repair | no violation | global route 1,741 hold buffers, no overflow, hold buffers 3.13% of cell area (0.58% at SRAM pins); routed with 0 violations; hold ECO before the swaps +2.2 ps at FF (one pin under 5 ps), after one swap +5.0 ps at FF, +13.7 ps at TT, +22.0 ps at SS, setup +243.6 ps at SS, no pin over a slew limit; sign-off --only slack (36 of 36, hold +5.041 ps, setup +243.63 ps), clocks 22 of 22, electrical, routing, parasitics, corners, size, equiv, rtl, structure, crossings 10 of 10, placement, macros, grid, sdc, constrained, exceptions pass; drc, lvs, power, ir, gatesim not run | *Late clocks*, 5769fe1 flow, the ECO's own timing and `signoff run --only` |
-| Hold ECO with the buffer step | no violation | on the first trial 18 buffers at 16 pins placed; detailed routing 1,051 and 1,014 violations in its first two iterations, DRT-1231 retried, then 10,498 violations when stopped; not timed | *Trial hold*, 54d7bcf, by hand |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed; lock (no locked limits beside the checkout), frozen, antenna, levels, faults and record not applicable | *Release 1.4*, 439bc0e, sign-off |
+| Release bars | SIGNOFF PASS with `--release` | not run | *Release 1.4* |
+| Throughput, `bench_line_rate_pct` | at least 100 | 100 | *Release 1.4*, 439bc0e, sign-off |
+| Setup at SS, hold at SS, TT and FF, extracted, 5% OCV | no violation | setup +243.6 ps (func); hold +5.0 ps at FF (both modes), +13.7 ps at TT, +22.0 ps at SS | *Release 1.4*, 439bc0e, sign-off |
+| Clock-pin slew at TT | at most 60 ps | 53.5 ps | *Release 1.4*, 439bc0e, sign-off |
+| Insertion delay at SS, func and shift | at most 350 ps | 297.0 and 327.0 ps (tx_clk) | *Release 1.4*, 439bc0e, own checks |
+| Skew, worst domain and corner | at most 80 ps | 46.5 ps (core_clk, SS) | *Release 1.4*, 439bc0e, own checks |
+| scan_clk legs at SS | within 100 ps, matched within 20 ps | 95.3 to 96.0 ps, within 0.7 ps | *Release 1.4*, 439bc0e, own checks |
+| Hold buffers | under 10% of cell area | 3.13%, of which 0.58% at SRAM inputs (5,686 buffers, 1,047 at SRAM inputs) | *Release 1.4*, 439bc0e, own checks |
+| SLVT share | at most 25% of cells | 22.04% of 70,231 cells | *Release 1.4*, 439bc0e, own checks |
+| Utilization | 53% at the start | 53.35% at the floorplan, 58.56% routed | *Release 1.4*, 439bc0e, own checks |
+| Outline | die area at most 31,920 um2 | die 31,919 um2, core 31,151.9 um2 | *Release 1.4*, 439bc0e, sign-off |
+| Static IR drop at TT, 1.2 mW per SRAM | 2% per rail | 0.77% (worst rail) | *Release 1.4*, 439bc0e, sign-off |
+| Power on the workload at TT | at most 60 mW | 50.11 mW: SRAMs 23.18, sequential 13.25, clock network 11.13, combinational 2.56 mW | *Release 1.4*, 439bc0e, sign-off |
+| Routing, DRC and LVS | signals on M1 to M7, no DRC or LVS error | routing 6 of 6, drc 3 of 3, lvs 7 of 7 items passed | *Release 1.4*, 439bc0e, sign-off |
+| Mutants caught (all, control), coverage (lines, branches), gate-level simulation | 26 of 30, 14 of 20; 90%, 90%; pass | 28 of 30, 19 of 20; 97.65%, 96.92%; 18 of 18 items with ahb_hresetn after one hclk edge | *Release 1.4*, 439bc0e, sign-off |
+| Cells | about 50,000 | 70,231 routed, 58,181 synthesized, 13,257.3 um2 | *Release 1.4*, 439bc0e, sign-off |
+| SRAM clock gates, floorplan, view pins | pass | 32 of 32, 9 of 9, 516 pins on their rectangles | *Release 1.4*, 439bc0e, own checks |
+| Scan shift, four-state, mode change | every bit, no unknown output, frames whole | 0 of 10,719 bits wrong, no unknown output in 399 samples of either netlist, 63 frames after the change | *Release 1.4*, 439bc0e, own checks |
+| Timing models at a test top, hand-off SDC | 18 port groups, within 1 ps of sign-off | 18 of 18, 24 of 24 within 1 ps | *Release 1.4*, 439bc0e, own checks |
+| Repair benches and survivor tests on the current RTL | pass at IDLE_STAGE_DEPTH 4 and 12 | repair_resets 36 of 36 runs (late_clocks fails 14 of them on the RTL before R47's repair), repair_traffic 10 of 10, and the three surviving mutants caught | `make test`, 6810ac5 |
+| Function sign-off on the current RTL: lock, design, bench, coverage, mutants | pass | lock, design and bench pass with bench_line_rate_pct 100; coverage 3 of 3 items, mutants 2 of 2 items with survivors 7, 20 and 107 | `make test` and `signoff run --only coverage,mutants`, 0fa0b29 |
+
+The hold buffers by cause are in the integration notes, section *Hold closure*, from the third trial's
+database, which release 1.4 rebuilt exactly.
 
 ## Closed and open
 
 Closed:
 
-- Release 1.2 is signed off, as above, and release 1.0 before it (run record *Release 1.0*).
-- Seven RTL repairs, each with a run in the repair benches that fails on the RTL before it and passes on
-  the repaired RTL (review rows R39 to R44 and R46): no phantom count or latch after a power-up at the
-  minimum reset lengths, no phantom count when a line clock starts after power-up, faults that begin
-  inside a frame reach the far side in both directions, a break of the receive payload is never joined
-  across, a held line reset keeps the ports closed, no stale transmit payload after a clock stop, and every
-  receive drop is counted.
+- Release 1.2 is signed off, as above, and release 1.0 before it (run records *Release 1.2* and *Release
+  1.0*).
+- Eight RTL repairs, each with a run in the repair benches that fails on the RTL before it and passes on
+  the current RTL, in `make test` (review rows R39 to R44, R46 and R47): no phantom count or latch after a
+  power-up at the minimum reset lengths, no phantom count or alarm latch when a line clock starts after
+  power-up, faults that begin inside a frame reach the far side in both directions, a break of the receive
+  payload is never joined across, a held line reset keeps the ports closed, no stale transmit payload
+  after a clock stop, and every receive drop is counted.
+- Release 1.4, the layout of the seven repairs before R47, passed the full sign-off and every own check:
+  gate-level simulation at the one-edge ahb_hresetn, four-state simulation of both netlists, hold at the
+  receive FIFO write-data pins after extraction (R45, +5.0 ps at FF after one swap and no buffer) and the
+  SRAM-input hold buffers (R32, 0.58% of cell area against 0.78% at release 1.2).
+- The three mutants that survive the locked top-level testbench (survivors 7, 20 and 107 of the sign-off
+  draw) are each caught by a repair bench run on a copy of the RTL with that mutant forced
+  (`tests/survivors`, in `make test`).
 - The top-level testbench releases ahb_hresetn just after the first hclk edge at power-up, as its locked
   copy does, and the RTL passes it from random power-up states.
-- Specification, interface, integration notes and the review table with rows R1 to R46 (`doc/`). The
+- Specification, interface, integration notes and the review table with rows R1 to R47 (`doc/`). The
   specification's recovery time after a stopped receive clock returns with the frame alignment moved is
   13 frames (1.625 ms), since a false pointer decoded from the misaligned frames can move the offset.
 - Reference model, full RTL, testbench, unit and repair benches, constraints for both modes, the flow to
@@ -112,38 +141,34 @@ Closed:
 
 Open:
 
-- The layout of the repaired RTL and its sign-off in every mode and corner. On two trial layouts the
-  extraction read about 22 ps more hold at FF at the receive FIFO write-data pins than global route's
-  estimate, and the hold ECO's swaps left -4.3 ps (review row R45). With 25 ps more hold uncertainty at
-  those SRAMs' write clock pins in global route's repair, the third trial's hold ECO reads +5.0 ps at FF,
-  and every sign-off check run on it passed, but drc, lvs, power, ir and gatesim have not run on it, and
-  its views are committed from it without a full sign-off. The hold ECO's buffer step
-  has not been seen to converge in detailed routing, so a release run that needs it could stop there.
-- Gate-level simulation with ahb_hresetn at its one-edge minimum passed on the last trial database (18 of
-  18 items) but has not run on the RTL of 5b65eb5. The release run must pass it; the locked pending list
-  no longer names it.
-- Four-state simulation of the synthesized netlist has not run on the RTL of 5b65eb5.
-- After a power-up with a late line clock, ALARM_LATCH is not checked by the repair bench: the clock
-  monitors rightly latch the stopped clock, and whether alarm levels from the stopped domain's power-up
-  state also reach the latch was not measured.
+- The layout of the current RTL (release 1.5) and its sign-off in every mode and corner, with the release
+  bars and the lock compared. Its first run stopped at the ECO's clock slew step, and the run from the
+  tree stage with the far-sink move had not finished when this README was written (see Status). Until it
+  has, the committed views are release 1.4's, and `make signoff` from a clean checkout has not been seen to
+  pass on the current RTL.
+- Release 1.4's release bars were not run and its sign-off compared no lock.
+- The hold ECO's buffer step has not been seen to converge in detailed routing (R45). Release 1.4 did not
+  need it.
 - After a stopped tx_clk returns, a payload word that the builder held when the clock stopped can still
   reach the line before the zeros (specification, Flush), and the repair bench does not check the first 8
   tx_clk cycles after the return.
 - A line reset applied while its line clock is stopped still lets the core side of the FIFO finish its
   flush alone and reopen the port while the line logic is held (specification, Flush).
-- R32: hold buffers at the SRAM inputs take 0.78% of cell area at release 1.2, against 0.64% at release
-  1.0. The flow of the repaired RTL feeds each SRAM gate one tree level higher (run record *SRAM gate feed
-  study*); on its global route database they take 0.58%, with the receive FIFO write pins' extra margin.
-  No release has it yet.
+- In the repair bench, Verilator does not settle a stopped domain's combinational outputs from its random
+  start, so late_clocks sees a late domain's power-up alarm state only through the steps after its clock
+  starts. Survivor 20 is caught by one late_clocks run (seed 18) only, and the survivor copies are built at
+  IDLE_STAGE_DEPTH 4 only.
 - Release 1.3 was not released, and release 1.1 was not made (run records *Trial of release 1.3* and
   *Trial run of release 1.1*). Release 1.0's database was not built in one unbroken `make signoff`.
 - The timing models' bounded-input and clock-tree-path arcs carry no derate, so a top must put the
   mode's cell derate (0.95 early, 1.05 late) on the block instance, and must time the port budgets one
   corner at a time (integration notes, section *Hand-off views*).
-- The routed count of 70,312 cells is above the estimated 50,000 with the staging depth at its minimum
-  of 4. No function was cut, and the estimate is corrected to the measured count.
+- The routed count of 70,231 cells (release 1.4) is above the estimated 50,000 with the staging depth at
+  its minimum of 4. No function was cut, and the estimate is corrected to the measured count.
 - The floorplan's proportions moved. The SRAM blocks sit near the centre and the SONET logic takes about
   40% of the width, because the engines and register file need a 46 um east strip.
+- The integration notes describe the third trial's database, which release 1.4 rebuilt, and give release
+  1.2's SRAM gate delay and write-clock lag, which were not measured again.
 
 ## Building and testing
 
@@ -153,7 +178,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 
 | Command | What it does |
 |---|---|
-| `make test` | Model tests, the clear-order and SRAM clock gate proofs with their broken variants, the unit reset and counter benches, the repair benches (`tests/repair_resets`, `tests/repair_traffic`), and `signoff run --only lock,design,bench` on the RTL. This is the test command that CI (`.ci/run`, on every landing) calls. |
+| `make test` | Model tests, the clear-order and SRAM clock gate proofs with their broken variants, the unit reset and counter benches, the repair benches (`tests/repair_resets`, `tests/repair_traffic`), the survivor tests (`tests/survivors`), and `signoff run --only lock,design,bench` on the RTL. This is the test command that CI (`.ci/run`, on every landing) calls. |
 | `make synth`, `floorplan`, `place` | The flow stage by stage into `build/flow`. A stage reruns only when the content of its inputs changes. |
 | `make check`, `early`, `timing` | The placed database against the floorplan and scan targets and for unconstrained endpoints, `signoff run --early` on it, and placed timing at SS by clock with a congestion estimate. |
 | `make cts`, `grt`, `route`, `finish` | Clock trees, global route with hold repair, detailed route and GDS. |
@@ -178,7 +203,7 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 | `constraints/` | Sign-off SDC for the `func` and `shift` modes, and the flow's SDC |
 | `flow/` | ORFS configuration, the synthesis, floorplan, power-grid, scan and clock-tree hooks, and the ECO |
 | `scripts/` | The project's own checks of targets that `signoff` does not measure, and pictures |
-| `views/` | LEF abstract, Liberty timing models and plain SDC of the third trial layout of the repaired RTL (flow of commit 5769fe1, not signed off), and of the release 1.3 trial under `views/eco` (not built since commit c01f7bc) |
+| `views/` | LEF abstract, Liberty timing models and plain SDC of release 1.4's layout, which is the third trial of the repaired RTL (flow of commit 5769fe1), rebuilt exactly by release 1.4; not yet of the current RTL; and of the release 1.3 trial under `views/eco` (not built since commit c01f7bc) |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `eco/` | Release 1.3's AHB ERROR ECO on release 1.2's database: RTL, testbench and own-bench patches, its design file, the patch logic and the mutants of the new logic. Outside the build and CI; it runs at commit c01f7bc |
 | `runs/` | Run table, run records, release history and worst paths |
@@ -187,8 +212,8 @@ OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, by default `/opt/orf
 
 The first table's figures come from release 1.2's run (run record *Release 1.2*) on a clean checkout of
 commit bd4f378, with the views of commit bc26592. The picture and the worst paths come from that run's
-final database. The second table's figures come from the RTL of commit cba29d5 and its trial flow (run
-records *RTL repairs after release 1.2* and *Trial layout of the repaired RTL: hold at the SRAM write-data
-pins*, sign-off configuration and own checks of commit 54d7bcf), and from the RTL of commit 5b65eb5 with
-the flows of commits 859ebb8 and 5769fe1 (run record *Late line clocks at power-up, and the layout of the
-repaired RTL*), as each row names.
+final database. The second table's figures come from release 1.4's run on a clean checkout of commit
+439bc0e (run record *Release 1.4*), whose database equals the third trial's (views of commit a988b0f), and
+its last two rows from `make test` at commit 6810ac5 and from `signoff run --only coverage,mutants` at
+commit 0fa0b29. Release 1.5's first run is the clean checkout of commit 0fa0b29, and its restart from the
+tree stage runs commit e0a2ea7 in the same checkout (run record *Release 1.5*).
