@@ -68,7 +68,7 @@ Sign-off
 
 The full ``signoff run --record`` ended in SIGNOFF PASS with 28 checks passed and lock, frozen, antenna,
 levels, faults and record not applicable. Lock was not applicable because no locked limits stood beside
-the clone ("there is no ../shared/lock, so nothing was compared" in its log), so the limits of
+the clone (the check's note says that nothing was compared), so the limits of
 ``signoff/ondangwa_wis.limits.toml`` were judged but not compared with their locked copy. Slack passed 36 of
 36 items, clocks 22 of 22, drc 3 of 3, lvs 7 of 7, power 7 of 7 (50.115 mW), ir 2 of 2, gatesim 18 of 18
 with ahb_hresetn released after one hclk edge, mutants 2 of 2 and rtl 6 of 6. The run wrote 14 figures to
