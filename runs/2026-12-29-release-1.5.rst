@@ -103,7 +103,10 @@ stage, since only its script changed. The tree stage then read:
       u_rx_term1/u_b2_check/ring[1][271]$_DFF_P_/CLK: from clknet_leaf_53_rx1_clock_regs to clknet_leaf_65_rx1_clock_regs, 4.0 um from its buffer
     Far sinks moved to a nearer leaf: 1, worst clock-pin slew 67.9 ps
 
-The restarted run had not reached global route when this record was written.
+The tree stage ran from 19:31 to 19:49. Global route ran from 19:49 to 20:14 with no overflow and
+inserted 1,847 hold buffers, with hold at +10.0 ps on its own estimate. Detailed routing started at 20:14
+(29,268 violations after its first pass) and was still running when this record was written, so the ECO,
+views, sign-off, own checks and release bars have not run on the restarted layout.
 
 Not done in this run
 --------------------

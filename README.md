@@ -33,7 +33,7 @@ tree builder had hung one rx1 register on a leaf 96 um away, and its clock pin r
 the 60 ps limit. The tree stage had reported that leaf (72.2 ps against its 68 ps estimate) and gone on. It
 now moves such a register to the nearest leaf of its own tree and stops if any clock pin stays over
 (commit e0a2ea7). The run was restarted from the tree stage in the same checkout with that commit, and
-its tree stage moved that register to a leaf 4 um away (worst clock-pin estimate 67.9 ps). The run had not reached global route when this README was written, and a layout of the current RTL has not been signed off.
+its tree stage moved that register to a leaf 4 um away (worst clock-pin estimate 67.9 ps). Global route then ended with no overflow and 1,847 hold buffers, and detailed routing was running when this README was written. A layout of the current RTL has not been signed off.
 
 Release 1.3, the AHB-Lite ERROR response as an ECO on release 1.2's database, was not released. Its
 change is not in the repaired RTL, since the top-level testbench reads ID 0x4F570001 and expects OKAY at
