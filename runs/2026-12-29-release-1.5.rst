@@ -105,7 +105,8 @@ stage, since only its script changed. The tree stage then read:
 
 The tree stage ran from 19:31 to 19:49. Global route ran from 19:49 to 20:14 with no overflow and
 inserted 1,847 hold buffers, with hold at +10.0 ps on its own estimate. Detailed routing started at 20:14
-(29,268 violations after its first pass) and was still running when this record was written, so the ECO,
+(29,268 and 4,172 violations after its first two iterations, against 30,295 and 4,509 in the first
+run) and was still running when this record was written, so the ECO,
 views, sign-off, own checks and release bars have not run on the restarted layout.
 
 Not done in this run
