@@ -106,12 +106,75 @@ stage, since only its script changed. The tree stage then read:
 The tree stage ran from 19:31 to 19:49. Global route ran from 19:49 to 20:14 with no overflow and
 inserted 1,847 hold buffers, with hold at +10.0 ps on its own estimate. Detailed routing started at 20:14
 (29,268 and 4,172 violations after its first two iterations, against 30,295 and 4,509 in the first
-run) and was still running when this record was written, so the ECO,
-views, sign-off, own checks and release bars have not run on the restarted layout.
+run). The restart was stopped there, and its build folder was not kept, so the ECO, views, sign-off, own
+checks and release bars did not run on it.
+
+Second run
+----------
+
+The second run was one unbroken ``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=10`` from a clean clone
+of commit 38091e9, which holds e0a2ea7, with a new build folder, run by ``env -i`` with an empty HOME, at 8
+flow threads, in a folder beside the locked limits. It started at 13:57 on 2026-12-30 on a newly laid
+machine. Its router ran 2.2 times as long as in the first run for about the same work (2 h 51 min against 1
+h 19 min, 21 h 23 min of CPU time), and every earlier stage took longer too.
+
+.. list-table:: Stages of the second run
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis to detailed placement
+     - 13:57 to 14:34
+     -
+   * - Clock trees with repair
+     - 14:34 to 15:05
+     - clock drivers sized 52 of 53, worst estimate 72.2 ps; one far sink moved, worst 67.9 ps against 68
+   * - Global route with repair
+     - 15:05 to 15:45
+     - no overflow, 1,847 hold buffers, hold +10.0 ps at the estimate
+   * - Detailed route
+     - 15:45 to 18:43
+     - 29,268, 4,172, 3,292, 129, 16, 9, 6, 6 and 0 violations; 2 h 51 min, peak 30.1 GB
+   * - Fill and final report
+     - 18:43 to 19:07
+     -
+   * - Hold ECO, slew steps
+     - 19:07 to 19:14
+     - no pin over 98% of its limit: clock pins at TT and all pins at SS, both modes
+   * - Hold ECO, threshold swaps
+     - from 19:14
+     - hold before the swaps -0.7 ps at FF (5 register endpoints under 5 ps in func, 9 in shift); 21 swaps,
+       no endpoint left under 5 ps, so no buffer step; setup at SS +256.7 ps after the swaps
+
+The tree stage, global route and router repeated the restart's figures, as the same flow at a fixed thread
+count does. The far-sink move brought the register of the first run's stop to a leaf 4 um away:
+
+::
+
+    Clock drivers that no size or flavour brings under 68.0 ps: clkbuf_leaf_53_rx1_clock_regs
+      u_rx_term1/u_b2_check/ring[1][271]$_DFF_P_/CLK: from clknet_leaf_53_rx1_clock_regs to clknet_leaf_65_rx1_clock_regs, 4.0 um from its buffer
+    Far sinks moved to a nearer leaf: 1, worst clock-pin slew 67.9 ps
+
+and the hold ECO's slew steps, where the first run stopped, read:
+
+::
+
+    eco_slew: ondangwa_wis_func TT: 0 clock pins over 98% of their limit, 0 drivers swapped, 0 pins left
+    eco_slew: ondangwa_wis_shift TT: 0 clock pins over 98% of their limit, 0 drivers swapped, 0 pins left
+    eco_timing: ondangwa_wis_func FF: worst hold -0.7 ps, worst setup 383.8 ps, 5 register endpoints under 5.0 ps of hold
+    eco_pick: ondangwa_wis_func FF: 5 endpoints, 7 swaps, 0 endpoints still under 8.0 ps
+    eco_pick: ondangwa_wis_shift FF: 9 endpoints, 14 swaps, 1 endpoints still under 8.0 ps
+
+The views, the sign-off and the own checks followed in the same run, at the times that its log gives; they
+had not ended when this record was last written.
 
 Not done in this run
 --------------------
 
-- Sign-off, the own checks and the release bars have not run on a layout of the current RTL.
+- Sign-off, the own checks and the release bars had not ended on a layout of the current RTL when this
+  record was last written.
+- The committed views are release 1.4's, so the sign-off's rebuilt check compares the second run's views
+  with them: it passes only if the Liberty figures agree within 1% and the LEF is unchanged.
 - The restarted run is not a clean build: synthesis, floorplan and placement come from the first run,
   whose inputs are the same in content.

@@ -361,6 +361,16 @@ Records of the runs that decided something are beside this table.
      - 0
      - not read
      - release-1.5
+   * - release 1.5, second clean checkout, one unbroken make signoff
+     - 38091e9
+     - hold ECO, before the threshold swaps (extracted, each mode and corner alone)
+     - +256.7 (func, SS, after the swaps)
+     - 0
+     - -0.7 (FF, before the swaps; no endpoint under 5 after them)
+     - 0 (global route)
+     - 0
+     - not read
+     - release-1.5
 
 `Release history <history.rst>`_ keeps the status tables and comparisons of release 1.0, the trial of
 release 1.1 and the trials of release 1.2, and lists the landing runs of ``.ci/run`` with their times.

@@ -27,13 +27,18 @@ check passed. No locked limits stood beside its checkout, so the lock was not co
 bars were not run, because the repair of R47 changed the RTL (run record *Release 1.4*). The second table
 gives its figures.
 
-Release 1.5, the layout of the current RTL, is not signed off. Its unbroken `make signoff` from a clean
-checkout of commit 0fa0b29 routed with no violation, but the hold ECO's clock slew step stopped it. The
-tree builder had hung one rx1 register on a leaf 96 um away, and its clock pin read 63.26 ps at TT against
-the 60 ps limit. The tree stage had reported that leaf (72.2 ps against its 68 ps estimate) and gone on. It
-now moves such a register to the nearest leaf of its own tree and stops if any clock pin stays over
-(commit e0a2ea7). The run was restarted from the tree stage in the same checkout with that commit, and
-its tree stage moved that register to a leaf 4 um away (worst clock-pin estimate 67.9 ps). Global route then ended with no overflow and 1,847 hold buffers, and detailed routing was running when this README was written. A layout of the current RTL has not been signed off.
+Release 1.5, the layout of the current RTL, is not signed off, and release 1.4 (commit 439bc0e, the RTL
+before the repair of R47) is the last finished and signed-off layout; the committed hand-off views are of
+it. Release 1.5's first unbroken `make signoff`, from a clean checkout of commit 0fa0b29, routed with no
+violation, but the hold ECO's clock slew step stopped it: the tree builder had hung one rx1 register on a
+leaf 96 um away, and its clock pin read 63.26 ps at TT against the 60 ps limit. The tree stage now moves
+such a register to the nearest leaf of its own tree and stops if any clock pin stays over (commit
+e0a2ea7). The second unbroken `make signoff`, from a clean checkout of commit 38091e9 beside the locked
+limits, is the run that reached furthest: its tree stage moved that register to a leaf 4 um away (worst
+clock-pin estimate 67.9 ps), global route ended with no overflow and 1,847 hold buffers, detailed routing
+with no violation, and the hold ECO's slew steps found no pin over 98% of its limit. Its threshold swaps
+took hold at FF from -0.7 ps to no endpoint under 5 ps, so no hold buffer step was needed. Its views,
+sign-off and own checks were running when this README was written (run record *Release 1.5*).
 
 Release 1.3, the AHB-Lite ERROR response as an ECO on release 1.2's database, was not released. Its
 change is not in the repaired RTL, since the top-level testbench reads ID 0x4F570001 and expects OKAY at
@@ -142,13 +147,13 @@ Closed:
 Open:
 
 - The layout of the current RTL (release 1.5) and its sign-off in every mode and corner, with the release
-  bars and the lock compared. Its first run stopped at the ECO's clock slew step, and the run from the
-  tree stage with the far-sink move had not finished when this README was written (see Status). Until it
-  has, the committed views are release 1.4's, and `make signoff` from a clean checkout has not been seen to
-  pass on the current RTL.
+  bars and the lock compared. Its second run from a clean checkout passed routing and the hold ECO, and
+  its views, sign-off and own checks had not ended when this README was written (see Status). Until they
+  have, the committed views are release 1.4's, and `make signoff` from a clean checkout has not been seen
+  to pass on the current RTL.
 - Release 1.4's release bars were not run and its sign-off compared no lock.
-- The hold ECO's buffer step has not been seen to converge in detailed routing (R45). Release 1.4 did not
-  need it.
+- The hold ECO's buffer step has not been seen to converge in detailed routing (R45). Release 1.4 and
+  release 1.5's second run did not need it.
 - After a stopped tx_clk returns, a payload word that the builder held when the clock stopped can still
   reach the line before the zeros (specification, Flush), and the repair bench does not check the first 8
   tx_clk cycles after the return.
@@ -215,5 +220,5 @@ commit bd4f378, with the views of commit bc26592. The picture and the worst path
 final database. The second table's figures come from release 1.4's run on a clean checkout of commit
 439bc0e (run record *Release 1.4*), whose database equals the third trial's (views of commit a988b0f), and
 its last two rows from `make test` at commit 6810ac5 and from `signoff run --only coverage,mutants` at
-commit 0fa0b29. Release 1.5's first run is the clean checkout of commit 0fa0b29, and its restart from the
-tree stage runs commit e0a2ea7 in the same checkout (run record *Release 1.5*).
+commit 0fa0b29. Release 1.5's first run is the clean checkout of commit 0fa0b29, and its second run the clean checkout
+of commit 38091e9 (run record *Release 1.5*).
