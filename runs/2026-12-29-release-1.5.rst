@@ -142,10 +142,15 @@ h 19 min, 21 h 23 min of CPU time), and every earlier stage took longer too.
    * - Hold ECO, slew steps
      - 19:07 to 19:14
      - no pin over 98% of its limit: clock pins at TT and all pins at SS, both modes
-   * - Hold ECO, threshold swaps
-     - from 19:14
+   * - Hold ECO, threshold swaps and their timing
+     - 19:14 to about 19:40
      - hold before the swaps -0.7 ps at FF (5 register endpoints under 5 ps in func, 9 in shift); 21 swaps,
-       no endpoint left under 5 ps, so no buffer step; setup at SS +256.7 ps after the swaps
+       no endpoint left under 5 ps, so no buffer step. After the ECO, each mode alone at each corner: hold
+       +5.0 ps at FF, +13.3 ps at TT and +20.5 ps at SS; setup at SS +256.7 ps (func); no pin over its slew
+       limit
+   * - Views
+     - from about 19:40
+     - the LEF abstract equals the committed one byte for byte
 
 The tree stage, global route and router repeated the restart's figures, as the same flow at a fixed thread
 count does. The far-sink move brought the register of the first run's stop to a leaf 4 um away:
@@ -166,8 +171,16 @@ and the hold ECO's slew steps, where the first run stopped, read:
     eco_pick: ondangwa_wis_func FF: 5 endpoints, 7 swaps, 0 endpoints still under 8.0 ps
     eco_pick: ondangwa_wis_shift FF: 9 endpoints, 14 swaps, 1 endpoints still under 8.0 ps
 
-The views, the sign-off and the own checks followed in the same run, at the times that its log gives; they
-had not ended when this record was last written.
+The ECO's own timing after the swaps (extracted, each mode and corner in a session of its own):
+
+::
+
+    eco_timing: ondangwa_wis_func FF: worst hold 5.0 ps, worst setup 383.8 ps, 0 register endpoints under 0.0 ps of hold
+    eco_timing: ondangwa_wis_func SS: worst hold 20.5 ps, worst setup 256.7 ps, 0 register endpoints under 0.0 ps of hold
+    eco_timing: ondangwa_wis_shift FF: worst hold 5.0 ps, worst setup 7009.4 ps, 0 register endpoints under 0.0 ps of hold
+
+The Liberty views, the sign-off and the own checks followed in the same run; they had not ended when this
+record was last written.
 
 Not done in this run
 --------------------

@@ -363,10 +363,10 @@ Records of the runs that decided something are beside this table.
      - release-1.5
    * - release 1.5, second clean checkout, one unbroken make signoff
      - 38091e9
-     - hold ECO, before the threshold swaps (extracted, each mode and corner alone)
-     - +256.7 (func, SS, after the swaps)
+     - hold ECO (extracted, each mode and corner alone); views, sign-off not ended
+     - +256.7 (func)
      - 0
-     - -0.7 (FF, before the swaps; no endpoint under 5 after them)
+     - +5.0 (FF, both modes; -0.7 before the swaps)
      - 0 (global route)
      - 0
      - not read

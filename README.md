@@ -37,8 +37,9 @@ e0a2ea7). The second unbroken `make signoff`, from a clean checkout of commit 38
 limits, is the run that reached furthest: its tree stage moved that register to a leaf 4 um away (worst
 clock-pin estimate 67.9 ps), global route ended with no overflow and 1,847 hold buffers, detailed routing
 with no violation, and the hold ECO's slew steps found no pin over 98% of its limit. Its threshold swaps
-took hold at FF from -0.7 ps to no endpoint under 5 ps, so no hold buffer step was needed. Its views,
-sign-off and own checks were running when this README was written (run record *Release 1.5*).
+took hold at FF from -0.7 ps to +5.0 ps in both modes (setup +256.7 ps at SS), so no hold buffer step
+was needed, and its LEF abstract equals the committed one. Its Liberty views, sign-off and own checks were
+running when this README was written (run record *Release 1.5*).
 
 Release 1.3, the AHB-Lite ERROR response as an ECO on release 1.2's database, was not released. Its
 change is not in the repaired RTL, since the top-level testbench reads ID 0x4F570001 and expects OKAY at
